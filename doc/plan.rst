@@ -1,0 +1,458 @@
+Denebola-STR symbol timing recovery
+===================================
+
+Denebola-STR (level ``str_channel``) is the symbol timing recovery of one
+receive channel of a 100G DMT optical access OLT. It takes 8-bit PHY samples at
+17.6 GS/s, finds the symbol boundary with a training correlator, cuts each
+544-sample symbol down to its 512-sample FFT window and sends the window to the
+FFT neighbour. The 256 tones come back from the FFT, are held while a pilot
+estimator measures the sampling drift, and leave for the equalizer rotated by
+the linear phase that the drift loop predicts. When the predicted drift passes
+one sample, the window slips by one sample and the rotation steps back on the
+same symbol.
+
+The block is one flat hardened level in ASAP7, clocked at 1.1 GHz, and is placed
+four times at the chip top. Ports, packets and registers are specified in
+:doc:`interface`. This document covers function, timing, clocking, resets,
+floorplan and the derivation of the main sizes.
+
+Rates
+-----
+
+A symbol is 544 samples, a 32-sample cyclic prefix followed by a 512-sample
+body. The core clock runs at one sixteenth of the sample rate, so a symbol lasts
+exactly 34 core cycles, 17 clk_half cycles or 8.5 clk_qtr cycles.
+
+============================  ==========================================
+Stream                        Rate
+============================  ==========================================
+PHY samples                   32 per clk_half cycle (one buffer row)
+Window to the FFT             16 samples per core cycle, 32 beats
+Tones from the FFT            8 per core cycle, 32 beats per symbol
+Tones to the equalizer        8 per core cycle, 32 beats per symbol
+============================  ==========================================
+
+Every stage therefore has two idle core cycles per symbol in steady state, and
+one while the window schedule is catching up after acquisition. Configuration
+beats and read responses use these cycles.
+
+Number formats
+--------------
+
+A sample is an 8-bit two's complement number. Its sign bit (bit 7) is the only
+part that the correlator uses. A tone is a pair of 12-bit two's complement
+numbers, packed as ``{Q, I}`` in 24 bits. Phases are unsigned 16-bit fractions
+of a full turn, so one LSB is 2^-16 turn and arithmetic on phases wraps. The
+drift estimate is a signed 32-bit number in units of 2^-24 sample.
+
+Data flow
+---------
+
+Capture and sample buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``phy_capture`` registers ``phy_data`` and ``phy_valid`` on every rising edge
+of clk_half, with no enable. A word whose valid bit is 0 is neither written nor
+correlated, and the stream simply pauses. Valid words are numbered in arrival
+order from the last reset of the clk_half domain. Sample ``j`` of a word
+(``phy_data[8j+7:8j]``) is earlier in time than sample ``j+1``.
+
+``sample_buffer`` holds the last 128 rows of 32 samples in four banks of
+128 x 64 bits. Bank ``b`` holds samples ``8b`` to ``8b+7`` of each row. The
+write row pointer advances by one for every valid word, modulo 128, so the
+sample address of sample ``j`` of word ``n`` is ``(32n + j) mod 4096``. The
+banks are written on clk_half and read on clk_core.
+
+Correlator and peak search
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The training pattern is ``W = CORR_WINDOW`` sign bits ``t[0]`` to ``t[W-1]``,
+held in the TRAINING registers, with ``t[0]`` the earliest sample. The
+correlation at sample address ``p`` counts the matches between the stored
+pattern and the signs of the ``W`` samples that end at ``p``::
+
+    C(p) = sum over i = 0 .. W-1 of [ sign(x[p - W + 1 + i]) == t[i] ]
+
+The sign history of the last ``W + 31`` samples sits beside ``phy_capture``
+and shifts with every valid word. The clk_half domain reset clears it, so a
+sample from before that reset reads as positive. ``correlator`` computes
+``C(p)`` for all 32 sample positions of each valid word. It runs only while the
+block is searching (ACQ_ENABLE is 1 and the block is not locked), and its clock
+is gated otherwise.
+
+``peak_search`` finds the first word ``n`` that holds a position with
+``C(p) >= ACQ_THRESHOLD``. It then takes the maximum of ``C`` over the 544
+positions ``32n`` to ``32n + 543`` (17 words), the earliest position on a tie.
+The boundary is ``p_max - W + 1``, the first sample of the matched pattern,
+which is the first body sample of the training symbol. The block is then
+locked, and the correlator stops.
+
+Window controller
+~~~~~~~~~~~~~~~~~
+
+``window_ctrl`` cuts one window for every symbol after lock. The first window
+starts at the boundary, so the training symbol itself is the first window.
+Window ``k+1`` starts at ``s[k+1] = s[k] + 544 + slip[k+1]`` (modulo 4096),
+where ``slip`` is +1, 0 or -1.
+
+A window is 32 consecutive beats on ``fft_tx``. Beat ``b`` of window ``k``
+carries samples ``s[k] + 16b`` to ``s[k] + 16b + 15``. The read address is
+formed in one core cycle from registers: the window pointer plus the window's
+own slip gives the sample address ``a``, its upper bits give the group
+``g = a >> 3`` and the row ``g >> 2``, and bank ``i`` reads row ``(g >> 2) + 1``
+when ``i < (g mod 4)`` and row ``g >> 2`` otherwise. ``read_align`` takes the
+three or four bank words as one run of 32 samples that starts at group ``g``
+and keeps samples ``a mod 8`` to ``a mod 8 + 15`` of it.
+
+Window starts are scheduled in core cycles. The spacing from the start of
+window ``k`` to the start of window ``k+1`` is:
+
+* 33 cycles while catching up after lock, which lasts until the first window
+  start at which the lag is below 112 samples,
+* otherwise 34 cycles, or 35 when the slip accumulator reaches +16 and 33 when
+  it reaches -16, after which the accumulator returns to 0.
+
+The slip accumulator adds each window's slip at its start. The lag at a window
+start is the number of samples written into the buffer up to that core cycle,
+counted in steps of 16 by the core cycle's position in the clk_half cycle, less
+the window's start address. The write pointer is only checked against the
+schedule: a lag below 80 samples or above 3968 samples at a window start sets
+the sticky LAG_ERROR status bit. After acquisition the first window lies about
+700 samples behind the writer, so the catch-up takes about 40 windows. In steady
+state the lag stays between 81 and 127 samples, so the reader never comes within
+two rows of the writer and no macro ever reads and writes one row at once.
+
+The tag of a window is ``{direction, slip, sequence[1:0]}``. Sequence counts
+windows modulo 4 and is never reset by a lock. Slip is 1 on the first window
+taken after a slip, and direction is 0 when that window moved one sample later
+(``slip = +1``) and 1 when it moved one sample earlier.
+
+Slip transfer
+~~~~~~~~~~~~~
+
+``pilot_est`` signals a slip decision by toggling a register in the clk_qtr
+domain, together with the direction. The core domain compares the toggle with
+its own copy and turns each change into a one-cycle event, which sets the
+pending slip within two core cycles of the toggle. The pending slip is folded
+into the window's own slip register only at a window's first beat, and that
+value serves all 32 beats, so a window never slips in its middle. At the same
+moment the core domain sets SLIP_IN_FLIGHT and records the window's sequence
+number. The flag clears when the pilot estimator delivers its result for the
+slip-tagged symbol. While the flag is set, the estimator decides no new slip.
+Both the toggle and its core copy are reset only by the block reset, so a loop
+restart never creates a slip.
+
+A slip event is dropped while the block is unlocked or while a restart of the
+loop after a lock is still pending (see below), because the decision then
+belongs to windows of an older boundary.
+
+FFT return and tone hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fft_rx`` registers the return bus at the east edge and decodes the beat type.
+A type 1 beat opens a symbol with tone beat 0 and takes the symbol's tag. Each
+following type 0 beat is the next tone beat, and the symbol is complete after
+its 32nd tone beat. Beat ``b`` carries tones ``8b`` to ``8b + 7``. Tone beats of
+one symbol may have gaps. A type 0 beat with no open symbol is dropped and sets
+FRAME_ERROR. A type 1 beat while a symbol is open discards the open symbol
+(its slot is never read and its pilots are never taken) and sets FRAME_ERROR.
+Type 2 and 3 beats are register accesses (:doc:`interface`).
+
+``tone_hold`` writes tone beat ``b`` of a symbol with sequence ``q`` into row
+``32q + b`` of its three banks (8 tones of 24 bits per row), so there are four
+symbol slots. It also captures the eight pilots. The pilot set (PILOT_TONES_0
+and PILOT_TONES_1) is latched at each type 1 beat. Pilot ``i`` with tone index
+``k[i]`` is captured from beat ``k[i] >> 3``, tone ``k[i] mod 8``, together with
+its index. Captured pilots go into one of two pilot banks chosen by
+``sequence[0]``, together with the tag's slip and direction bits, the sequence
+and the restart mark. When the symbol is complete, the bank's ready flag is
+set. The flag stays set until the clk_qtr domain acknowledges it, and a symbol
+whose bank is still ready is not captured and sets PILOT_OVERRUN. With the
+rates above this never happens.
+
+The first window after every lock carries the restart mark: the first complete
+symbol with that window's sequence number marks its pilot bank, and until the
+estimator has delivered the result for that symbol a restart is pending.
+
+Pilot estimator and drift loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pilot_est`` runs on clk_qtr. It takes a ready pilot bank, acknowledges it and
+computes, for symbol ``m``:
+
+1. The phase ``theta[i]`` of each pilot by the vectoring CORDIC below.
+2. If the bank carries the restart mark, or this is the first bank since the
+   clk_qtr domain left reset: ``theta_ref[i] = theta[i]``, ``tau = 0``,
+   ``rho = 0``, ``R = 0``, and the result is delivered with ``load = 1``.
+   Steps 3 to 8 are skipped.
+3. If the bank is slip-tagged with ``s`` (+1 or -1): ``tau = tau - s * 2^24``.
+4. ``R_prior = (tau + 2^16) >>> 17``.
+5. Residual of each pilot, taken as a signed 16-bit number:
+   ``r[i] = (theta[i] + k[i] * R_prior - theta_ref[i]) mod 2^16``.
+6. Error: ``e = -(sum over i of k[i] * r[i])``, 32-bit signed.
+7. Loop update, 32-bit two's complement with arithmetic shifts:
+   ``rho = rho + (e >>> KI_SHIFT)``, then ``tau = tau + rho + (e >>> KP_SHIFT)``.
+8. ``R = ((tau + 2^16) >>> 17) mod 2^16``. The result is delivered with
+   ``load = 1`` when the bank is slip-tagged and ``load = 0`` otherwise.
+9. Slip decision, only after step 8 and only if SLIP_IN_FLIGHT is 0: a slip of
+   +1 if ``tau >= 2^24``, of -1 if ``tau <= -2^24``.
+
+The tone index of each pilot comes from its bank, and the loop gains are
+latched when the bank is taken, so the capture and the estimate of one symbol
+always use one pilot set. ``R`` is the predicted timing offset in units of
+1/128 sample, which is the phase in LSBs that tone 1 must be turned by. The
+result (``R``, ``load``, sequence and slip bit) reaches the core domain no later
+than 40 core cycles after the symbol's last tone beat at the ``fft_rx`` port.
+DRIFT reads ``tau``.
+
+Vectoring CORDIC, bit-exact. Input ``(I, Q)`` of 12 bits. If ``I < 0`` then
+``x = -I``, ``y = -Q``, ``z = 32768``, else ``x = I``, ``y = Q``, ``z = 0``.
+``x`` and ``y`` are 14-bit signed. For ``i = 0`` to 13: if ``y >= 0`` then
+``x = x + (y >>> i)``, ``y = y - (x >>> i)``, ``z = z + A[i]``, otherwise
+``x = x - (y >>> i)``, ``y = y + (x >>> i)``, ``z = z - A[i]``, where both
+right-hand sides use the values before the step. ``theta = z mod 2^16``. The
+angle table is::
+
+    A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+``phase_acc`` keeps the phase of every tone in two pages of 32 rows across two
+64 x 64 banks (bank 0 holds tones ``8b`` to ``8b+3`` of row ``b``, bank 1 tones
+``8b+4`` to ``8b+7``, 16 bits each). Each symbol is read from one page and
+written to the other, and the pages swap every symbol, so a bank never reads
+and writes one row at once. The phase applied to tone ``k`` of symbol ``m`` is
+always ``k * R_applied mod 2^16``:
+
+* When the estimator's result for symbol ``m`` has arrived, ``R_applied``
+  takes its ``R``. The phase is loaded as ``k * R`` when the result's ``load``
+  is 1 or the page is not valid, and is otherwise
+  ``previous + k * (R - R_applied)`` with the old ``R_applied``.
+* When no result for symbol ``m`` has arrived, ``R_applied`` is kept. The phase
+  is the previous one, or ``k * R_applied`` when the page is not valid.
+
+Either way the page is valid afterwards. It is not valid after the block
+reset, so the contents of the macros at power-up are never used. A result has
+arrived for symbol ``m`` when one with ``m``'s sequence number reached the core
+domain after the previous readout began. ``k * step`` is built by
+adding ``8 * step`` from beat to beat, with lane ``j`` starting at ``j * step``.
+
+CORDIC lanes and equalizer output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout of each complete symbol starts exactly 48 core cycles after its
+last tone beat at the ``fft_rx`` port. For 32 consecutive cycles ``tone_hold``
+reads one row, ``phase_acc`` supplies the eight phases, and eight
+``cordic_lane`` instances each rotate one tone by ``+phase``. The first beat
+of a symbol leaves on ``eq`` exactly 60 core cycles after the symbol's last tone
+beat at the ``fft_rx`` port, and the 32 beats are consecutive, so the
+equalizer bus repeats the FFT return cadence with at least one idle cycle
+between symbols. A slot is free 21 cycles before it is needed again at the
+fastest cadence of 33 cycles.
+
+Rotation CORDIC, bit-exact. Input tone ``(I, Q)`` of 12 bits and phase ``p`` of
+16 bits. The quadrant ``p[15:14]`` is removed first: 0 gives ``(I, Q)``,
+1 gives ``(-Q, I)``, 2 gives ``(-I, -Q)`` and 3 gives ``(Q, -I)``. ``x`` and
+``y`` are 16-bit signed with two fraction bits (the value shifted left by 2)
+and ``z = p[13:0]`` as a signed 16-bit number. For ``i = 0`` to 13: if
+``z >= 0`` then ``x = x - (y >>> i)``, ``y = y + (x >>> i)``, ``z = z - A[i]``,
+otherwise ``x = x + (y >>> i)``, ``y = y - (x >>> i)``, ``z = z + A[i]``. The
+gain is corrected by ``(v * 2487 + 2^13) >>> 14`` for ``v = x`` and ``v = y``,
+and the result is saturated to [-2048, 2047].
+
+Configuration
+~~~~~~~~~~~~~
+
+Register writes and reads arrive as type 2 and 3 beats on the FFT return bus,
+at most one per cycle. ``config_regs`` holds the registers and a 4-entry read
+response queue. Responses leave in idle cycles of the equalizer bus, and a tone
+beat always wins. A read that meets a full queue is dropped and sets
+READ_DROPPED. Controls act at once. A setting that one unit uses applies at
+that unit's next symbol, and the acquisition settings apply at once while the
+block is not locked.
+
+Throughput
+----------
+
+In steady state the block delivers one symbol every 34 core cycles on both
+buses, whatever ``CORR_WINDOW`` is. The testbench's workload run measures it
+over 64 symbols and prints ``FIGURE cycles_per_symbol``.
+
+Clocking
+--------
+
+=========  ====================  ==========  ===========  =========  ========
+Clock      Source                Period      Setup unc.   Hold unc.  Mode
+=========  ====================  ==========  ===========  =========  ========
+clk_core   port                  909.09 ps   27.27 ps     8 ps       func
+clk_half   divide by 2 on block  1818.18 ps  54.55 ps     8 ps       func
+clk_qtr    divide by 4 on block  3636.36 ps  109.09 ps    8 ps       func
+scan_clk   port                  10 ns       300 ps       8 ps       shift
+=========  ====================  ==========  ===========  =========  ========
+
+``clock_reset`` holds the clock structure. ``clk_core`` passes a
+``clock_mux`` that selects ``scan_clk`` when ``scan_mode`` is 1, and the mux
+output is the root of the core domain. Two divider registers on that root make
+clk_half and clk_qtr. Each drives a ``clock_buffer``, where its generated clock
+is defined, and then its own ``clock_mux``. The divider registers are the only
+registers without scan.
+
+The half divider toggles on every core edge. The quarter divider toggles on
+every core edge at which the half divider rises, so every rising edge of
+clk_qtr is a rising edge of clk_half and of clk_core. The three ratio clocks
+are timed as synchronous in both directions, so a crossing has one core period
+unless a multicycle path with a written reason and a testbench assertion gives
+it more. There are no false paths between them.
+
+``phy_phase`` is a core register at the south pins that is 1 in each core cycle
+that begins with a rising edge of clk_half. The PHY launches each 32-sample word
+at the end of a core cycle in which ``phy_phase`` is 0, which is a rising edge
+of clk_half.
+
+Unit clock gates sit at the top of the correlator, the CORDIC lanes and phase
+update, the pilot estimator, the configuration registers and the pilot
+capture. Their test enable is ``scan_en``, and each enable is forced on while
+its domain is in reset, because a synchronous reset cannot reach registers
+behind a closed gate.
+
+Resets
+------
+
+``rst_n`` is synchronous to clk_core and active low. It is registered once in
+``clock_reset``. While the registered value is 0, both dividers are held at 0,
+``phy_phase`` is 0 and all three domain resets are asserted. At the first core
+edge after the registered ``rst_n`` is 1, clk_half and clk_qtr rise together
+and ``phy_phase`` becomes 1. All three domain resets stay asserted with every
+clock running, and every domain sees them released for the first time at the
+core edge 16 core cycles later, which is a rising edge of clk_qtr. From that
+edge on every port accepts transfers. There are no asynchronous resets.
+
+========================  =====================  =================================================
+Reset                     Cause                  Effect
+========================  =====================  =================================================
+block reset               ``rst_n`` low          every register, every status bit, all settings
+clk_half domain reset     REACQUIRE, or block    capture, write pointer, correlator and peak
+                                                 search. The lock is lost.
+clk_qtr domain reset      LOOP_RESTART, or       estimator state and pipeline. The slip toggle
+                          block                  is kept.
+========================  =====================  =================================================
+
+REACQUIRE and LOOP_RESTART are pulses that the sequencer stretches to exactly
+two cycles of the domain's clock. REACQUIRE acts at once. PHY words presented
+while the clk_half domain is in reset are not captured, and the write pointer
+restarts at row 0. The core domain sees the lock drop: a window that has
+already started sends all 32 beats with its tag (its later beats may hold stale
+samples), no further window starts, a pending slip that no window has taken is
+cancelled and SLIP_IN_FLIGHT clears in the same cycle. With ACQ_ENABLE still 1
+the search starts again. Symbols already in the FFT come back, are rotated as
+usual and are followed by the new lock's windows, whose first symbol restarts
+the loop.
+
+LOOP_RESTART waits while SLIP_IN_FLIGHT is 1 and then acts. A pilot bank that
+the estimator had taken but not finished gets no result, so that symbol keeps
+the previous rotation. The first bank after the restart becomes the new
+reference.
+
+The core domain is reset only by the block reset. No unit accepts a transfer
+while the logic behind it is in reset: PHY words are ignored while the clk_half
+domain is in reset, and the return bus is ignored while the core domain is.
+
+Floorplan
+---------
+
+::
+
+                        north: eq_data, eq_index, eq_valid
+      +-----------------------------------------------------------------------+
+      |     | CORDIC lanes 7 .. 0 with output registers under the north pins  |
+      |scan |                                   [phase acc x2]  [tone hold x3] | <- fft_rx
+      |pins |  ================== 192-bit tone bus, east to west ============= |
+      |west |  pilot_est (clk_qtr)        window_ctrl, read_align              |
+      |     |  correlator (clk_half)                     [sample buffer x4]    | -> fft_tx
+      |     |  phy_capture and sign history along the south edge              |
+      +-----------------------------------------------------------------------+
+                     south: phy_data, phy_valid, clk_core and rst_n at centre
+
+Samples enter at the south and tones leave at the north, so the acquisition
+path fills the lower half and the tone path the upper half. Every macro has
+its pins on one long edge (M4) and is turned so that the pins face the logic it
+serves, with a channel of at least 6 um in front of them for hold buffers.
+``fft_tx`` leaves on the lower half of the east edge and ``fft_rx`` enters on
+the upper half. The scan ports are on the west edge.
+
+The chip top reserves one third of the M7 tracks over the block for its channel
+spine. The block blocks M7 in north to south stripes 16 tracks wide in every 48
+tracks (a period of 3.072 um), aligned to the track grid, and keeps its own M7
+signal and supply wires out of them. The grid uses M1 and M2 rails, M5 and M6
+straps and M7 straps between the stripes, with the supply pins on M7.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The planned logic is about 50,000 cells at about 0.12 um2 each, 6,000 um2.
+Scan, clock tree and repair add about 20%, and hold buffers at the SRAM inputs
+about 400 um2, which gives 7,600 um2 of standard cells. The nine macros cover
+2,434 um2 by their LEF outlines (seven of 8.36 x 33.6 um and two of
+8.36 x 28 um). At 54% utilization the core is 18,600 um2, which at 1.6:1 is
+about 173 x 108 um. The outline is fixed at RTL freeze from the cell area of
+that run.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers.
+
+===========  ========  ======  ========  ==============================================
+Ports        Clock     Period  Delay     Left inside the block (setup)
+===========  ========  ======  ========  ==============================================
+phy_*        clk_half  1818    in 820    1818 - 820 - 55 = 943 ps to the input register
+fft_rx_*     clk_core  909     in 410    909 - 410 - 27 = 472 ps to the input register
+fft_tx_*     clk_core  909     out 365   909 - 365 - 27 = 517 ps from the output register
+eq_*         clk_core  909     out 455   909 - 455 - 27 = 427 ps from the output register
+rst_n        clk_core  909     in 450    432 ps to the reset register
+phy_phase    clk_core  909     out 450   432 ps from its register
+scan_in      scan_clk  10000   in 3000   6700 ps
+scan_out     scan_clk  10000   out 3000  6700 ps
+scan_en      scan_clk  10000   in 3000   6700 ps to every scan register
+===========  ========  ======  ========  ==============================================
+
+Every port has its own register next to its pins and no gate that a register
+path shares. The neighbours are modelled by a BUFx4 driver on every input but
+the PHY's and a load of 4 fF on every output (a mid-size input pin and a few
+microns of wire). The PHY's driver is weaker, so that the port sees a
+transition of at least 60 ps at the slow corner with its own load. A project
+script measures it.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The insertion delay limits are 350 ps on clk_core and 420 ps through a
+divider, and the skew limit is 80 ps within each domain and across every core to
+divided crossing. Every sink of all three domains is built to one latency
+target of about 320 ps at the slow corner. The divider register, its clock
+buffer and its clock mux put the divided roots about 145 ps behind the core
+root, so the divided trees are built that much shorter.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2.5% of each rail at the power corner, with 3 mW for each 128 x 64
+macro and 2 mW for each 64 x 64 macro. The block is a single level, so the
+2.5% is its own, measured from its M7 supply pins fed where the top's M8 straps
+cross them. The top's drop to those pins is the top's own budget.
+
+Test
+----
+
+Every register except the two dividers is a scan register, and the chains
+stay within one clock domain, so no chain crosses between trees and no lockup
+latch is needed. There are 24 chains. Each domain gets as many chains as a
+common maximum length requires, chains within a domain are balanced to one
+register, and the chains are ordered by placement. ASAP7 scan registers have
+only an inverted output, so each chain inverts at every stage. In shift mode
+``scan_mode`` and ``scan_en`` are 1, all three clock muxes select ``scan_clk``,
+and the functional outputs are timed against ``scan_clk``.
