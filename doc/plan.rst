@@ -123,7 +123,8 @@ state the lag stays between 81 and 127 samples, so the reader never comes within
 two rows of the writer and no macro ever reads and writes one row at once.
 
 The tag of a window is ``{direction, slip, sequence[1:0]}``. Sequence counts
-windows modulo 4 and is never reset by a lock. Slip is 1 on the first window
+windows modulo 4, is 0 for the first window after the block reset and is never
+reset by a lock. Slip is 1 on the first window
 taken after a slip, and direction is 0 when that window moved one sample later
 (``slip = +1``) and 1 when it moved one sample earlier.
 
@@ -195,7 +196,9 @@ computes, for symbol ``m``:
 8. ``R = ((tau + 2^16) >>> 17) mod 2^16``. The result is delivered with
    ``load = 1`` when the bank is slip-tagged and ``load = 0`` otherwise.
 9. Slip decision, only after step 8 and only if SLIP_IN_FLIGHT is 0: a slip of
-   +1 if ``tau >= 2^24``, of -1 if ``tau <= -2^24``.
+   +1 if ``tau >= 2^24``, of -1 if ``tau <= -2^24``. The slip-tagged symbol
+   itself never decides a slip, because SLIP_IN_FLIGHT clears only when its
+   result is delivered.
 
 The tone index of each pilot comes from its bank, and the loop gains are
 latched when the bank is taken, so the capture and the estimate of one symbol

@@ -1,0 +1,195 @@
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import str_model as model
+
+CASES = os.path.join(ROOT, "tests", "cases")
+STREAMS = ("nodrift", "drift_later", "drift_earlier")
+LSB_PER_RADIAN = model.PHASE_TURN / (2 * math.pi)
+
+failures = []
+passes = []
+
+
+def check(name, condition, detail=""):
+    if condition:
+        passes.append(name)
+        print("ok    %s %s" % (name, detail))
+    else:
+        failures.append(name)
+        print("FAIL  %s %s" % (name, detail))
+
+
+def angle_error(phase, reference):
+    return (np.asarray(phase) - reference + 32768) % model.PHASE_TURN - 32768
+
+
+def grid(step):
+    values = np.arange(-2048, 2048, step, dtype=np.int64)
+    i_value, q_value = np.meshgrid(values, values)
+    return i_value.ravel(), q_value.ravel()
+
+
+# cordic units
+
+def check_vectoring():
+    # the 14-bit datapath has no fraction bits, so the error grows as the input shrinks
+    i_value, q_value = grid(5)
+    keep = (i_value != 0) | (q_value != 0)
+    i_value, q_value = i_value[keep], q_value[keep]
+    magnitude = np.hypot(i_value, q_value)
+    reference = np.arctan2(q_value, i_value) * LSB_PER_RADIAN
+    error = np.abs(angle_error(model.vectoring_cordic(i_value, q_value), reference))
+    bound = 4 + 5 * LSB_PER_RADIAN / magnitude
+    large = magnitude >= 1024
+    check("vectoring_cordic_error", np.all(error <= bound),
+          "max %.1f LSB, %.1f LSB at magnitude 1024 and above, %d points" % (
+              error.max(), error[large].max(), len(error)))
+
+
+def check_rotation():
+    i_value, q_value = grid(3)
+    i_out, q_out = model.rotation_cordic(i_value, q_value, 0)
+    worst = max(np.abs(i_out - i_value).max(), np.abs(q_out - q_value).max())
+    check("rotation_phase_0", worst <= 1, "max %d LSB" % worst)
+
+    quarter = [(i_value, q_value), (-q_value, i_value), (-i_value, -q_value), (q_value, -i_value)]
+    worst = 0
+    for turn, (i_exact, q_exact) in enumerate(quarter):
+        i_out, q_out = model.rotation_cordic(i_value, q_value, 16384 * turn)
+        i_exact = np.clip(i_exact, -2048, 2047)
+        q_exact = np.clip(q_exact, -2048, 2047)
+        worst = max(worst, np.abs(i_out - i_exact).max(), np.abs(q_out - q_exact).max())
+    check("rotation_quarter_turns", worst <= 1, "max %d LSB" % worst)
+
+    rng = np.random.default_rng(5)
+    magnitude = rng.uniform(400, 1400, 20000)
+    angle = rng.uniform(0, 2 * math.pi, 20000)
+    phase = rng.integers(0, model.PHASE_TURN, 20000)
+    i_value = np.round(magnitude * np.cos(angle)).astype(np.int64)
+    q_value = np.round(magnitude * np.sin(angle)).astype(np.int64)
+    i_out, q_out = model.rotation_cordic(i_value, q_value, phase)
+    turn = phase / LSB_PER_RADIAN
+    i_exact = i_value * np.cos(turn) - q_value * np.sin(turn)
+    q_exact = i_value * np.sin(turn) + q_value * np.cos(turn)
+    worst = max(np.abs(i_out - i_exact).max(), np.abs(q_out - q_exact).max())
+    check("rotation_any_phase", worst <= 2, "max %.2f LSB from the exact rotation" % worst)
+
+
+def check_estimator():
+    tones = [20, 50, 80, 110, 140, 170, 200, 230]
+    late = 0.5
+    pilots_at = lambda offset: [
+        (int(round(700 * math.cos(2 * math.pi * k * offset / model.BODY + 0.3))),
+         int(round(700 * math.sin(2 * math.pi * k * offset / model.BODY + 0.3)))) for k in tones]
+    estimator = model.PilotEstimator()
+    first = estimator.step(pilots_at(0), tones, 1, 3, restart=True)
+    for _ in range(30):
+        result = estimator.step(pilots_at(late), tones, 1, 3)
+    target = -late * model.ONE_SAMPLE
+    check("estimator_restart", first.offset == 0 and first.load == 1 and first.tau == 0)
+    check("estimator_late_window", abs(result.tau - target) < 0.01 * model.ONE_SAMPLE,
+          "tau %.4f sample for a window %.1f sample late" % (result.tau / model.ONE_SAMPLE, late))
+
+
+# generated cases
+
+def check_twiddle():
+    words = model.read_hex(os.path.join(CASES, "twiddle.hex"))
+    cosine, sine = model.twiddle_tables()
+    expected = [((c & 0xFFFF) << 16) | (s & 0xFFFF) for c, s in zip(cosine, sine)]
+    check("twiddle_table", words == expected, "%d words" % len(words))
+
+
+def load_case(name, perturb):
+    params = model.read_hex(os.path.join(CASES, name + ".params.hex"))
+    words = model.read_hex(os.path.join(CASES, name + ".phy.hex"))
+    samples = model.words_to_samples(words)
+    if perturb == "boundary" and name == "drift_later":
+        params[1] += 1
+    if perturb == "stream" and name == "drift_earlier":
+        samples = np.concatenate([[0], samples[:-1]])
+    return params, words, samples
+
+
+def check_stream(name, perturb):
+    params, words, samples = load_case(name, perturb)
+    settings = model.settings_from_params(params)
+    data_symbols = params[6]
+    ppm = model.wrap(params[9], 32)
+    check(name + "_word_count", params[0] == len(words), "%d words" % len(words))
+
+    run = model.run_chain(samples, settings, window_count=data_symbols + 1)
+    lock = run["lock"]
+    if lock is None:
+        check(name + "_lock", False, "no lock")
+        return
+    corr = run["corr"]
+    away = corr.copy()
+    away[max(0, lock["position"] - 4):lock["position"] + 5] = -1
+    check(name + "_boundary", lock["boundary"] == params[1],
+          "boundary %d, expected %d" % (lock["boundary"], params[1]))
+    check(name + "_threshold", away.max() < settings.threshold <= lock["peak"],
+          "peak %d, threshold %d, largest elsewhere %d" % (lock["peak"], settings.threshold, away.max()))
+
+    windows = run["windows"]
+    check(name + "_windows", len(windows) == data_symbols + 1, "%d windows" % len(windows))
+    spacing = all(b.start - a.start == model.SYMBOL + b.slip for a, b in zip(windows, windows[1:]))
+    tags = all(w.tag == ((w.slip < 0) << 3 | (w.slip != 0) << 2 | (w.index & 3)) for w in windows)
+    check(name + "_window_cutting", spacing and tags)
+
+    later = sum(1 for w in windows if w.slip > 0)
+    earlier = sum(1 for w in windows if w.slip < 0)
+    check(name + "_slip_count", (later, earlier) == (params[7], params[8]),
+          "later %d earlier %d, expected %d %d" % (later, earlier, params[7], params[8]))
+    if ppm == 0:
+        direction = later == 0 and earlier == 0
+    elif ppm > 0:
+        direction = later > 0 and earlier == 0
+    else:
+        direction = earlier > 0 and later == 0
+    check(name + "_slip_direction", direction, "%d ppm" % ppm)
+
+    moved = 0
+    worst = 0.0
+    for window in windows:
+        moved += window.slip
+        offset = model.SYMBOL * window.index * ppm * 1e-6 - moved
+        worst = max(worst, abs(window.tau / model.ONE_SAMPLE - offset))
+    check(name + "_tracking", worst < 0.25, "max |tau - true offset| %.3f sample" % worst)
+
+    if name == "nodrift":
+        expected = model.read_hex(os.path.join(CASES, "nodrift.eq.hex"))
+        if perturb == "eq":
+            expected[1000] ^= 1 << 100
+        produced = [beat for window in windows for beat in window.eq_beats]
+        mismatch = [n for n, (a, b) in enumerate(zip(produced, expected)) if a != b]
+        check("nodrift_equalizer", len(produced) == len(expected) and not mismatch,
+              "%d beats, %d differ%s" % (len(expected), len(mismatch),
+                                         ", first at beat %d" % mismatch[0] if mismatch else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--perturb", choices=("boundary", "stream", "eq"))
+    options = parser.parse_args()
+
+    check_vectoring()
+    check_rotation()
+    check_estimator()
+    check_twiddle()
+    for name in STREAMS:
+        check_stream(name, options.perturb)
+
+    print("%d checks, %d failed" % (len(passes) + len(failures), len(failures)))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
