@@ -134,11 +134,11 @@ Slip transfer
 ``pilot_est`` signals a slip decision by toggling a register in the clk_qtr
 domain, together with the direction. The core domain compares the toggle with
 its own copy and turns each change into a one-cycle event, which sets the
-pending slip within two core cycles of the toggle. The pending slip is folded
-into the window's own slip register only at a window's first beat, and that
-value serves all 32 beats, so a window never slips in its middle. At the same
-moment the core domain sets SLIP_IN_FLIGHT and records the window's sequence
-number. The flag clears when the pilot estimator delivers its result for the
+pending slip within two core cycles of the toggle. The same event sets
+SLIP_IN_FLIGHT, so the estimator sees it before it can measure another symbol.
+The pending slip is folded into the window's own slip register only at a
+window's first beat, and that value serves all 32 beats, so a window never
+slips in its middle. The core domain records that window's sequence number. The flag clears when the pilot estimator delivers its result for the
 slip-tagged symbol. While the flag is set, the estimator decides no new slip.
 Both the toggle and its core copy are reset only by the block reset, so a loop
 restart never creates a slip.
@@ -206,6 +206,9 @@ always use one pilot set. ``R`` is the predicted timing offset in units of
 1/128 sample, which is the phase in LSBs that tone 1 must be turned by. The
 result (``R``, ``load``, sequence and slip bit) reaches the core domain no later
 than 40 core cycles after the symbol's last tone beat at the ``fft_rx`` port.
+The first bank after a loop restart may wait up to two clk_qtr cycles for the
+reset to end, so its result can take up to 44 cycles, still ahead of the
+readout at 48.
 DRIFT reads ``tau``.
 
 Vectoring CORDIC, bit-exact. Input ``(I, Q)`` of 12 bits. If ``I < 0`` then
@@ -307,6 +310,14 @@ clk_qtr is a rising edge of clk_half and of clk_core. The three ratio clocks
 are timed as synchronous in both directions, so a crossing has one core period
 unless a multicycle path with a written reason and a testbench assertion gives
 it more. There are no false paths between them.
+
+A core register that a divided domain reads changes only at core edges that
+are not rising edges of the reading clock. The register that feeds it loads
+one cycle later when needed. Such a crossing is then sampled the same way in
+zero-delay simulation, where a divided clock rises after the core registers
+have taken their new values, and in the hardware, where it rises with
+clk_core. This covers the domain resets, the acquisition settings and
+LOOP_GAIN, the pilot ready flags and SLIP_IN_FLIGHT.
 
 ``phy_phase`` is a core register at the south pins that is 1 in each core cycle
 that begins with a rising edge of clk_half. The PHY launches each 32-sample word
