@@ -112,7 +112,8 @@ window ``k`` to the start of window ``k+1`` is:
 * otherwise 34 cycles, or 35 when the slip accumulator reaches +16 and 33 when
   it reaches -16, after which the accumulator returns to 0.
 
-The slip accumulator adds each window's slip at its start. The lag at a window
+The slip accumulator adds each window's slip at its start. It is held at 0
+while catching up, because the catch-up itself absorbs those slips. The lag at a window
 start is the number of samples written into the buffer up to that core cycle,
 counted in steps of 16 by the core cycle's position in the clk_half cycle, less
 the window's start address. The write pointer is only checked against the
@@ -142,6 +143,10 @@ slips in its middle. The core domain records that window's sequence number. The 
 slip-tagged symbol. While the flag is set, the estimator decides no new slip.
 Both the toggle and its core copy are reset only by the block reset, so a loop
 restart never creates a slip.
+
+If the slip-tagged symbol is discarded by a framing error, its result never
+comes, and SLIP_IN_FLIGHT stays set until the next REACQUIRE. No further slip
+is decided until then.
 
 A slip event is dropped while the block is unlocked or while a restart of the
 loop after a lock is still pending (see below), because the decision then

@@ -1,0 +1,134 @@
+module clock_reset (
+  input  logic clk_core,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  input  logic rst_n,
+  input  logic reacquire,
+  input  logic loop_restart,
+  input  logic slip_in_flight,
+  output logic clk_core_root,
+  output logic clk_half_root,
+  output logic clk_qtr_root,
+  output logic rst_core,
+  output logic rst_half,
+  output logic rst_qtr,
+  output logic half_phase,
+  output logic phy_phase,
+  output logic restart_wait
+);
+
+  logic       rst_n_seen;
+  logic       half_divider;
+  logic       quarter_divider;
+  logic       half_clk;
+  logic       qtr_clk;
+  logic [3:0] release_count;
+  logic       block_reset;
+  logic [1:0] reacquire_count;
+  logic [2:0] restart_count;
+  logic       restart_start;
+
+  // core root
+  clock_mux u_core_mux (
+    .functional_clk (clk_core),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .clk            (clk_core_root)
+  );
+
+  always_ff @(posedge clk_core_root) begin
+    rst_n_seen <= rst_n;
+  end
+
+  // dividers
+  always_ff @(posedge clk_core_root) begin
+    if (!rst_n_seen) begin
+      half_divider <= 1'b0;
+      quarter_divider <= 1'b0;
+    end else begin
+      half_divider <= ~half_divider;
+      if (!half_divider) begin
+        quarter_divider <= ~quarter_divider;
+      end
+    end
+  end
+
+  clock_buffer u_half_buf (
+    .clk_in (half_divider),
+    .clk    (half_clk)
+  );
+
+  clock_buffer u_qtr_buf (
+    .clk_in (quarter_divider),
+    .clk    (qtr_clk)
+  );
+
+  clock_mux u_half_mux (
+    .functional_clk (half_clk),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .clk            (clk_half_root)
+  );
+
+  clock_mux u_qtr_mux (
+    .functional_clk (qtr_clk),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .clk            (clk_qtr_root)
+  );
+
+  // phase of the half clock
+  // Each copy toggles on its own output like the half divider, so that
+  // synthesis keeps the pin copy, the window controller copy and the divider
+  // as three registers.
+  always_ff @(posedge clk_core_root) begin
+    half_phase <= rst_n_seen & ~half_phase;
+    phy_phase <= rst_n_seen & ~phy_phase;
+  end
+
+  // block reset release
+  // The resets fall at the 16th core edge after the dividers start, one
+  // cycle before the rising edge of clk_qtr where every domain first sees
+  // them low.
+  assign block_reset = ~rst_n_seen | (release_count != 4'd15);
+
+  always_ff @(posedge clk_core_root) begin
+    if (!rst_n_seen) begin
+      release_count <= 4'd0;
+    end else if (release_count != 4'd15) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  // domain resets
+  assign restart_start = (loop_restart | restart_wait) & ~slip_in_flight;
+
+  always_ff @(posedge clk_core_root) begin
+    if (block_reset) begin
+      reacquire_count <= 2'd0;
+      restart_count <= 3'd0;
+      restart_wait <= 1'b0;
+    end else begin
+      if (reacquire) begin
+        reacquire_count <= 2'd3;
+      end else if (reacquire_count != 2'd0) begin
+        reacquire_count <= reacquire_count - 2'd1;
+      end
+
+      if (restart_start) begin
+        restart_count <= 3'd7;
+      end else if (restart_count != 3'd0) begin
+        restart_count <= restart_count - 3'd1;
+      end
+
+      restart_wait <= (loop_restart | restart_wait) & slip_in_flight;
+    end
+  end
+
+  always_ff @(posedge clk_core_root) begin
+    rst_core <= block_reset;
+    rst_half <= block_reset | reacquire | (reacquire_count != 2'd0);
+    rst_qtr <= block_reset | restart_start | (restart_count != 3'd0);
+  end
+
+endmodule
