@@ -24,24 +24,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.90909, "target_ns": 0.90909},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.90909,
+      "target_ns": 0.90909
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "str_channel_tb",
-    "files": ["tb/str_channel_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/str_channel_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=drift_later",
+      "+test=drift_earlier",
+      "+test=block_reset",
+      "+test=reacquire",
+      "+test=loop_restart",
+      "+test=config",
+      "+test=cadence",
+      "+test=frames"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/str_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/str_channel.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_symbol", "claimed": 34},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/str_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": 34
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

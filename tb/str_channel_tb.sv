@@ -1,0 +1,1857 @@
+`timescale 1ns/1ps
+
+`include "str_reference.svh"
+
+module str_channel_tb;
+
+  localparam int NEVER = 32'h3fffffff;
+  localparam int WATCHDOG_CYCLES = 24000;
+  localparam int CORR_WINDOW = 128;
+
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h01;
+  localparam logic [7:0] ACQ_THRESHOLD = 8'h02;
+  localparam logic [7:0] BOUNDARY = 8'h03;
+  localparam logic [7:0] PILOT_TONES_0 = 8'h04;
+  localparam logic [7:0] PILOT_TONES_1 = 8'h05;
+  localparam logic [7:0] LOOP_GAIN = 8'h06;
+  localparam logic [7:0] DRIFT = 8'h07;
+  localparam logic [7:0] SLIP_COUNT = 8'h08;
+  localparam logic [7:0] TRAINING = 8'h10;
+
+  // ports
+  logic         clk_core = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [255:0] phy_data = '0;
+  logic         phy_valid = 1'b0;
+  logic         phy_phase;
+  logic [127:0] fft_tx_data;
+  logic [3:0]   fft_tx_tag;
+  logic         fft_tx_valid;
+  logic [191:0] fft_rx_data = '0;
+  logic [3:0]   fft_rx_tag = '0;
+  logic [1:0]   fft_rx_type = '0;
+  logic         fft_rx_valid = 1'b0;
+  logic [191:0] eq_data;
+  logic [8:0]   eq_index;
+  logic         eq_valid;
+  logic         scan_clk = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  str_channel dut (
+    .clk_core     (clk_core),
+    .rst_n        (rst_n),
+    .phy_data     (phy_data),
+    .phy_valid    (phy_valid),
+    .phy_phase    (phy_phase),
+    .fft_tx_data  (fft_tx_data),
+    .fft_tx_tag   (fft_tx_tag),
+    .fft_tx_valid (fft_tx_valid),
+    .fft_rx_data  (fft_rx_data),
+    .fft_rx_tag   (fft_rx_tag),
+    .fft_rx_type  (fft_rx_type),
+    .fft_rx_valid (fft_rx_valid),
+    .eq_data      (eq_data),
+    .eq_index     (eq_index),
+    .eq_valid     (eq_valid),
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // test inputs
+  logic [31:0]  twiddle [512];
+  logic [255:0] stream [4096];
+  logic [31:0]  params [32];
+  logic [191:0] eq_file [4096];
+  int           stream_words = 0;
+  int           boundary_sample = 0;
+  string        test_name = "workload";
+  string        case_name = "nodrift";
+  real          period_ns = 0.90909;
+
+  // run state
+  int           cycle = 0;
+  int           failures = 0;
+  int unsigned  random_state = 32'h5eed1234;
+  bit           finished = 0;
+
+  // reset timeline
+  int  reset_low = 0;
+  int  reset_high = -1;
+  int  phase_rise = -1;
+  int  blank_from = 2;
+  int  blank_until = 1;
+  int  quiet_from = 4;
+  bit  reset_request = 0;
+  int  reset_length = 0;
+  bit  previous_phase = 0;
+  int  era = 0;
+
+  // phy
+  int  play_start = -1;
+  int  play_word = -1;
+  bit  junk_valid = 0;
+  int  capture_cycle [8192];
+
+  // epochs: one per lock attempt, opened by a reset or REACQUIRE
+  int  epoch = 0;
+  int  epoch_era [64];
+  int  epoch_start [64];
+  int  epoch_training [64];
+  int  epoch_first_window [64];
+  int  epoch_end [64];
+  int  epoch_windows [64];
+  int  epoch_last_start [64];
+  int  epoch_position [64];
+  int  epoch_catchup [64];
+  int  epoch_catchup_end [64];
+  int  epoch_marked [64];
+  int  epoch_locked_before [64];
+  bit  mark_pending = 0;
+  logic [1:0] mark_sequence = '0;
+  int  slip_accumulator = 0;
+
+  // window monitor
+  bit         window_open = 0;
+  int         window_beats = 0;
+  logic [3:0] window_tag = '0;
+  Symbol      window_symbol;
+  int         window_position = 0;
+  int         last_window_end = -10;
+  bit         have_sequence = 0;
+  logic [1:0] last_sequence = '0;
+  int         previous_lag = 0;
+  int         previous_start = 0;
+
+  // symbols and slips of the era
+  Symbol symbols [$];
+  int    slip_start [$];
+  int    slip_symbol [$];
+  int    slip_direction [$];
+  int    slip_epoch [$];
+
+  // fft neighbour
+  Symbol fft_queue [$];
+  Symbol fft_current;
+  bit    fft_busy = 0;
+  bit    fft_open_aborted = 0;
+  int    fft_last_first = -1000;
+  int    fft_last_last = -1000;
+  int    slot_free [4];
+  int    fft_limit = NEVER;
+  bit    fft_stop = 0;
+  int    fft_hold_until = -1;
+  int    fft_start_hold_until = -1;
+  bit    hold_cycles [int];
+  int    fft_delay = 4;
+  bit    fft_varying = 0;
+  int    orphan_request = 0;
+  bit    idle_junk = 1;
+
+  // equalizer expectations
+  Symbol    eq_pending [$];
+  LoopState hypotheses [$];
+  int       last_eq_beat = -100;
+  int       eq_first [int];
+  int       eq_symbols_done = 0;
+  int       equalizer_checked = 0;
+
+  // register accesses
+  typedef struct {
+    bit          write;
+    bit          orphan;
+    logic [7:0]  address;
+    logic [31:0] value;
+    int          at;
+    int          id;
+  } access_t;
+
+  typedef struct {
+    logic [7:0]  address;
+    int          issue;
+    int          id;
+    bit          is_static;
+    logic [31:0] value;
+    bit          droppable;
+    int          drop_set;
+  } read_t;
+
+  typedef struct {
+    logic [7:0]  address;
+    int          issue;
+    int          response;
+    logic [31:0] data;
+  } response_t;
+
+  access_t     access_queue [$];
+  int          access_serial = 0;
+  read_t       outstanding [$];
+  response_t   deferred [$];
+  response_t   drift_reads [$];
+  logic [31:0] response_by_id [int];
+  int          read_every_idle = 0;
+  int          read_rotation = 0;
+  int          reads_answered = 0;
+  int          last_response = 0;
+  int          reads_dropped = 0;
+  int          reads_ignored = 0;
+
+  // register model
+  bit          model_acq_enable = 0;
+  logic [7:0]  model_threshold = 8'(7 * CORR_WINDOW / 8);
+  logic [31:0] model_pilots [2];
+  logic [4:0]  model_kp = 5'd8;
+  logic [4:0]  model_ki = 5'd16;
+  logic [31:0] model_training [4];
+
+  // status events: sticky sets and clears, restarts, reacquires
+  int dropped_set_low [$];
+  int dropped_set_high [$];
+  int dropped_clear [$];
+  int frame_set_low [$];
+  int frame_set_high [$];
+  int frame_clear [$];
+  int restart_write [$];
+  int restart_tagged [$];
+  bit restart_certain [$];
+  int reacquire_write [$];
+
+  // coverage of the runs
+  int first_phase_seen [4];
+  int last_phase_seen [4];
+  int fast_returns = 0;
+  int restart_wait_seen = 0;
+  int frame_discards = 0;
+
+  // basic helpers
+
+  task automatic begin_loop();
+    LoopState start;
+    start = new();
+    hypotheses.push_back(start);
+  endtask
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic logic [191:0] random_bus();
+    logic [191:0] value;
+    for (int i = 0; i < 6; i++) value[32*i +: 32] = random_next();
+    return value;
+  endfunction
+
+  task automatic fail(string message);
+    failures++;
+    $display("BENCH FAIL %s: cycle %0d: %s", test_name, cycle, message);
+    $error("%s", message);
+  endtask
+
+  function automatic logic [7:0] play_sample(int index);
+    int word;
+    if (index < 0) return 8'h00;
+    word = index / 32;
+    if (word >= stream_words) return 8'h00;
+    return stream[word][8*(index % 32) +: 8];
+  endfunction
+
+  function automatic logic [255:0] play_data(int word);
+    logic [255:0] value;
+    for (int j = 0; j < 32; j++) value[8*j +: 8] = play_sample(32 * word + j);
+    return value;
+  endfunction
+
+  function automatic int threshold_direction(int tau);
+    if (tau >= (1 << 24)) return 1;
+    if (tau <= -(1 << 24)) return -1;
+    return 0;
+  endfunction
+
+  // fft of one window, as the neighbour computes it
+  function automatic void transform(Symbol s);
+    longint sum_c, sum_s;
+    int index, sample, i_value, q_value;
+    for (int k = 0; k < 256; k++) begin
+      sum_c = 0;
+      sum_s = 0;
+      index = 0;
+      for (int n = 0; n < 512; n++) begin
+        sample = int'($signed(s.samples[n]));
+        sum_c += longint'(sample) * longint'($signed(twiddle[index][31:16]));
+        sum_s += longint'(sample) * longint'($signed(twiddle[index][15:0]));
+        index = (index + k) & 511;
+      end
+      i_value = saturate12((sum_c + 4096) >>> 13);
+      q_value = saturate12((-sum_s + 4096) >>> 13);
+      s.tones[k] = {q_value[11:0], i_value[11:0]};
+    end
+  endfunction
+
+  // core domain accepts a transfer presented in this cycle
+  function automatic bit core_running(int at);
+    return phase_rise >= 0 && reset_high > reset_low && at >= phase_rise + 15;
+  endfunction
+
+  // register model
+
+  function automatic bit static_register(logic [7:0] address, output logic [31:0] value);
+    value = '0;
+    case (address)
+      CONTROL: value = {31'b0, model_acq_enable};
+      STATUS, BOUNDARY, DRIFT, SLIP_COUNT: return 0;
+      ACQ_THRESHOLD: value = {24'b0, model_threshold};
+      PILOT_TONES_0: value = model_pilots[0];
+      PILOT_TONES_1: value = model_pilots[1];
+      LOOP_GAIN: value = {19'b0, model_ki, 3'b0, model_kp};
+      default: begin
+        if (address >= TRAINING && address < TRAINING + 4) value = model_training[address - TRAINING];
+      end
+    endcase
+    return 1;
+  endfunction
+
+  function automatic void reset_model();
+    model_acq_enable = 0;
+    model_threshold = 8'(7 * CORR_WINDOW / 8);
+    model_pilots[0] = '0;
+    model_pilots[1] = '0;
+    model_kp = 5'd8;
+    model_ki = 5'd16;
+    foreach (model_training[i]) model_training[i] = '0;
+  endfunction
+
+  // sticky bit at cycle c: 0, 1, or 2 for either
+  function automatic int sticky_at(ref int set_low [$], ref int set_high [$], ref int clears [$], input int c);
+    int last_clear, state;
+    bit any_one, any_either;
+    last_clear = -1000;
+    foreach (clears[i]) if (clears[i] < c && clears[i] > last_clear) last_clear = clears[i];
+    any_one = 0;
+    any_either = 0;
+    foreach (set_low[i]) begin
+      if (set_low[i] < 0 || set_low[i] > c) continue;
+      if (set_low[i] > last_clear + 2) begin
+        if (c <= set_high[i]) any_either = 1;
+        else any_one = 1;
+      end else if (set_high[i] >= last_clear - 2) begin
+        any_either = 1;
+      end else if (c <= last_clear + 1) begin
+        any_either = 1;
+      end
+    end
+    if (any_one) return 1;
+    if (any_either) return 2;
+    return 0;
+  endfunction
+
+  function automatic int epoch_at(int c);
+    int found;
+    found = 0;
+    for (int e = 0; e <= epoch; e++) if (epoch_start[e] <= c) found = e;
+    return found;
+  endfunction
+
+  // status at cycle c: value and the bits that may be either
+  function automatic void status_at(int c, output logic [31:0] value, output logic [31:0] either);
+    int e, state, last;
+    value = '0;
+    either = '0;
+    e = epoch_at(c);
+
+    // locked
+    if (e > 0 && epoch_era[e] == epoch_era[e - 1] && c <= epoch_start[e] + 6) either[0] = 1;
+    else if (epoch_first_window[e] >= 0 && c >= epoch_first_window[e]) value[0] = 1;
+    else if (epoch_training[e] >= 0 && c >= epoch_training[e]) either[0] = 1;
+
+    // slip in flight
+    foreach (slip_start[i]) begin
+      int start, end_write;
+      start = slip_start[i];
+      last = symbols[slip_symbol[i]].last_cycle;
+      end_write = epoch_end[slip_epoch[i]];
+      state = 0;
+      if (c >= start - 3 && c <= start + 2) state = 2;
+      else if (c > start + 2) begin
+        if (last < 0 || c < last) state = 1;
+        else if (c <= last + 42) state = 2;
+      end
+      if (end_write >= 0 && c >= end_write) state = (c <= end_write + 4 && state != 0) ? 2 : 0;
+      if (state == 1) value[1] = 1;
+      if (state == 2) either[1] = 1;
+    end
+
+    // restart wait
+    foreach (restart_write[i]) begin
+      int w;
+      w = restart_write[i];
+      if (c < w) continue;
+      state = 0;
+      if (restart_tagged[i] < 0) begin
+        if (c <= w + 3) state = 2;
+      end else begin
+        last = symbols[restart_tagged[i]].last_cycle;
+        if (restart_certain[i]) begin
+          if (c <= w + 1) state = 2;
+          else if (last < 0 || c < last) state = 1;
+          else if (c <= last + 46) state = 2;
+        end else if (last < 0 || c <= last + 46) begin
+          state = 2;
+        end
+      end
+      foreach (reacquire_write[j]) begin
+        if (reacquire_write[j] >= w && c >= reacquire_write[j] && state != 0) state = (c <= reacquire_write[j] + 6) ? 2 : 0;
+      end
+      if (state == 1) value[2] = 1;
+      if (state == 2) either[2] = 1;
+    end
+
+    // sticky bits
+    state = sticky_at(dropped_set_low, dropped_set_high, dropped_clear, c);
+    if (state == 1) value[8] = 1;
+    if (state == 2) either[8] = 1;
+    state = sticky_at(frame_set_low, frame_set_high, frame_clear, c);
+    if (state == 1) value[9] = 1;
+    if (state == 2) either[9] = 1;
+  endfunction
+
+  function automatic bit boundary_possible(int c, logic [31:0] data);
+    int e;
+    bit locked_before;
+    e = epoch_at(c);
+    if (data[31:12] != 0) return 0;
+    if (epoch_first_window[e] >= 0 && c >= epoch_first_window[e]) return data[11:0] == 12'(boundary_sample);
+    locked_before = epoch_locked_before[e];
+    if (!locked_before && (epoch_training[e] < 0 || c < epoch_training[e])) return data == 0;
+    return data == 0 || data[11:0] == 12'(boundary_sample);
+  endfunction
+
+  function automatic void slip_counts_at(int c, output int later, output int earlier, output int uncertain);
+    later = 0;
+    earlier = 0;
+    uncertain = 0;
+    foreach (slip_start[i]) begin
+      if (slip_start[i] + 3 < c) begin
+        if (slip_direction[i] > 0) later++;
+        else earlier++;
+      end else if (slip_start[i] - 3 <= c) begin
+        uncertain = slip_direction[i];
+      end
+    end
+  endfunction
+
+  // read checks
+
+  task automatic check_dynamic_read(response_t r);
+    logic [31:0] value, either, may_one, may_zero;
+    bit ok;
+    int later, earlier, uncertain;
+    case (r.address)
+      STATUS: begin
+        may_one = '0;
+        may_zero = '0;
+        for (int c = r.issue; c <= r.response + 4; c++) begin
+          status_at(c, value, either);
+          may_one |= value | either;
+          may_zero |= ~value | either;
+        end
+        may_one &= 32'h0000_0f07;
+        may_zero |= ~32'h0000_0f07;
+        if ((r.data & ~may_one) != 0 || (~r.data & ~may_zero) != 0)
+          fail($sformatf("STATUS read at cycle %0d returned %08h; bits that may be 1: %08h, may be 0: %08h",
+                         r.issue, r.data, may_one, may_zero & 32'h0000_0f07));
+        if (r.data[2]) restart_wait_seen++;
+      end
+      BOUNDARY: begin
+        ok = 0;
+        for (int c = r.issue; c <= r.response + 4; c++) if (boundary_possible(c, r.data)) ok = 1;
+        if (!ok) fail($sformatf("BOUNDARY read at cycle %0d returned %08h, boundary is %03h", r.issue, r.data, boundary_sample % 4096));
+      end
+      SLIP_COUNT: begin
+        ok = 0;
+        for (int c = r.issue; c <= r.response + 4; c++) begin
+          slip_counts_at(c, later, earlier, uncertain);
+          if (r.data == {16'(earlier), 16'(later)}) ok = 1;
+          if (uncertain > 0 && r.data == {16'(earlier), 16'(later + 1)}) ok = 1;
+          if (uncertain < 0 && r.data == {16'(earlier + 1), 16'(later)}) ok = 1;
+        end
+        if (!ok) fail($sformatf("SLIP_COUNT read at cycle %0d returned %08h, expected later %0d earlier %0d", r.issue, r.data, later, earlier));
+      end
+      DRIFT: drift_reads.push_back(r);
+      default: fail($sformatf("bench: no dynamic check for address %02h", r.address));
+    endcase
+  endtask
+
+  task automatic process_deferred();
+    while (deferred.size() > 0 && deferred[0].response + 8 <= cycle) begin
+      check_dynamic_read(deferred[0]);
+      void'(deferred.pop_front());
+    end
+  endtask
+
+  // a read may meet a full queue only with four older reads waiting and the bus taken by tones
+  function automatic bit equalizer_busy_near(int c);
+    if (last_eq_beat >= c - 6) return 1;
+    foreach (eq_pending[i]) begin
+      int start;
+      start = eq_pending[i].last_cycle + 60;
+      if (start <= c + 6 && start + 31 >= c - 6) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic issue_read(logic [7:0] address, int id);
+    read_t r;
+    r.address = address;
+    r.issue = cycle;
+    r.id = id;
+    r.is_static = static_register(address, r.value);
+    r.droppable = outstanding.size() >= 4 && equalizer_busy_near(cycle);
+    r.drop_set = -1;
+    if (r.droppable) begin
+      r.drop_set = dropped_set_low.size();
+      dropped_set_low.push_back(cycle);
+      dropped_set_high.push_back(NEVER);
+    end
+    outstanding.push_back(r);
+  endtask
+
+  task automatic take_response(logic [191:0] data);
+    read_t r;
+    bit matched;
+    logic [7:0] address;
+    address = data[39:32];
+    if (data[191:40] != 0) fail($sformatf("read response with bits above 39 set: %048h", data));
+    matched = 0;
+    while (outstanding.size() > 0 && !matched) begin
+      r = outstanding.pop_front();
+      if (r.address == address) begin
+        matched = 1;
+      end else if (r.droppable) begin
+        reads_dropped++;
+        dropped_set_high[r.drop_set] = cycle;
+      end else begin
+        fail($sformatf("read of %02h at cycle %0d was never answered (response for %02h came, queue had room)", r.address, r.issue, address));
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("read response for %02h with no read waiting", address));
+      return;
+    end
+    reads_answered++;
+    last_response = cycle;
+    if (r.drop_set >= 0) dropped_set_low[r.drop_set] = -1;
+    response_by_id[r.id] = data[31:0];
+    if (r.is_static) begin
+      if (data[31:0] !== r.value)
+        fail($sformatf("read of %02h at cycle %0d returned %08h, expected %08h", address, r.issue, data[31:0], r.value));
+    end else begin
+      deferred.push_back('{address, r.issue, cycle, data[31:0]});
+    end
+  endtask
+
+  // events from register writes
+
+  task automatic start_epoch(int start);
+    epoch++;
+    epoch_era[epoch] = era;
+    epoch_start[epoch] = start;
+    epoch_training[epoch] = -1;
+    epoch_first_window[epoch] = -1;
+    epoch_end[epoch] = -1;
+    epoch_windows[epoch] = 0;
+    epoch_catchup_end[epoch] = -1;
+    epoch_marked[epoch] = -1;
+    epoch_locked_before[epoch] = 0;
+    if (epoch > 0 && epoch_era[epoch - 1] == era && (epoch_first_window[epoch - 1] >= 0 || epoch_locked_before[epoch - 1]))
+      epoch_locked_before[epoch] = 1;
+  endtask
+
+  task automatic loop_restart_event();
+    int in_flight, last, start;
+    bit certain;
+    in_flight = -1;
+    certain = 0;
+    for (int i = slip_start.size() - 1; i >= 0; i--) begin
+      if (slip_epoch[i] != epoch) continue;
+      start = slip_start[i];
+      last = symbols[slip_symbol[i]].last_cycle;
+      if (start <= cycle - 3 && (last < 0 || cycle < last)) begin
+        in_flight = slip_symbol[i];
+        certain = 1;
+      end else if (start <= cycle + 3 && (last < 0 || cycle <= last + 42)) begin
+        in_flight = slip_symbol[i];
+      end
+      break;
+    end
+    restart_write.push_back(cycle);
+    restart_tagged.push_back(in_flight);
+    restart_certain.push_back(certain);
+    foreach (hypotheses[i]) hypotheses[i].restart_pending = 1;
+    $display("%0d: LOOP_RESTART written, slip in flight: %s", cycle, in_flight < 0 ? "no" : certain ? "yes" : "maybe");
+  endtask
+
+  task automatic apply_write(logic [7:0] address, logic [31:0] value);
+    case (address)
+      CONTROL: begin
+        model_acq_enable = value[0];
+        if (value[1]) begin
+          reacquire_write.push_back(cycle);
+          epoch_end[epoch] = cycle;
+          start_epoch(cycle);
+          mark_pending = 0;
+          $display("%0d: REACQUIRE written", cycle);
+        end
+        if (value[2]) loop_restart_event();
+      end
+      STATUS: begin
+        if (value[8]) dropped_clear.push_back(cycle);
+        if (value[9]) frame_clear.push_back(cycle);
+      end
+      ACQ_THRESHOLD: model_threshold = value[7:0];
+      PILOT_TONES_0: model_pilots[0] = value;
+      PILOT_TONES_1: model_pilots[1] = value;
+      LOOP_GAIN: begin
+        model_kp = value[4:0];
+        model_ki = value[12:8];
+      end
+      default: begin
+        if (address >= TRAINING && address < TRAINING + 4) model_training[address - TRAINING] = value;
+      end
+    endcase
+  endtask
+
+  // monitors
+
+  task automatic observe_phase();
+    bit expected;
+    if (cycle >= 3) begin
+      if (phy_phase !== 1'b0 && phy_phase !== 1'b1) fail("phy_phase unknown");
+      else if (cycle >= reset_low + 2 && (reset_high < reset_low || cycle < phase_rise)) begin
+        if (phy_phase !== 1'b0) fail("phy_phase is 1 while the block is held in reset");
+      end else if (cycle == phase_rise) begin
+        if (phy_phase !== 1'b1) fail($sformatf("phy_phase does not rise at the first edge after the registered rst_n is 1 (cycle %0d)", phase_rise));
+      end else if (cycle > phase_rise && phase_rise >= 0) begin
+        expected = !previous_phase;
+        if (phy_phase !== expected) fail("phy_phase does not alternate");
+      end
+    end
+    previous_phase = phy_phase;
+  endtask
+
+  function automatic int written_samples(int c);
+    int count, position;
+    count = 0;
+    while (count < 8192 && capture_cycle[count] >= 0 && capture_cycle[count] <= c) count++;
+    position = (phase_rise >= 0 && ((c - phase_rise) % 2) == 1) ? 16 : 0;
+    return 32 * count + position;
+  endfunction
+
+  task automatic open_window();
+    int e, slip, spacing, expected, lag;
+    Symbol s;
+    e = epoch;
+    slip = fft_tx_tag[2] ? (fft_tx_tag[3] ? -1 : 1) : 0;
+    window_open = 1;
+    window_beats = 0;
+    window_tag = fft_tx_tag;
+
+    if (!core_running(cycle) || cycle < phase_rise + 16) fail("window beat while the block is in reset");
+    if (epoch_training[e] < 0 || cycle < epoch_training[e])
+      fail("window started while unlocked, before the training symbol was captured");
+    if (last_window_end == cycle - 1) fail("no idle cycle between two windows");
+
+    if (have_sequence && fft_tx_tag[1:0] != last_sequence + 2'd1)
+      fail($sformatf("window sequence %0d follows %0d", fft_tx_tag[1:0], last_sequence));
+    have_sequence = 1;
+    last_sequence = fft_tx_tag[1:0];
+
+    lag = written_samples(cycle);
+    if (epoch_windows[e] == 0) begin
+      if (slip != 0) fail("the first window after a lock carries a slip");
+      window_position = boundary_sample;
+      epoch_first_window[e] = cycle;
+      epoch_catchup[e] = 1;
+      mark_pending = 1;
+      mark_sequence = fft_tx_tag[1:0];
+      $display("%0d: first window of lock %0d, sequence %0d, lag %0d", cycle, e, fft_tx_tag[1:0], lag - boundary_sample);
+    end else begin
+      spacing = cycle - epoch_last_start[e];
+      window_position = epoch_position[e] + 544 + slip;
+      if (epoch_catchup[e] && spacing != 33) begin
+        epoch_catchup[e] = 0;
+        epoch_catchup_end[e] = epoch_windows[e] - 1;
+        $display("%0d: catch-up ended at window %0d, lag %0d", cycle, epoch_windows[e] - 1, previous_lag);
+        if (previous_lag >= 112 + 80) fail($sformatf("catch-up ended late: lag %0d at the window that ended it", previous_lag));
+      end
+      if (epoch_catchup[e]) begin
+        if (previous_lag < 112 - 16) fail($sformatf("still catching up with a lag of %0d", previous_lag));
+      end else begin
+        expected = 34;
+        if (slip_accumulator >= 16) begin
+          expected = 35;
+          slip_accumulator = 0;
+        end else if (slip_accumulator <= -16) begin
+          expected = 33;
+          slip_accumulator = 0;
+        end
+        if (spacing != expected) fail($sformatf("window spacing %0d, expected %0d", spacing, expected));
+      end
+    end
+    slip_accumulator += slip;
+    previous_lag = lag - window_position;
+    epoch_last_start[e] = cycle;
+    epoch_position[e] = window_position;
+
+    s = new();
+    s.id = symbols.size();
+    s.epoch = e;
+    s.index = epoch_windows[e];
+    s.tag = fft_tx_tag;
+    s.window_start = cycle;
+    symbols.push_back(s);
+    window_symbol = s;
+    epoch_windows[e]++;
+
+    if (slip != 0) begin
+      slip_start.push_back(cycle);
+      slip_symbol.push_back(s.id);
+      slip_direction.push_back(slip);
+      slip_epoch.push_back(e);
+      $display("%0d: window %0d of lock %0d moved %s", cycle, s.index, e, slip > 0 ? "later" : "earlier");
+    end
+  endtask
+
+  task automatic observe_windows();
+    bit stale;
+    logic [7:0] expected;
+    if (cycle >= blank_from && cycle <= blank_until) begin
+      window_open = 0;
+      return;
+    end
+    if (cycle < quiet_from) return;
+
+    if (fft_tx_valid !== 1'b1) begin
+      if (fft_tx_valid !== 1'b0) fail("fft_tx_valid unknown");
+      if (window_open) begin
+        fail($sformatf("window ended after %0d beats", window_beats));
+        window_open = 0;
+      end
+      if (fft_tx_data !== '0) fail("fft_tx_data is not 0 in an idle cycle");
+      return;
+    end
+
+    if (!window_open) open_window();
+    else if (fft_tx_tag !== window_tag) fail($sformatf("window tag changed from %h to %h at beat %0d", window_tag, fft_tx_tag, window_beats));
+
+    stale = epoch_end[window_symbol.epoch] >= 0 && cycle >= epoch_end[window_symbol.epoch];
+    for (int j = 0; j < 16; j++) begin
+      window_symbol.samples[16 * window_beats + j] = fft_tx_data[8*j +: 8];
+      expected = play_sample(window_position + 16 * window_beats + j);
+      if (!stale && fft_tx_data[8*j +: 8] !== expected) begin
+        fail($sformatf("window %0d of lock %0d beat %0d sample %0d: %02h, expected %02h (stream sample %0d)",
+                       window_symbol.index, window_symbol.epoch, window_beats, j, fft_tx_data[8*j +: 8], expected,
+                       window_position + 16 * window_beats + j));
+        break;
+      end
+    end
+    window_beats++;
+
+    if (window_beats == 32) begin
+      window_open = 0;
+      last_window_end = cycle;
+      window_symbol.window_end = cycle;
+      transform(window_symbol);
+      if (!fft_stop && !reset_request && window_symbol.index < fft_limit) begin
+        window_symbol.ready_cycle = cycle + 1 + fft_delay;
+        fft_queue.push_back(window_symbol);
+      end
+    end
+  endtask
+
+  // estimator hypotheses for one symbol that left on the equalizer bus
+  task automatic evaluate_symbol(Symbol s);
+    LoopState next [$];
+    LoopState h, candidate;
+    int lowest, highest, in_flight, last, bad_beat, first_bad;
+    bit allow_track, allow_cut, allow_reference, certain, ok, kept;
+    logic [191:0] expected, first_expected;
+    bit match_by_rate [int];
+
+    last = s.last_cycle;
+    in_flight = -1;
+    certain = 0;
+    lowest = 0;
+    highest = NEVER;
+    if (restart_write.size() > 0) begin
+      int r;
+      r = restart_write.size() - 1;
+      in_flight = restart_tagged[r];
+      certain = restart_certain[r];
+      lowest = restart_write[r] + 1;
+      highest = restart_write[r] + 4;
+      if (in_flight >= 0) begin
+        int tagged_last;
+        tagged_last = symbols[in_flight].last_cycle;
+        highest = tagged_last < 0 ? NEVER : tagged_last + 46;
+        if (certain && tagged_last >= 0) lowest = tagged_last + 1;
+      end
+    end
+
+    first_bad = -1;
+    foreach (hypotheses[i]) begin
+      h = hypotheses[i];
+      allow_track = 0;
+      allow_cut = 0;
+      allow_reference = 0;
+      if (s.marked || h.fresh) begin
+        allow_reference = 1;
+      end else if (h.restart_pending) begin
+        if (certain && in_flight >= 0 && s.id <= in_flight) begin
+          allow_track = 1;
+        end else if (last > highest + 12) begin
+          allow_reference = 1;
+        end else begin
+          allow_track = last + 1 < highest;
+          allow_cut = s.id != in_flight && highest > last + 1 && lowest <= last + 40;
+          allow_reference = s.id != in_flight && lowest <= last + 40;
+        end
+      end else begin
+        allow_track = 1;
+      end
+
+      for (int option = 0; option < 3; option++) begin
+        if (option == 0 && !allow_track) continue;
+        if (option == 1 && !allow_cut) continue;
+        if (option == 2 && !allow_reference) continue;
+        candidate = h.copy();
+        if (option == 0) candidate.track(s);
+        if (option == 1) candidate.cut(s);
+        if (option == 2) candidate.reference(s);
+
+        if (!match_by_rate.exists(candidate.r_applied)) begin
+          ok = 1;
+          for (int b = 0; b < 32 && ok; b++) begin
+            expected = equalizer_beat(s, b, candidate.r_applied);
+            if (expected !== s.eq_seen[b]) begin
+              ok = 0;
+              if (first_bad < 0) begin
+                first_bad = b;
+                first_expected = expected;
+              end
+            end
+          end
+          match_by_rate[candidate.r_applied] = ok;
+        end
+        if (!match_by_rate[candidate.r_applied]) continue;
+
+        kept = 0;
+        foreach (next[j]) if (next[j].same(candidate)) kept = 1;
+        if (!kept) next.push_back(candidate);
+      end
+    end
+
+    if (next.size() == 0) begin
+      fail($sformatf("equalizer symbol (window %0d of lock %0d, tag %h, last tone beat at cycle %0d) beat %0d at cycle %0d: %048h, expected %048h",
+                     s.index, s.epoch, s.tag, s.last_cycle, first_bad, s.last_cycle + 60 + first_bad,
+                     s.eq_seen[first_bad], first_expected));
+      return;
+    end
+    if (next.size() > 16) fail("bench: too many estimator hypotheses");
+    hypotheses = next;
+    equalizer_checked++;
+  endtask
+
+  task automatic observe_equalizer();
+    Symbol head;
+    int start, beat;
+    if (cycle >= blank_from && cycle <= blank_until) return;
+    if (cycle < quiet_from) return;
+
+    start = NEVER;
+    if (eq_pending.size() > 0) begin
+      head = eq_pending[0];
+      start = head.last_cycle + 60;
+    end
+    if (cycle >= start && cycle < start + 32) begin
+      beat = cycle - start;
+      if (eq_valid !== 1'b1 || eq_index !== 9'(8 * beat)) begin
+        fail($sformatf("equalizer beat %0d of window %0d (lock %0d) expected at cycle %0d: valid %b index %h",
+                       beat, head.index, head.epoch, cycle, eq_valid, eq_index));
+      end
+      head.eq_seen[beat] = eq_data;
+      last_eq_beat = cycle;
+      if (beat == 0 && head.epoch == 0) eq_first[head.index] = cycle;
+      if (test_name == "workload" && head.epoch == 0 && 32 * head.index + beat < 4096) begin
+        if (eq_data !== eq_file[32 * head.index + beat])
+          fail($sformatf("equalizer beat %0d of window %0d differs from nodrift.eq.hex: %048h, file %048h",
+                         beat, head.index, eq_data, eq_file[32 * head.index + beat]));
+      end
+      if (beat == 31) begin
+        evaluate_symbol(head);
+        void'(eq_pending.pop_front());
+        eq_symbols_done++;
+      end
+      return;
+    end
+
+    if (eq_valid === 1'b1) begin
+      if (eq_index !== 9'h100) fail($sformatf("equalizer tone beat (index %h) where none is expected", eq_index));
+      else take_response(eq_data);
+    end else begin
+      if (eq_valid !== 1'b0) fail("eq_valid unknown");
+      if (eq_data !== '0 || eq_index !== '0) fail("eq_data or eq_index is not 0 in an idle cycle");
+    end
+  endtask
+
+  // drivers
+
+  task automatic drive_reset();
+    if (reset_request && rst_n) begin
+      rst_n = 0;
+      reset_low = cycle;
+      blank_from = cycle + 2;
+      blank_until = cycle + 3;
+      quiet_from = cycle + 4;
+      phase_rise = -1;
+      return;
+    end
+    if (!rst_n && cycle - reset_low >= reset_length && reset_length > 0) begin
+      rst_n = 1;
+      reset_high = cycle;
+      phase_rise = cycle + 2;
+      reset_request = 0;
+    end
+  endtask
+
+  task automatic drive_phy();
+    if (phy_phase !== 1'b1) return;
+    if (play_word < 0 && play_start >= 0 && cycle >= play_start) begin
+      play_word = 0;
+      foreach (capture_cycle[i]) capture_cycle[i] = -1;
+    end
+    if (play_word >= 0) begin
+      phy_data = play_data(play_word);
+      phy_valid = 1;
+      if (play_word < 8192) capture_cycle[play_word] = cycle + 2;
+      if (play_word == (boundary_sample + CORR_WINDOW - 1) / 32 && epoch_training[epoch] < 0) begin
+        epoch_training[epoch] = cycle + 2;
+        $display("%0d: training symbol captured with word %0d", cycle + 2, play_word);
+      end
+      play_word++;
+    end else begin
+      phy_data[191:0] = random_bus();
+      phy_data[255:192] = {random_next(), random_next()};
+      phy_valid = junk_valid;
+    end
+  endtask
+
+  task automatic send_access(access_t a);
+    if (a.orphan) begin
+      fft_rx_valid = 1;
+      fft_rx_type = 2'd0;
+      fft_rx_tag = 4'(random_next());
+      fft_rx_data = random_bus();
+      if (core_running(cycle)) begin
+        frame_set_low.push_back(cycle);
+        frame_set_high.push_back(cycle + 6);
+      end
+      return;
+    end
+    fft_rx_valid = 1;
+    fft_rx_type = a.write ? 2'd2 : 2'd3;
+    fft_rx_data = random_bus();
+    fft_rx_tag = 4'(random_next());
+    fft_rx_data[39:32] = a.address;
+    if (a.write) fft_rx_data[31:0] = a.value;
+    if (!core_running(cycle)) begin
+      if (!a.write) reads_ignored++;
+      return;
+    end
+    if (a.write) apply_write(a.address, a.value);
+    else issue_read(a.address, a.id);
+  endtask
+
+  task automatic complete_symbol(Symbol s);
+    s.last_cycle = cycle;
+    s.kp_shift = model_kp;
+    s.ki_shift = model_ki;
+    if (mark_pending && s.tag[1:0] == mark_sequence) begin
+      s.marked = 1;
+      mark_pending = 0;
+      epoch_marked[epoch] = s.id;
+    end
+    fft_last_last = cycle;
+    slot_free[s.tag[1:0]] = cycle + 101;
+    eq_pending.push_back(s);
+    fft_current = null;
+    fft_busy = 0;
+  endtask
+
+  function automatic int next_gap(Symbol s);
+    if (!fft_varying) return 0;
+    if (s.beats_sent == 31) return 0;
+    if ((random_next() % 16) == 0) return 1 + random_next() % 3;
+    return 0;
+  endfunction
+
+  task automatic drive_return();
+    access_t a;
+    Symbol s;
+    bit held, sent, special;
+    int beat;
+
+    fft_rx_valid = 0;
+    fft_rx_type = 2'(random_next());
+    fft_rx_tag = 4'(random_next());
+    fft_rx_data = random_bus();
+    if (!idle_junk) begin
+      fft_rx_type = 0;
+      fft_rx_tag = 0;
+      fft_rx_data = 0;
+    end
+    sent = 0;
+    held = cycle < fft_hold_until || hold_cycles.exists(cycle) || reset_request || !rst_n;
+
+    if (!fft_busy && fft_queue.size() > 0 && !held && !fft_stop && cycle >= fft_start_hold_until) begin
+      s = fft_queue[0];
+      if (cycle >= s.ready_cycle && cycle >= fft_last_first + 33 && cycle > fft_last_last && cycle >= slot_free[s.tag[1:0]]) begin
+        fft_current = s;
+        fft_busy = 1;
+        void'(fft_queue.pop_front());
+        s.next_beat_cycle = cycle;
+        if (cycle - fft_last_first == 33) fast_returns++;
+      end
+    end
+
+    if (fft_busy && !held && cycle >= fft_current.next_beat_cycle) begin
+      s = fft_current;
+      beat = s.beats_sent;
+      special = s.gap_beat == beat;
+      if (special) begin
+        s.gap_beat = -1;
+        s.next_beat_cycle = cycle + 1;
+        if (s.gap_access) begin
+          a.write = s.gap_is_write;
+          a.orphan = 0;
+          a.address = s.gap_payload[39:32];
+          a.value = s.gap_payload[31:0];
+          a.at = -1;
+          a.id = access_serial++;
+          send_access(a);
+          sent = 1;
+        end
+      end else begin
+        fft_rx_valid = 1;
+        fft_rx_type = beat == 0 ? 2'd1 : 2'd0;
+        fft_rx_tag = s.tag;
+        for (int j = 0; j < 8; j++) fft_rx_data[24*j +: 24] = s.tones[8 * beat + j];
+        sent = 1;
+        if (beat == 0) begin
+          if (fft_open_aborted) begin
+            frame_set_low.push_back(cycle);
+            frame_set_high.push_back(cycle + 6);
+            fft_open_aborted = 0;
+          end
+          s.first_cycle = cycle;
+          s.pilot_set = {model_pilots[1], model_pilots[0]};
+          fft_last_first = cycle;
+          if (phase_rise >= 0) first_phase_seen[(cycle - phase_rise) % 4]++;
+        end
+        s.beats_sent++;
+        s.next_beat_cycle = cycle + 1 + next_gap(s);
+        if (s.beats_sent == 32) begin
+          if (phase_rise >= 0) last_phase_seen[(cycle - phase_rise) % 4]++;
+          complete_symbol(s);
+        end else if (s.beats_sent == s.abort_after) begin
+          s.discarded = 1;
+          fft_open_aborted = 1;
+          fft_last_last = cycle;
+          fft_current = null;
+          fft_busy = 0;
+          frame_discards++;
+        end
+      end
+    end
+
+    if (!sent && orphan_request > 0 && (!fft_busy || fft_current.beats_sent == 0) && !fft_open_aborted) begin
+      fft_rx_valid = 1;
+      fft_rx_type = 2'd0;
+      fft_rx_tag = 4'(random_next());
+      fft_rx_data = random_bus();
+      frame_set_low.push_back(cycle);
+      frame_set_high.push_back(cycle + 6);
+      orphan_request--;
+      sent = 1;
+    end
+
+    if (!sent && access_queue.size() > 0) begin
+      a = access_queue[0];
+      if (a.at < 0 || a.at == cycle) begin
+        void'(access_queue.pop_front());
+        send_access(a);
+        sent = 1;
+      end else if (a.at < cycle) begin
+        fail($sformatf("bench: access meant for cycle %0d could not be placed", a.at));
+        void'(access_queue.pop_front());
+      end
+    end
+
+    if (!sent && read_every_idle > 0 && !held && core_running(cycle)) begin
+      logic [7:0] rotation [10];
+      rotation = '{STATUS, DRIFT, SLIP_COUNT, BOUNDARY, ACQ_THRESHOLD, PILOT_TONES_0, LOOP_GAIN, 8'h09, TRAINING + 3, 8'h20};
+      a.write = 0;
+      a.orphan = 0;
+      a.address = rotation[read_rotation % 10];
+      a.value = '0;
+      a.at = -1;
+      a.id = access_serial++;
+      read_rotation++;
+      send_access(a);
+    end
+  endtask
+
+  // per-cycle work, half a cycle after the rising edge
+  always @(negedge clk_core) begin
+    if (!finished) begin
+      cycle++;
+      observe_phase();
+      observe_windows();
+      observe_equalizer();
+      process_deferred();
+      drive_reset();
+      drive_phy();
+      drive_return();
+      if (cycle > WATCHDOG_CYCLES) begin
+        fail("watchdog: the run did not finish");
+        finished = 1;
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.90909;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // sequencer helpers, run between rising edge and the next half cycle
+
+  task automatic tick();
+    @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic wait_until(int at);
+    while (cycle + 1 < at) tick();
+  endtask
+
+  function automatic int push_access(bit write, logic [7:0] address, logic [31:0] value, int at);
+    access_t a;
+    a.write = write;
+    a.orphan = 0;
+    a.address = address;
+    a.value = value;
+    a.at = at;
+    a.id = access_serial++;
+    access_queue.push_back(a);
+    return a.id;
+  endfunction
+
+  task automatic write_register(logic [7:0] address, logic [31:0] value);
+    void'(push_access(1, address, value, -1));
+  endtask
+
+  task automatic read_register(logic [7:0] address);
+    void'(push_access(0, address, '0, -1));
+  endtask
+
+  task automatic read_value(logic [7:0] address, output logic [31:0] value);
+    int id, waited;
+    id = push_access(0, address, '0, -1);
+    waited = 0;
+    while (!response_by_id.exists(id) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (!response_by_id.exists(id)) begin
+      fail($sformatf("no response to the read of %02h", address));
+      value = '0;
+    end else begin
+      value = response_by_id[id];
+    end
+  endtask
+
+  // an access at an exact cycle, with the tone return held off in that cycle
+  task automatic place_access(int at, bit write, logic [7:0] address, logic [31:0] value);
+    if (at <= cycle) fail("bench: access placed in the past");
+    hold_cycles[at] = 1;
+    void'(push_access(write, address, value, at));
+  endtask
+
+  task automatic place_orphan(int at);
+    access_t a;
+    if (at <= cycle) fail("bench: beat placed in the past");
+    hold_cycles[at] = 1;
+    a.write = 0;
+    a.orphan = 1;
+    a.address = '0;
+    a.value = '0;
+    a.at = at;
+    a.id = access_serial++;
+    access_queue.push_back(a);
+  endtask
+
+  task automatic hold_starts(int count);
+    fft_start_hold_until = cycle + 1 + count;
+  endtask
+
+  task automatic drain_accesses();
+    int waited;
+    waited = 0;
+    while ((access_queue.size() > 0 || outstanding.size() > 0) && waited < 600) begin
+      bit all_droppable;
+      all_droppable = access_queue.size() == 0;
+      foreach (outstanding[i]) if (!outstanding[i].droppable) all_droppable = 0;
+      if (all_droppable && cycle - last_response > 80) break;
+      tick();
+      waited++;
+    end
+
+    // reads that met a full queue show no gap until a later response
+    while (outstanding.size() > 0 && outstanding[0].droppable) begin
+      reads_dropped++;
+      dropped_set_high[outstanding[0].drop_set] = cycle;
+      void'(outstanding.pop_front());
+    end
+    if (access_queue.size() > 0 || outstanding.size() > 0)
+      fail($sformatf("register accesses did not drain: %0d to send, %0d reads unanswered (oldest of %02h at cycle %0d)",
+                     access_queue.size(), outstanding.size(), outstanding.size() > 0 ? outstanding[0].address : 8'h00,
+                     outstanding.size() > 0 ? outstanding[0].issue : -1));
+  endtask
+
+  task automatic hold_returns(int count);
+    fft_hold_until = cycle + 1 + count;
+  endtask
+
+  task automatic wait_windows(int e, int count);
+    while (epoch_windows[e] < count) tick();
+  endtask
+
+  task automatic wait_equalizer(int count);
+    int target;
+    target = eq_symbols_done + count;
+    while (eq_symbols_done < target) tick();
+  endtask
+
+  task automatic wait_slip(int after, output int index);
+    while (slip_start.size() <= after) tick();
+    index = after;
+  endtask
+
+  task automatic program_block(logic [31:0] pilot_0, logic [31:0] pilot_1, logic [31:0] gain);
+    for (int i = 0; i < 4; i++) write_register(TRAINING + 8'(i), params[16 + i]);
+    write_register(ACQ_THRESHOLD, params[2]);
+    write_register(PILOT_TONES_0, pilot_0);
+    write_register(PILOT_TONES_1, pilot_1);
+    write_register(LOOP_GAIN, gain);
+    write_register(CONTROL, 32'h1);
+    for (int i = 0; i < 4; i++) read_register(TRAINING + 8'(i));
+    read_register(ACQ_THRESHOLD);
+    read_register(PILOT_TONES_0);
+    read_register(PILOT_TONES_1);
+    read_register(LOOP_GAIN);
+    read_register(CONTROL);
+    read_register(STATUS);
+    read_register(BOUNDARY);
+    drain_accesses();
+  endtask
+
+  task automatic release_from_reset(int length);
+    reset_length = length;
+    while (phase_rise < 0 || cycle + 1 < phase_rise + 16) tick();
+  endtask
+
+  // block reset in the middle of whatever is running
+  task automatic block_reset(int length);
+    drain_accesses();
+    era_checks();
+    reset_request = 1;
+    reset_length = length;
+    tick();
+    while (rst_n) tick();
+    while (cycle < reset_low + 1) tick();
+    fft_queue.delete();
+    fft_current = null;
+    fft_busy = 0;
+    fft_open_aborted = 0;
+    eq_pending.delete();
+    outstanding.delete();
+    deferred.delete();
+    drift_reads.delete();
+    symbols.delete();
+    slip_start.delete();
+    slip_symbol.delete();
+    slip_direction.delete();
+    slip_epoch.delete();
+    restart_write.delete();
+    restart_tagged.delete();
+    restart_certain.delete();
+    reacquire_write.delete();
+    dropped_set_low.delete();
+    dropped_set_high.delete();
+    dropped_clear.delete();
+    frame_set_low.delete();
+    frame_set_high.delete();
+    frame_clear.delete();
+    hypotheses.delete();
+    begin_loop();
+    reset_model();
+    have_sequence = 0;
+    mark_pending = 0;
+    slip_accumulator = 0;
+    play_word = -1;
+    play_start = -1;
+    foreach (slot_free[i]) slot_free[i] = 0;
+    era++;
+    epoch_end[epoch] = cycle;
+    start_epoch(cycle);
+    $display("%0d: rst_n low", cycle);
+  endtask
+
+  // checks over the whole era: slip decisions and drift reads
+  task automatic era_checks();
+    LoopState h;
+    int e, start, direction, previous, last, found, later, earlier, near;
+    if (hypotheses.size() == 0) return;
+    h = hypotheses[0];
+
+    foreach (slip_start[k]) begin
+      e = slip_epoch[k];
+      start = slip_start[k];
+      direction = slip_direction[k];
+      previous = (k > 0 && slip_epoch[k - 1] == e) ? k - 1 : -1;
+      if (previous >= 0) begin
+        last = symbols[slip_symbol[previous]].last_cycle;
+        if (last < 0 || start <= last + 1)
+          fail($sformatf("slip at cycle %0d taken before the result of the slip at cycle %0d could arrive", start, slip_start[previous]));
+      end
+      found = 0;
+      foreach (h.bank_symbol[j]) begin
+        if (h.bank_epoch[j] != e || h.bank_kind[j] != 0) continue;
+        if (epoch_marked[e] < 0 || h.bank_symbol[j] < epoch_marked[e]) continue;
+        if (!(h.bank_last[j] + 1 < start && start <= h.bank_last[j] + 82)) continue;
+        if (threshold_direction(h.bank_tau[j]) != direction) continue;
+        if (previous >= 0 && h.bank_symbol[j] < slip_symbol[previous]) continue;
+        found = 1;
+      end
+      if (!found) fail($sformatf("slip %s at cycle %0d has no estimate behind it", direction > 0 ? "later" : "earlier", start));
+    end
+
+    foreach (h.bank_symbol[j]) begin
+      int kstar, wanted;
+      bit skip, seen;
+      e = h.bank_epoch[j];
+      last = h.bank_last[j];
+      wanted = threshold_direction(h.bank_tau[j]);
+      if (h.bank_kind[j] != 0 || wanted == 0) continue;
+      if (epoch_marked[e] < 0 || h.bank_symbol[j] <= epoch_marked[e]) continue;
+      if (epoch_end[e] >= 0 && epoch_end[e] <= last + 82) continue;
+      if (epoch_last_start[e] < last + 82) continue;
+      skip = 0;
+      foreach (restart_write[r]) if (restart_write[r] >= last - 120 && restart_write[r] <= last + 50) skip = 1;
+      kstar = -1;
+      foreach (slip_start[k]) if (slip_epoch[k] == e && slip_start[k] <= last + 1) kstar = k;
+      if (kstar >= 0 && slip_symbol[kstar] >= h.bank_symbol[j]) skip = 1;
+      if (skip) continue;
+      seen = 0;
+      foreach (slip_start[k]) if (slip_epoch[k] == e && slip_start[k] > last + 1 && slip_start[k] <= last + 82 && slip_direction[k] == wanted) seen = 1;
+      if (!seen) fail($sformatf("no slip after the estimate of the symbol that ended at cycle %0d (tau %0d)", last, h.bank_tau[j]));
+    end
+
+    foreach (drift_reads[i]) begin
+      int low, high, value, current;
+      bit ok;
+      low = drift_reads[i].issue;
+      high = drift_reads[i].response + 4;
+      value = int'(drift_reads[i].data);
+      current = 0;
+      ok = 0;
+      foreach (h.bank_last[j]) begin
+        if (h.bank_last[j] + 45 < low) current = h.bank_tau[j];
+        if (h.bank_last[j] <= high && h.bank_last[j] + 45 >= low) begin
+          if (value == h.bank_tau_before[j] || value == h.bank_tau_mid[j] || value == h.bank_tau[j]) ok = 1;
+        end
+      end
+      if (value == current) ok = 1;
+      foreach (restart_write[r]) if (restart_write[r] <= high && value == 0) ok = 1;
+      if (!ok) fail($sformatf("DRIFT read at cycle %0d returned %0d; tau then was %0d", low, value, current));
+    end
+    drift_reads.delete();
+  endtask
+
+  task automatic count_slips(int e, output int later, output int earlier);
+    later = 0;
+    earlier = 0;
+    foreach (slip_start[k]) begin
+      if (slip_epoch[k] != e) continue;
+      if (slip_direction[k] > 0) later++;
+      else earlier++;
+    end
+  endtask
+
+  task automatic check_slip_direction();
+    foreach (slip_start[k]) begin
+      if (slip_direction[k] > 0 && params[7] == 0 && params[8] != 0) fail($sformatf("slip later at cycle %0d against the drift", slip_start[k]));
+      if (slip_direction[k] < 0 && params[8] == 0 && params[7] != 0) fail($sformatf("slip earlier at cycle %0d against the drift", slip_start[k]));
+    end
+  endtask
+
+  task automatic finish_run();
+    int waited;
+    fft_stop = 1;
+    waited = 0;
+    while ((fft_busy || eq_pending.size() > 0) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (fft_busy || eq_pending.size() > 0) fail("symbols still waiting for the equalizer at the end");
+    drain_accesses();
+    wait_cycles(12);
+    era_checks();
+    $display("%0d: %0d equalizer symbols checked, %0d reads answered, %0d dropped, %0d ignored in reset",
+             cycle, equalizer_checked, reads_answered, reads_dropped, reads_ignored);
+    finished = 1;
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  endtask
+
+  // common start: reset, settings, stream from word 0
+  // strict: word 0 is the one captured at the edge where the domains leave reset
+  task automatic start_block(bit strict, logic [31:0] pilot_0, logic [31:0] pilot_1, logic [31:0] gain);
+    reset_length = 10;
+    while (phase_rise < 0) tick();
+    if (strict) play_start = phase_rise + 14;
+    release_from_reset(10);
+    program_block(pilot_0, pilot_1, gain);
+    if (!strict) play_start = cycle + 1;
+    $display("%0d: block programmed, stream starts", cycle);
+  endtask
+
+  task automatic wait_lock_and_check();
+    wait_windows(epoch, 1);
+    read_register(STATUS);
+    read_register(BOUNDARY);
+  endtask
+
+  // runs
+
+  task automatic run_stream();
+    int later, earlier;
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    while (epoch_windows[epoch] < fft_limit) begin
+      logic [7:0] rotation [3];
+      rotation = '{STATUS, SLIP_COUNT, DRIFT};
+      wait_cycles(40);
+      read_register(rotation[epoch_windows[epoch] % 3]);
+    end
+    read_register(STATUS);
+    finish_run_checks_workload();
+  endtask
+
+  task automatic finish_run_checks_workload();
+    int later, earlier, first, cycles;
+    real per_symbol;
+    drain_accesses();
+    while (eq_pending.size() > 0 || fft_queue.size() > 0 || fft_busy) tick();
+    count_slips(0, later, earlier);
+    $display("slips: %0d later, %0d earlier (stream expects %0d and %0d)", later, earlier, params[7], params[8]);
+    if (later < int'(params[7]) - 2 || later > int'(params[7]) + 2) fail($sformatf("%0d windows moved later, expected %0d +-2", later, params[7]));
+    if (earlier < int'(params[8]) - 2 || earlier > int'(params[8]) + 2) fail($sformatf("%0d windows moved earlier, expected %0d +-2", earlier, params[8]));
+    if (symbols.size() < fft_limit) fail("fewer windows than the stream holds");
+    if (test_name == "workload") begin
+      first = epoch_catchup_end[0] + 2;
+      if (epoch_catchup_end[0] < 0 || !eq_first.exists(first) || !eq_first.exists(first + 64)) begin
+        fail("too few symbols after the catch-up to measure 64 of them");
+      end else begin
+        cycles = eq_first[first + 64] - eq_first[first];
+        per_symbol = cycles / 64.0;
+        if (cycles % 64 == 0) $display("FIGURE cycles_per_symbol %0d", cycles / 64);
+        else $display("FIGURE cycles_per_symbol %0.4f", per_symbol);
+      end
+      if (fast_returns < 20) fail($sformatf("only %0d symbols returned at the 33-cycle cadence", fast_returns));
+    end
+    finish_run();
+  endtask
+
+  task automatic run_block_reset();
+    int rise;
+    junk_valid = 1;
+    start_block(1, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    wait_windows(epoch, 12);
+    wait_equalizer(2);
+    while (!(window_open && window_beats > 8 && fft_busy)) tick();
+    $display("%0d: block reset with a window open: %0d, %0d symbols due on the equalizer", cycle, window_open, eq_pending.size());
+    block_reset(20);
+    while (phase_rise < 0) tick();
+    rise = phase_rise;
+    play_start = rise + 14;
+    place_access(rise + 12, 1, ACQ_THRESHOLD, 32'h5);
+    place_orphan(rise + 13);
+    place_access(rise + 14, 0, LOOP_GAIN, '0);
+    place_access(rise + 15, 0, ACQ_THRESHOLD, '0);
+    read_register(CONTROL);
+    read_register(STATUS);
+    read_register(BOUNDARY);
+    read_register(PILOT_TONES_0);
+    read_register(PILOT_TONES_1);
+    read_register(LOOP_GAIN);
+    read_register(DRIFT);
+    read_register(SLIP_COUNT);
+    for (int i = 0; i < 4; i++) read_register(TRAINING + 8'(i));
+    drain_accesses();
+    if (reads_ignored != 1) fail($sformatf("%0d reads were sent while the core domain was in reset, expected 1", reads_ignored));
+    program_block(params[3], params[4], params[5]);
+    wait_lock_and_check();
+    wait_windows(epoch, 50);
+    read_register(STATUS);
+    read_register(SLIP_COUNT);
+    fft_limit = 50;
+    finish_run();
+  endtask
+
+  task automatic run_reacquire();
+    int k, w, e_old;
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    wait_windows(epoch, 42);
+    wait_slip(slip_start.size(), k);
+    hold_starts(NEVER / 2);
+    while (eq_pending.size() > 0 || fft_busy) tick();
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    e_old = epoch;
+    w = cycle + 1;
+    place_access(w, 1, CONTROL, 32'h3);
+    play_word = -1;
+    play_start = NEVER;
+    for (int i = 1; i <= 16; i++) place_access(w + i, 0, STATUS, '0);
+    wait_until(w + 24);
+    fft_start_hold_until = -1;
+    play_start = w + 40;
+    wait_windows(epoch, 1);
+    if (epoch_end[e_old] != w) fail("bench: REACQUIRE not at the planned cycle");
+    wait_windows(epoch, 56);
+    read_register(STATUS);
+    read_register(SLIP_COUNT);
+    read_register(DRIFT);
+    fft_limit = 56;
+    check_slip_direction();
+    finish_run();
+  endtask
+
+  task automatic run_loop_restart();
+    int offsets [12];
+    int k, start, w, done, in_flight;
+    offsets = '{3, 37, 68, 4, 52, 69, 5, 36, 84, 20, 112, 150};
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    done = 0;
+    k = 0;
+    while (epoch_windows[epoch] < fft_limit - 8) begin
+      if (slip_start.size() > k) begin
+        start = slip_start[k];
+        w = start + offsets[done % 12];
+        if (w > cycle + 1 && access_queue.size() == 0) begin
+          place_access(w, 1, CONTROL, 32'h5);
+          place_access(w + 1, 0, STATUS, '0);
+          place_access(w + 2, 0, STATUS, '0);
+          place_access(w + 3, 0, DRIFT, '0);
+          $display("%0d: loop restart planned %0d cycles after the slip window start", cycle, offsets[done % 12]);
+          done++;
+        end
+        k++;
+      end
+      tick();
+    end
+    wait_cycles(20);
+    place_access(cycle + 2, 1, CONTROL, 32'h5);
+    place_access(cycle + 3, 0, STATUS, '0);
+    $display("%0d loop restarts during slips", done);
+    if (done < 3) fail($sformatf("only %0d slips to restart the loop against", done));
+    wait_windows(epoch, fft_limit);
+    check_slip_direction();
+    drain_accesses();
+    wait_cycles(12);
+    if (restart_wait_seen == 0) fail("RESTART_WAIT was never read as 1 after a loop restart during a slip");
+    finish_run();
+  endtask
+
+  task automatic run_config();
+    logic [31:0] pilot_b [2];
+    logic [31:0] value;
+    int position, drops_before;
+
+    start_block(0, params[3], params[4], params[5]);
+
+    // burst of reads on an idle bus: every one answered
+    for (int i = 0; i < 8; i++) read_register(8'(i));
+    drain_accesses();
+    if (reads_dropped != 0) fail("a read was dropped while the equalizer bus was idle");
+
+    // unlisted addresses and consecutive write and read
+    write_register(8'h09, 32'hdeadbeef);
+    read_register(8'h09);
+    write_register(8'h14, 32'h12345678);
+    read_register(8'h14);
+    write_register(8'hff, 32'hffffffff);
+    read_register(8'hff);
+    write_register(8'h80, 32'h0000ffff);
+    read_register(8'h80);
+    write_register(BOUNDARY, 32'h00000abc);
+    read_register(BOUNDARY);
+    write_register(SLIP_COUNT, 32'h00010001);
+    read_register(SLIP_COUNT);
+    write_register(STATUS, 32'h00000007);
+    read_register(STATUS);
+    write_register(ACQ_THRESHOLD, 32'hffffff00 | params[2]);
+    read_register(ACQ_THRESHOLD);
+    write_register(LOOP_GAIN, 32'hffffe0e0 | params[5]);
+    read_register(LOOP_GAIN);
+    read_register(CONTROL);
+    drain_accesses();
+
+    wait_lock_and_check();
+
+    // settings that matter only while unlocked
+    write_register(CONTROL, 32'h0);
+    read_register(CONTROL);
+    write_register(TRAINING, ~params[16]);
+    read_register(TRAINING);
+    write_register(ACQ_THRESHOLD, 32'h1);
+    read_register(ACQ_THRESHOLD);
+    drain_accesses();
+    wait_windows(epoch, 44);
+
+    // a gentler loop gain, written where no bank is being taken
+    hold_returns(60);
+    wait_cycles(50);
+    write_register(LOOP_GAIN, 32'h0000_1007);
+    read_register(LOOP_GAIN);
+    drain_accesses();
+
+    // a read in every idle cycle of the return bus
+    $display("%0d: read in every idle cycle", cycle);
+    read_every_idle = 1;
+    wait_equalizer(8);
+    read_every_idle = 0;
+    drain_accesses();
+    if (reads_dropped != 0) fail("a read was dropped at the highest read rate");
+
+    // overflow of the response queue while the equalizer bus is busy
+    $display("%0d: response queue overflow", cycle);
+    while (!(eq_pending.size() > 0 && cycle + 1 >= eq_pending[0].last_cycle + 60 && !fft_busy)) tick();
+    drops_before = reads_dropped;
+    hold_returns(12);
+    for (int i = 0; i < 10; i++) place_access(cycle + 2 + i, 0, 8'(i % 9), '0);
+    drain_accesses();
+    if (reads_dropped == drops_before) fail("ten reads on a busy equalizer bus dropped nothing");
+    read_value(STATUS, value);
+    if (!value[8]) fail("READ_DROPPED not set after an overflow");
+    write_register(STATUS, 32'h100);
+    read_value(STATUS, value);
+    if (value[8]) fail("READ_DROPPED not cleared by writing 1");
+
+    // a drop next to a clear: either outcome is legal from the ports
+    $display("%0d: drop next to a clear", cycle);
+    while (!(eq_pending.size() > 0 && cycle + 1 >= eq_pending[0].last_cycle + 60 && !fft_busy)) tick();
+    hold_returns(12);
+    for (int i = 0; i < 6; i++) place_access(cycle + 2 + i, 0, STATUS, '0);
+    place_access(cycle + 8, 1, STATUS, 32'h100);
+    place_access(cycle + 9, 0, STATUS, '0);
+    drain_accesses();
+
+    // pilot set writes at every position of a symbol
+    $display("%0d: pilot set writes", cycle);
+    pilot_b[0] = {params[3][31:8], 8'(params[3][7:0] + 1)};
+    pilot_b[1] = {8'(params[4][31:24] + 1), params[4][23:0]};
+    for (position = -2; position < 32; position++) begin
+      Symbol next;
+      int register_index;
+      logic [31:0] written;
+      if (position == 0) continue;
+      register_index = (position + 2) % 2;
+      written = model_pilots[register_index] == params[3 + register_index] ? pilot_b[register_index] : params[3 + register_index];
+      if (position < 0) begin
+        while (!fft_busy || fft_current.beats_sent < 31) tick();
+        next = fft_current;
+        place_access(cycle + 4 + position, 1, PILOT_TONES_0 + 8'(register_index), written);
+        if (position == -2) hold_cycles[cycle + 3] = 1;
+        while (next.last_cycle < 0) tick();
+      end else begin
+        while (fft_queue.size() == 0) tick();
+        next = fft_queue[fft_queue.size() - 1];
+        next.gap_beat = position;
+        next.gap_access = 1;
+        next.gap_is_write = 1;
+        next.gap_payload = {PILOT_TONES_0 + 8'(register_index), written};
+        while (next.last_cycle < 0) tick();
+      end
+    end
+    write_register(PILOT_TONES_0, params[3]);
+    write_register(PILOT_TONES_1, params[4]);
+    read_register(PILOT_TONES_0);
+    read_register(DRIFT);
+    drain_accesses();
+
+    write_register(CONTROL, 32'h1);
+    read_register(STATUS);
+    read_register(DRIFT);
+    wait_windows(epoch, fft_limit);
+    finish_run();
+  endtask
+
+  task automatic run_cadence();
+    start_block(0, 32'h03020100, 32'hfffefdfc, 32'h0000_1007);
+    fft_delay = 2;
+    wait_lock_and_check();
+    while (epoch_catchup[epoch] || epoch_windows[epoch] < 4) tick();
+    fft_varying = 1;
+    while (epoch_windows[epoch] < fft_limit) begin
+      wait_cycles(50);
+      fft_delay = 1 + random_next() % 40;
+      read_register(STATUS);
+      read_register(DRIFT);
+    end
+    finish_run_phases();
+  endtask
+
+  task automatic finish_run_phases();
+    for (int i = 0; i < 4; i++) begin
+      if (first_phase_seen[i] == 0 || last_phase_seen[i] == 0)
+        fail($sformatf("no symbol began or ended at clk_qtr phase %0d", i));
+    end
+    if (fast_returns < 10) fail($sformatf("only %0d symbols returned at the 33-cycle cadence", fast_returns));
+    $display("first beats by clk_qtr phase %0d %0d %0d %0d, last beats %0d %0d %0d %0d",
+             first_phase_seen[0], first_phase_seen[1], first_phase_seen[2], first_phase_seen[3],
+             last_phase_seen[0], last_phase_seen[1], last_phase_seen[2], last_phase_seen[3]);
+    finish_run();
+  endtask
+
+  task automatic run_frames();
+    logic [31:0] value;
+    Symbol s;
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    wait_windows(epoch, 46);
+
+    // type 0 beat in the cycle after a complete symbol
+    while (!fft_busy || fft_current.beats_sent < 31) tick();
+    place_orphan(cycle + 2);
+    read_value(STATUS, value);
+    if (!value[9]) fail("FRAME_ERROR not set by a type 0 beat with no open symbol");
+    write_register(STATUS, 32'h200);
+    read_value(STATUS, value);
+    if (value[9]) fail("FRAME_ERROR not cleared by writing 1");
+
+    // type 1 beat in the middle of a symbol
+    while (fft_queue.size() == 0) tick();
+    s = fft_queue[0];
+    s.abort_after = 16;
+    while (!s.discarded) tick();
+    wait_equalizer(3);
+    read_value(STATUS, value);
+    if (!value[9]) fail("FRAME_ERROR not set by a type 1 beat inside a symbol");
+    write_register(STATUS, 32'h200);
+
+    // type 1 beat in place of the last tone beat
+    while (fft_queue.size() == 0) tick();
+    s = fft_queue[0];
+    s.abort_after = 31;
+    while (!s.discarded) tick();
+    wait_equalizer(3);
+
+    // an orphan beat and a clear in consecutive cycles: either outcome is legal at the ports
+    while (!fft_busy || fft_current.beats_sent < 31) tick();
+    place_orphan(cycle + 2);
+    place_access(cycle + 3, 1, STATUS, 32'h200);
+    place_access(cycle + 4, 0, STATUS, '0);
+    wait_equalizer(2);
+    write_register(STATUS, 32'h200);
+    read_value(STATUS, value);
+    if (value[9]) fail("FRAME_ERROR not cleared by writing 1");
+    if (frame_discards != 2) fail("bench: discards not sent");
+
+    wait_windows(epoch, 70);
+    fft_limit = 70;
+    finish_run();
+  endtask
+
+  initial begin
+    string path;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "drift_later", "reacquire", "loop_restart": case_name = "drift_later";
+      "drift_earlier": case_name = "drift_earlier";
+      default: case_name = "nodrift";
+    endcase
+
+    foreach (stream[i]) stream[i] = '0;
+    foreach (params[i]) params[i] = '0;
+    foreach (eq_file[i]) eq_file[i] = 'x;
+    foreach (capture_cycle[i]) capture_cycle[i] = -1;
+    foreach (slot_free[i]) slot_free[i] = 0;
+    foreach (first_phase_seen[i]) first_phase_seen[i] = 0;
+    foreach (last_phase_seen[i]) last_phase_seen[i] = 0;
+    reset_model();
+    epoch = -1;
+    start_epoch(0);
+    begin_loop();
+    fft_current = null;
+    fft_busy = 0;
+
+    $readmemh("tests/cases/twiddle.hex", twiddle);
+    path = {"tests/cases/", case_name, ".phy.hex"};
+    $readmemh(path, stream);
+    path = {"tests/cases/", case_name, ".params.hex"};
+    $readmemh(path, params);
+    if (test_name == "workload") $readmemh("tests/cases/nodrift.eq.hex", eq_file);
+    stream_words = int'(params[0]);
+    boundary_sample = int'(params[1]);
+    fft_limit = 1 + int'(params[6]);
+    if (stream_words <= 0 || stream_words > 4096) begin
+      fail($sformatf("%s.params.hex gives %0d stream words", case_name, stream_words));
+      $finish;
+    end
+    $display("test %s on %s: %0d words, boundary %0d, %0d data symbols", test_name, case_name, stream_words,
+             boundary_sample, params[6]);
+
+    case (test_name)
+      "workload", "drift_later", "drift_earlier": run_stream();
+      "block_reset": run_block_reset();
+      "reacquire": run_reacquire();
+      "loop_restart": run_loop_restart();
+      "config": run_config();
+      "cadence": run_cadence();
+      "frames": run_frames();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
