@@ -442,7 +442,8 @@ scan_en      scan_clk  10000   in 3000   6700 ps to every scan register
 Every port has its own register next to its pins and no gate that a register
 path shares. The neighbours are modelled by a BUFx4 driver on every input but
 the PHY's and a load of 4 fF on every output (a mid-size input pin and a few
-microns of wire). The PHY's driver is weaker, so that the port sees a
+microns of wire). The PHY is modelled by an INVxp33 driving 2.5 fF of
+its own wire (about 12 um) to the block pins, so that each PHY port sees a
 transition of at least 60 ps at the slow corner with its own load. A project
 script measures it.
 
