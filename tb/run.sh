@@ -5,7 +5,7 @@ set -euo pipefail
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
 cd "$root"
 
-build="$root/build/tb"
+build="${TB_BUILD:-$root/build/tb}"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 period_ns=0.90909
 all_tests=(workload drift_later drift_earlier block_reset reacquire loop_restart config cadence frames)
