@@ -24,9 +24,15 @@ module clock_reset (
   logic       qtr_clk;
   logic [3:0] release_count;
   logic       block_reset;
+  logic [1:0] divider_phase;
+  logic       half_edge_next;
+  logic       qtr_edge_next;
+  logic       reacquire_start;
+  logic       reacquire_late;
   logic [1:0] reacquire_count;
-  logic [2:0] restart_count;
   logic       restart_start;
+  logic       restart_late;
+  logic [2:0] restart_count;
 
   // core root
   clock_mux u_core_mux (
@@ -100,21 +106,43 @@ module clock_reset (
     end
   end
 
+  // divider phase
+  // divider_phase is 0 in every cycle that ends at a rising edge of clk_qtr
+  // and even in every cycle that ends at a rising edge of clk_half
+  always_ff @(posedge clk_core_root) begin
+    if (!rst_n_seen) begin
+      divider_phase <= 2'd0;
+    end else begin
+      divider_phase <= divider_phase + 2'd1;
+    end
+  end
+
+  assign half_edge_next = !divider_phase[0];
+  assign qtr_edge_next = divider_phase == 2'd0;
+
   // domain resets
-  assign restart_start = (loop_restart | restart_wait) & ~slip_in_flight;
+  // a soft reset that would rise at a rising edge of its domain's clock
+  // starts one cycle later, so that simulation and hardware see the same
+  // two edges in reset
+  assign reacquire_start = (reacquire & ~half_edge_next) | reacquire_late;
+  assign restart_start = ((loop_restart | restart_wait) & ~slip_in_flight & ~qtr_edge_next) | restart_late;
 
   always_ff @(posedge clk_core_root) begin
     if (block_reset) begin
+      reacquire_late <= 1'b0;
       reacquire_count <= 2'd0;
+      restart_late <= 1'b0;
       restart_count <= 3'd0;
       restart_wait <= 1'b0;
     end else begin
-      if (reacquire) begin
+      reacquire_late <= reacquire & half_edge_next;
+      if (reacquire_start) begin
         reacquire_count <= 2'd3;
       end else if (reacquire_count != 2'd0) begin
         reacquire_count <= reacquire_count - 2'd1;
       end
 
+      restart_late <= (loop_restart | restart_wait) & ~slip_in_flight & qtr_edge_next;
       if (restart_start) begin
         restart_count <= 3'd7;
       end else if (restart_count != 3'd0) begin
@@ -127,8 +155,30 @@ module clock_reset (
 
   always_ff @(posedge clk_core_root) begin
     rst_core <= block_reset;
-    rst_half <= block_reset | reacquire | (reacquire_count != 2'd0);
+    rst_half <= block_reset | reacquire_start | (reacquire_count != 2'd0);
     rst_qtr <= block_reset | restart_start | (restart_count != 3'd0);
+  end
+
+  // design invariants
+  logic previous_rst_half;
+  logic previous_rst_qtr;
+  logic half_rose;
+  logic qtr_rose;
+
+  always_ff @(posedge clk_core_root) begin
+    previous_rst_half <= rst_half;
+    previous_rst_qtr <= rst_qtr;
+    half_rose <= rst_n_seen & ~half_divider;
+    qtr_rose <= rst_n_seen & ~half_divider & ~quarter_divider;
+  end
+
+  always_ff @(posedge clk_core_root) begin
+    if (half_rose) begin
+      rst_half_off_edge: assert (rst_half == previous_rst_half);
+    end
+    if (qtr_rose) begin
+      rst_qtr_off_edge: assert (rst_qtr == previous_rst_qtr);
+    end
   end
 
 endmodule

@@ -22,6 +22,8 @@ module fft_rx (
   logic [3:0]   port_tag;
   logic [1:0]   port_type;
   logic         port_valid;
+  logic         port_reset;
+  logic         beat_valid;
 
   logic         symbol_open;
   logic [4:0]   next_beat;
@@ -32,24 +34,23 @@ module fft_rx (
   logic         stray_tone;
 
   // port registers
+  // the ports load with no reset and no enable, so that no gate sits between
+  // a port and its register; a beat captured at an edge in reset is dropped
+  // after it
   always_ff @(posedge clk) begin
     port_data <= fft_rx_data;
     port_tag <= fft_rx_tag;
     port_type <= fft_rx_type;
+    port_valid <= fft_rx_valid;
+    port_reset <= rst;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      port_valid <= 1'b0;
-    end else begin
-      port_valid <= fft_rx_valid;
-    end
-  end
+  assign beat_valid = port_valid && !port_reset;
 
   // beat decode
-  assign first_beat = port_valid && port_type == 2'd1;
-  assign next_tone = port_valid && port_type == 2'd0 && symbol_open;
-  assign stray_tone = port_valid && port_type == 2'd0 && !symbol_open;
+  assign first_beat = beat_valid && port_type == 2'd1;
+  assign next_tone = beat_valid && port_type == 2'd0 && symbol_open;
+  assign stray_tone = beat_valid && port_type == 2'd0 && !symbol_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,8 +66,8 @@ module fft_rx (
       tone_valid <= first_beat || next_tone;
       symbol_complete <= next_tone && next_beat == 5'd31;
       symbol_discard <= first_beat && symbol_open;
-      config_write <= port_valid && port_type == 2'd2;
-      config_read <= port_valid && port_type == 2'd3;
+      config_write <= beat_valid && port_type == 2'd2;
+      config_read <= beat_valid && port_type == 2'd3;
       frame_error <= (first_beat && symbol_open) || stray_tone;
 
       if (first_beat) begin

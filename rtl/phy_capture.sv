@@ -12,19 +12,20 @@ module phy_capture #(
 );
 
   logic [31:0] word_signs;
+  logic        port_valid;
+  logic        port_reset;
 
   // port registers
+  // the ports load with no reset and no enable, so that no gate sits between
+  // a port and its register; a word captured at an edge in reset is dropped
+  // after it
   always_ff @(posedge clk) begin
     word_data <= phy_data;
+    port_valid <= phy_valid;
+    port_reset <= rst;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= phy_valid;
-    end
-  end
+  assign word_valid = port_valid & ~port_reset;
 
   // sign history, newest sample in bit 0
   always_comb begin

@@ -47,6 +47,11 @@ module window_ctrl (
   logic        slip_pending;
   logic        pending_direction;
   logic [1:0]  slip_sequence;
+  logic        flight_state;
+  logic        flight_next;
+
+  logic [1:0]  core_phase;
+  logic        qtr_edge_next;
 
   logic        result_toggle_seen;
   logic        result_event;
@@ -68,7 +73,7 @@ module window_ctrl (
   assign lock_rise = locked & ~locked_seen;
   assign last_beat = cycle_count == 6'd31;
   assign launch = lock_rise | (locked_seen & locked & cycle_count == {4'b1000, spacing_code});
-  assign take = launch & ~lock_rise & slip_pending & ~slip_in_flight;
+  assign take = launch & ~lock_rise & slip_pending;
   assign next_sequence = window_sequence + 2'd1;
 
   always_ff @(posedge clk) begin
@@ -166,17 +171,49 @@ module window_ctrl (
   end
 
   // results from the estimator
+  // a pending slip ignores results: the sequence of its window is recorded
+  // only when a window takes it
   assign result_event = result_toggle ^ result_toggle_seen;
-  assign slip_result = result_event & result_slip & (result_sequence == slip_sequence);
+  assign slip_result = result_event & result_slip & ~slip_pending & (result_sequence == slip_sequence);
   assign restart_result = result_event & result_restart & (result_sequence == restart_sequence);
 
+  // divided clock phase
+  // the core reset is released at a rising edge of clk_qtr, so core_phase is
+  // 0 in every cycle that ends at one
   always_ff @(posedge clk) begin
-    if (rst || !locked) begin
-      slip_in_flight <= 1'b0;
-    end else if (take) begin
-      slip_in_flight <= 1'b1;
+    if (rst) begin
+      core_phase <= 2'd0;
+    end else begin
+      core_phase <= core_phase + 2'd1;
+    end
+  end
+
+  assign qtr_edge_next = core_phase == 2'd0;
+
+  // slip in flight
+  // pilot_est samples the flag on clk_qtr, so a change that would land on a
+  // rising edge of clk_qtr is held one cycle in flight_state
+  always_comb begin
+    if (!locked) begin
+      flight_next = 1'b0;
+    end else if (slip_accept) begin
+      flight_next = 1'b1;
     end else if (slip_result) begin
+      flight_next = 1'b0;
+    end else begin
+      flight_next = flight_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_state <= 1'b0;
       slip_in_flight <= 1'b0;
+    end else begin
+      flight_state <= flight_next;
+      if (!qtr_edge_next) begin
+        slip_in_flight <= flight_next;
+      end
     end
   end
 
@@ -274,10 +311,14 @@ module window_ctrl (
   logic [6:0]  start_spacing;
   logic [3:0]  previous_tag;
   logic [11:0] previous_address;
+  logic        previous_flight;
+  logic        flight_at_qtr_edge;
 
   always_ff @(posedge clk) begin
     previous_tag <= beat_tag;
     previous_address <= read_address;
+    previous_flight <= slip_in_flight;
+    flight_at_qtr_edge <= !rst && qtr_edge_next;
   end
 
   always_ff @(posedge clk) begin
@@ -295,8 +336,14 @@ module window_ctrl (
       if (in_window && cycle_count != 6'd0) begin
         slip_fixed_in_window: assert (beat_tag == previous_tag && read_address == previous_address + 12'd16);
       end
+      if (slip_accept) begin
+        one_slip_in_flight: assert (!flight_state && !slip_pending);
+      end
       if (take) begin
-        one_slip_in_flight: assert (!slip_in_flight);
+        slip_taken_in_flight: assert (flight_state);
+      end
+      if (flight_at_qtr_edge) begin
+        flight_off_qtr_edge: assert (slip_in_flight == previous_flight);
       end
       if (launch && !lock_rise) begin
         window_spacing: assert (start_spacing >= 7'd33 && start_spacing <= 7'd35);
