@@ -26,6 +26,16 @@ module pilot_est (
     16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
   };
 
+  // -sum(Angle) mod 2^16, without and with the half turn of a negative I
+  localparam logic [15:0] AngleBase [0:1] = '{16'd47355, 16'd14587};
+
+  // width of y before each iteration, from an exhaustive run over all 12-bit
+  // inputs; x stays within 0 .. 4771
+  localparam int YWidth [0:14] = '{13, 12, 12, 11, 10, 10, 9, 8, 7, 6, 5, 5, 4, 4, 4};
+
+  // iterations in the first stage
+  localparam int Split = 6;
+
   // step 1 to 7 of the symbol taken
   logic [3:0] step;
   logic       work_clk;
@@ -72,8 +82,20 @@ module pilot_est (
       ki             <= ki_shift;
       for (int i = 0; i < 8; i++) begin
         tone_index[i] <= chosen[32*i+24 +: 8];
-        pilot_q[i]    <= chosen[32*i+12 +: 12];
-        pilot_i[i]    <= chosen[32*i +: 12];
+      end
+    end
+  end
+
+  // the pilots move up one pair a step, so that the vectoring reads pair 0;
+  // the last pair is only read at the first shift and needs no hold
+  always_ff @(posedge work_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (take || i >= 6) begin
+        pilot_q[i] <= chosen[32*i+12 +: 12];
+        pilot_i[i] <= chosen[32*i +: 12];
+      end else begin
+        pilot_q[i] <= pilot_q[i+2];
+        pilot_i[i] <= pilot_i[i+2];
       end
     end
   end
@@ -107,78 +129,37 @@ module pilot_est (
     end
   end
 
-  // vectoring units
-  function automatic logic [43:0] vector_step(input logic [43:0] state, input int shift);
-    logic signed [13:0] x;
-    logic signed [13:0] y;
-    logic [15:0]        z;
-    x = state[43:30];
-    y = state[29:16];
-    z = state[15:0];
-    if (!y[13]) begin
-      vector_step = {x + (y >>> shift), y - (x >>> shift), z + Angle[shift]};
-    end else begin
-      vector_step = {x - (y >>> shift), y + (x >>> shift), z - Angle[shift]};
+  // pilot pairs: vectoring in steps 1 to 4, the rest of it with the residual
+  // and its product in steps 2 to 5
+  logic [1:0] second_pair;
+
+  assign second_pair = step[1:0] - 2'd2;
+
+  function automatic logic signed [13:0] narrow(input logic signed [13:0] value, input int width);
+    narrow = value;
+    for (int b = 0; b < 14; b++) begin
+      if (b >= width) begin
+        narrow[b] = value[width-1];
+      end
     end
   endfunction
 
-  logic        vector_second;
-  logic [15:0] theta [0:3];
-
-  assign vector_second = (step == 4'd2);
-
-  for (genvar j = 0; j < 4; j++) begin : unit
-    logic signed [11:0] start_i;
-    logic signed [11:0] start_q;
-    logic [43:0]        start;
-    logic [43:0]        stage_1;
-    logic [43:0]        stage_2;
-    logic [43:0]        stage_3;
-    logic [43:0]        chain_1 [0:3];
-    logic [43:0]        chain_2 [0:4];
-    logic [43:0]        chain_3 [0:4];
-    logic [43:0]        chain_4 [0:3];
-
-    assign start_i = vector_second ? pilot_i[4+j] : pilot_i[j];
-    assign start_q = vector_second ? pilot_q[4+j] : pilot_q[j];
-    assign start = start_i[11] ? {-14'(start_i), -14'(start_q), 16'd32768} : {14'(start_i), 14'(start_q), 16'd0};
-
-    always_comb begin
-      chain_1[0] = start;
-      for (int n = 0; n < 3; n++) begin
-        chain_1[n+1] = vector_step(chain_1[n], n);
-      end
-
-      chain_2[0] = stage_1;
-      for (int n = 0; n < 4; n++) begin
-        chain_2[n+1] = vector_step(chain_2[n], n + 3);
-      end
-
-      chain_3[0] = stage_2;
-      for (int n = 0; n < 4; n++) begin
-        chain_3[n+1] = vector_step(chain_3[n], n + 7);
-      end
-
-      chain_4[0] = stage_3;
-      for (int n = 0; n < 3; n++) begin
-        chain_4[n+1] = vector_step(chain_4[n], n + 11);
+  // x never falls: it gains y >>> n, or for a negative y the complement of it
+  // plus one, and both fit in the bits of y >>> n below its sign
+  function automatic logic [12:0] x_step(input logic [12:0] x, input logic signed [13:0] y, input int n);
+    logic [12:0] gain;
+    gain = 13'((y >>> n) ^ {14{y[13]}});
+    for (int b = 0; b < 13; b++) begin
+      if (b >= YWidth[n] - n - 1) begin
+        gain[b] = 1'b0;
       end
     end
+    x_step = x + gain + 13'(y[13]);
+  endfunction
 
-    always_ff @(posedge work_clk) begin
-      stage_1  <= chain_1[3];
-      stage_2  <= chain_2[4];
-      stage_3  <= chain_3[4];
-      theta[j] <= chain_4[3][15:0];
-    end
-  end
-
-  // loop state
-  logic [15:0]        reference_theta [0:7];
-  logic [15:0]        difference [0:7];
-  logic signed [31:0] tau;
-  logic signed [31:0] rho;
-  logic               slip_wait;
+  function automatic logic signed [13:0] y_step(input logic [12:0] x, input logic signed [13:0] y, input int n);
+    y_step = narrow(y + (14'(x >> n) ^ {14{!y[13]}}) + 14'(!y[13]), YWidth[n+1]);
+  endfunction
 
   // (tau + 2^16) >>> 17, taken to 16 bits
   function automatic logic [15:0] rounded_offset(input logic [31:16] value);
@@ -187,9 +168,120 @@ module pilot_est (
     rounded_offset = {upper[14], upper};
   endfunction
 
-  // R_prior
-  logic signed [31:0] tau_adjusted;
+  logic signed [31:0] tau;
   logic [15:0]        prior_offset;
+  logic [15:0]        reference_theta [0:7];
+  logic [15:0]        prior_multiple [0:3];
+  logic [7:0]         factor [0:1];
+  logic [15:0]        residual [0:1];
+  logic [23:0]        product [0:1];
+
+  // tau already holds the slip adjustment from step 2 on
+  assign prior_offset = rounded_offset(tau[31:16]);
+  assign prior_multiple[0] = 16'd0;
+  assign prior_multiple[1] = prior_offset;
+  assign prior_multiple[2] = {prior_offset[14:0], 1'b0};
+  assign prior_multiple[3] = prior_offset + {prior_offset[14:0], 1'b0};
+
+  for (genvar j = 0; j < 2; j++) begin : lane
+    logic signed [11:0] start_i;
+    logic signed [11:0] start_q;
+    logic               negative;
+    logic [12:0]        first_x [0:Split];
+    logic signed [13:0] first_y [0:Split];
+    logic [Split-1:0]   first_up;
+    logic [12:0]        middle_x;
+    logic signed [13:0] middle_y;
+    logic [Split-1:0]   middle_up;
+    logic               middle_negative;
+    logic [12:0]        second_x [Split:14];
+    logic signed [13:0] second_y [Split:14];
+    logic [13:0]        up;
+    logic [2:0]         pilot;
+    logic [7:0]         offset_factor;
+    logic [15:0]        offset_theta;
+    logic [15:0]        theta_sum;
+
+    assign start_i = pilot_i[j];
+    assign start_q = pilot_q[j];
+    assign negative = start_i[11];
+
+    // iterations 0 to Split-1
+    always_comb begin
+      first_x[0] = negative ? 13'(-14'(start_i)) : 13'(start_i);
+      first_y[0] = negative ? -14'(start_q) : 14'(start_q);
+      for (int n = 0; n < Split; n++) begin
+        first_up[n] = !first_y[n][13];
+        first_x[n+1] = x_step(first_x[n], first_y[n], n);
+        first_y[n+1] = y_step(first_x[n], first_y[n], n);
+      end
+    end
+
+    always_ff @(posedge work_clk) begin
+      middle_x        <= first_x[Split];
+      middle_y        <= first_y[Split];
+      middle_up       <= first_up;
+      middle_negative <= negative;
+    end
+
+    // iterations Split to 13
+    always_comb begin
+      second_x[Split] = middle_x;
+      second_y[Split] = middle_y;
+      up[Split-1:0] = middle_up;
+      for (int n = Split; n < 14; n++) begin
+        up[n] = !second_y[n][13];
+        second_x[n+1] = x_step(second_x[n], second_y[n], n);
+        second_y[n+1] = y_step(second_x[n], second_y[n], n);
+      end
+    end
+
+    // theta + k * R_prior - theta_ref, or theta alone for a reference bank
+    assign pilot = {second_pair, 1'(j)};
+    assign factor[j] = tone_index[pilot];
+    assign offset_factor = reference ? 8'd0 : factor[j];
+    assign offset_theta = reference ? 16'd0 : reference_theta[j];
+
+    always_comb begin
+      theta_sum = AngleBase[middle_negative] - offset_theta;
+      for (int d = 0; d < 4; d++) begin
+        theta_sum = theta_sum + (prior_multiple[offset_factor[2*d +: 2]] << 2*d);
+      end
+      for (int n = 0; n < 14; n++) begin
+        theta_sum = theta_sum + (up[n] ? {Angle[n][14:0], 1'b0} : 16'd0);
+      end
+    end
+
+    assign residual[j] = theta_sum;
+    assign product[j] = factor[j] * {!theta_sum[15], theta_sum[14:0]};
+  end
+
+  // the reference phases turn once round in steps 2 to 5 and are read at pair 0
+  always_ff @(posedge work_clk) begin
+    if (step >= 4'd2 && step <= 4'd5) begin
+      for (int i = 0; i < 6; i++) begin
+        reference_theta[i] <= reference_theta[i+2];
+      end
+      reference_theta[6] <= reference ? residual[0] : reference_theta[0];
+      reference_theta[7] <= reference ? residual[1] : reference_theta[1];
+    end
+  end
+
+  // error = -(sum of k * r) = 2^15 * sum of k - sum of k * (r + 2^15), so that
+  // the products are unsigned and need no sign extension
+  logic signed [26:0] error;
+
+  always_ff @(posedge work_clk) begin
+    if (step >= 4'd2 && step <= 4'd5) begin
+      error <= (step == 4'd2 ? 27'sd0 : error) + 27'({factor[0], 15'd0}) + 27'({factor[1], 15'd0})
+               - 27'(product[0]) - 27'(product[1]);
+    end
+  end
+
+  // loop state
+  logic signed [31:0] rho;
+  logic               slip_wait;
+  logic signed [31:0] tau_adjusted;
 
   always_comb begin
     tau_adjusted = tau;
@@ -198,71 +290,20 @@ module pilot_est (
     end
   end
 
-  always_ff @(posedge work_clk) begin
-    if (step == 4'd1) begin
-      prior_offset <= rounded_offset(tau_adjusted[31:16]);
-    end
-  end
-
-  // four multipliers: k * R_prior in steps 2 and 3, k * -r in steps 5 and 6
-  // the residual is taken negated, as 17 bits so that -(-32768) stays positive,
-  // and the sum of the products is then the error itself
-  logic               use_prior;
-  logic               multiply_second;
-  logic signed [25:0] product [0:3];
-  logic signed [26:0] product_sum;
-  logic signed [26:0] error;
-
-  assign use_prior = (step == 4'd2) || (step == 4'd3);
-  assign multiply_second = (step == 4'd3) || (step == 4'd6);
-
-  for (genvar j = 0; j < 4; j++) begin : multiply
-    logic [7:0]         factor;
-    logic [15:0]        negated;
-    logic signed [16:0] negated_residual;
-    logic signed [16:0] operand;
-
-    assign factor = multiply_second ? tone_index[4+j] : tone_index[j];
-    assign negated = (multiply_second ? difference[4+j] : difference[j]) - theta[j];
-    assign negated_residual = (negated == 16'h8000) ? 17'sd32768 : 17'($signed(negated));
-    assign operand = use_prior ? 17'($signed(prior_offset)) : negated_residual;
-    assign product[j] = $signed({1'b0, factor}) * operand;
-
-    always_ff @(posedge work_clk) begin
-      if (step == 4'd2) begin
-        difference[j] <= reference_theta[j] - product[j][15:0];
-      end
-
-      if (step == 4'd3) begin
-        difference[4+j] <= reference_theta[4+j] - product[j][15:0];
-      end
-
-      if (reference && step == 4'd5) begin
-        reference_theta[j] <= theta[j];
-      end
-
-      if (reference && step == 4'd6) begin
-        reference_theta[4+j] <= theta[j];
-      end
-    end
-  end
-
-  assign product_sum = 27'(product[0]) + 27'(product[1]) + 27'(product[2]) + 27'(product[3]);
-
-  always_ff @(posedge work_clk) begin
-    error <= (step == 4'd6 ? error : 27'sd0) + product_sum;
-  end
-
-  // loop update and slip decision
-  logic signed [31:0] rho_next;
+  // loop update: rho in step 6, tau in step 7, through one shifter and adder
+  logic [4:0]         shift;
+  logic signed [31:0] scaled;
+  logic signed [31:0] loop_sum;
   logic signed [31:0] tau_next;
   logic               drift_late;
   logic               drift_early;
   logic               finish;
   logic               decide;
 
-  assign rho_next = rho + 32'(error >>> ki);
-  assign tau_next = tau + rho_next + 32'(error >>> kp);
+  assign shift = (step == 4'd7) ? kp : ki;
+  assign scaled = 32'(error >>> shift);
+  assign loop_sum = (step == 4'd7 ? tau : 32'sd0) + rho + scaled;
+  assign tau_next = loop_sum;
   assign drift_late = tau_next >= 32'sd16777216;
   assign drift_early = tau_next <= -32'sd16777216;
   assign finish = (step == 4'd7) && !rst;
@@ -281,8 +322,8 @@ module pilot_est (
   end
 
   always_ff @(posedge work_clk) begin
-    if (finish) begin
-      rho <= reference ? 32'sd0 : rho_next;
+    if (step == 4'd6) begin
+      rho <= reference ? 32'sd0 : loop_sum;
     end
   end
 
