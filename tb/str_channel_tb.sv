@@ -5,7 +5,6 @@
 module str_channel_tb;
 
   localparam int NEVER = 32'h3fffffff;
-  localparam int WATCHDOG_CYCLES = 24000;
   localparam int CORR_WINDOW = 128;
 
   localparam logic [7:0] CONTROL = 8'h00;
@@ -77,6 +76,7 @@ module str_channel_tb;
 
   // run state
   int           cycle = 0;
+  int           watchdog_cycles = 24000;
   int           failures = 0;
   int unsigned  random_state = 32'h5eed1234;
   bit           finished = 0;
@@ -116,6 +116,8 @@ module str_channel_tb;
   bit  mark_pending = 0;
   logic [1:0] mark_sequence = '0;
   int  slip_accumulator = 0;
+  int  accumulator_other = 32'h3fffffff;
+  int  catchup_slip = 0;
 
   // window monitor
   bit         window_open = 0;
@@ -135,6 +137,9 @@ module str_channel_tb;
   int    slip_symbol [$];
   int    slip_direction [$];
   int    slip_epoch [$];
+  int    slip_low [$];
+  int    slip_high [$];
+  bit    slip_known [$];
 
   // fft neighbour
   Symbol fft_queue [$];
@@ -157,7 +162,6 @@ module str_channel_tb;
   // equalizer expectations
   Symbol    eq_pending [$];
   LoopState hypotheses [$];
-  int       last_eq_beat = -100;
   int       eq_first [int];
   int       eq_symbols_done = 0;
   int       equalizer_checked = 0;
@@ -178,8 +182,6 @@ module str_channel_tb;
     int          id;
     bit          is_static;
     logic [31:0] value;
-    bit          droppable;
-    int          drop_set;
   } read_t;
 
   typedef struct {
@@ -191,6 +193,7 @@ module str_channel_tb;
 
   access_t     access_queue [$];
   int          access_serial = 0;
+  read_t       undecided [$];
   read_t       outstanding [$];
   response_t   deferred [$];
   response_t   drift_reads [$];
@@ -198,7 +201,9 @@ module str_channel_tb;
   int          read_every_idle = 0;
   int          read_rotation = 0;
   int          reads_answered = 0;
-  int          last_response = 0;
+  int          read_latency = -1;
+  int          response_cycle = -1;
+  int          reads_on_leaving = 0;
   int          reads_dropped = 0;
   int          reads_ignored = 0;
 
@@ -218,8 +223,6 @@ module str_channel_tb;
   int frame_set_high [$];
   int frame_clear [$];
   int restart_write [$];
-  int restart_tagged [$];
-  bit restart_certain [$];
   int reacquire_write [$];
 
   // coverage of the runs
@@ -360,6 +363,68 @@ module str_channel_tb;
     return found;
   endfunction
 
+  // the event that sets SLIP_IN_FLIGHT comes after the previous window start, before the tagged one,
+  // and within 42 cycles after the last tone beat of the symbol that decided the slip
+  function automatic void slip_event_window(int k, output int low, output int high);
+    int e, tagged_symbol, previous_symbol, first_last, latest_last;
+    if (slip_known[k]) begin
+      low = slip_low[k];
+      high = slip_high[k];
+      return;
+    end
+    tagged_symbol = slip_symbol[k];
+    e = slip_epoch[k];
+    high = slip_start[k];
+    low = high - 35;
+    if (tagged_symbol > 0 && symbols[tagged_symbol - 1].epoch == e) low = symbols[tagged_symbol - 1].window_start;
+    previous_symbol = (k > 0 && slip_epoch[k - 1] == e) ? slip_symbol[k - 1] : -1;
+
+    first_last = NEVER;
+    latest_last = -1;
+    foreach (hypotheses[n]) begin
+      LoopState h;
+      h = hypotheses[n];
+      foreach (h.bank_symbol[j]) begin
+        if (h.bank_epoch[j] != e || h.bank_kind[j] != 0) continue;
+        if (epoch_marked[e] < 0 || h.bank_symbol[j] <= epoch_marked[e] || h.bank_symbol[j] <= previous_symbol) continue;
+        if (h.bank_last[j] + 1 >= slip_start[k]) continue;
+        if (threshold_direction(h.bank_tau[j]) != slip_direction[k]) continue;
+        if (h.bank_last[j] < first_last) first_last = h.bank_last[j];
+        if (h.bank_last[j] > latest_last) latest_last = h.bank_last[j];
+        break;
+      end
+    end
+    if (latest_last >= 0) begin
+      if (first_last + 1 > low) low = first_last + 1;
+      if (latest_last + 42 < high) high = latest_last + 42;
+    end
+
+    // fixed once the deciders are checked
+    if (eq_pending.size() == 0 || eq_pending[0].last_cycle + 1 >= slip_start[k]) begin
+      slip_low[k] = low;
+      slip_high[k] = high;
+      slip_known[k] = 1;
+    end
+  endfunction
+
+  // slip met by a loop restart
+  function automatic void resolve_restart(int r, output int tagged_symbol, output bit certain);
+    int w, e, low, high, last;
+    w = restart_write[r];
+    e = epoch_at(w);
+    tagged_symbol = -1;
+    certain = 0;
+    foreach (slip_start[k]) begin
+      if (slip_epoch[k] != e) continue;
+      slip_event_window(k, low, high);
+      last = symbols[slip_symbol[k]].last_cycle;
+      if (w < low - 3) continue;
+      if (last >= 0 && w > last + 42) continue;
+      tagged_symbol = slip_symbol[k];
+      certain = w > high + 2 && (last < 0 || w < last);
+    end
+  endfunction
+
   // status at cycle c: value and the bits that may be either
   function automatic void status_at(int c, output logic [31:0] value, output logic [31:0] either);
     int e, state, last;
@@ -374,13 +439,13 @@ module str_channel_tb;
 
     // slip in flight
     foreach (slip_start[i]) begin
-      int start, end_write;
-      start = slip_start[i];
+      int low, high, end_write;
+      slip_event_window(i, low, high);
       last = symbols[slip_symbol[i]].last_cycle;
       end_write = epoch_end[slip_epoch[i]];
       state = 0;
-      if (c >= start - 3 && c <= start + 2) state = 2;
-      else if (c > start + 2) begin
+      if (c >= low - 3 && c <= high + 2) state = 2;
+      else if (c > high + 2) begin
         if (last < 0 || c < last) state = 1;
         else if (c <= last + 42) state = 2;
       end
@@ -391,15 +456,17 @@ module str_channel_tb;
 
     // restart wait
     foreach (restart_write[i]) begin
-      int w;
+      int w, tagged_symbol;
+      bit certain;
       w = restart_write[i];
       if (c < w) continue;
       state = 0;
-      if (restart_tagged[i] < 0) begin
+      resolve_restart(i, tagged_symbol, certain);
+      if (tagged_symbol < 0) begin
         if (c <= w + 3) state = 2;
       end else begin
-        last = symbols[restart_tagged[i]].last_cycle;
-        if (restart_certain[i]) begin
+        last = symbols[tagged_symbol].last_cycle;
+        if (certain) begin
           if (c <= w + 1) state = 2;
           else if (last < 0 || c < last) state = 1;
           else if (c <= last + 46) state = 2;
@@ -490,65 +557,73 @@ module str_channel_tb;
     endcase
   endtask
 
-  task automatic process_deferred();
-    while (deferred.size() > 0 && deferred[0].response + 8 <= cycle) begin
+  // wait for later windows and estimates
+  function automatic bit deferred_ready(response_t r);
+    if (r.response + 45 > cycle) return 0;
+    if (eq_pending.size() > 0 && eq_pending[0].last_cycle <= r.response + 4) return 0;
+    return 1;
+  endfunction
+
+  task automatic process_deferred(bit all);
+    while (deferred.size() > 0 && (all || deferred_ready(deferred[0]))) begin
       check_dynamic_read(deferred[0]);
       void'(deferred.pop_front());
     end
   endtask
 
-  // a read may meet a full queue only with four older reads waiting and the bus taken by tones
-  function automatic bit equalizer_busy_near(int c);
-    if (last_eq_beat >= c - 6) return 1;
-    foreach (eq_pending[i]) begin
-      int start;
-      start = eq_pending[i].last_cycle + 60;
-      if (start <= c + 6 && start + 31 >= c - 6) return 1;
-    end
-    return 0;
-  endfunction
-
+  // latency from the first read
   task automatic issue_read(logic [7:0] address, int id);
     read_t r;
     r.address = address;
     r.issue = cycle;
     r.id = id;
     r.is_static = static_register(address, r.value);
-    r.droppable = outstanding.size() >= 4 && equalizer_busy_near(cycle);
-    r.drop_set = -1;
-    if (r.droppable) begin
-      r.drop_set = dropped_set_low.size();
-      dropped_set_low.push_back(cycle);
-      dropped_set_high.push_back(NEVER);
+    if (read_latency < 0 && undecided.size() == 0 && outstanding.size() == 0 && eq_pending.size() == 0) outstanding.push_back(r);
+    else undecided.push_back(r);
+  endtask
+
+  // a read meets the queue one cycle before its earliest answer, after that cycle's response has left
+  task automatic decide_reads();
+    read_t r;
+    if (read_latency < 0) return;
+    while (undecided.size() > 0 && undecided[0].issue + read_latency - 1 <= cycle) begin
+      r = undecided.pop_front();
+      if (outstanding.size() >= 4) begin
+        reads_dropped++;
+        dropped_set_low.push_back(r.issue);
+        dropped_set_high.push_back(r.issue + read_latency + 2);
+        $display("%0d: read of %02h at cycle %0d meets %0d responses waiting and is dropped", cycle, r.address, r.issue, outstanding.size());
+      end else begin
+        if (outstanding.size() == 3 && response_cycle == cycle) reads_on_leaving++;
+        outstanding.push_back(r);
+      end
     end
-    outstanding.push_back(r);
   endtask
 
   task automatic take_response(logic [191:0] data);
     read_t r;
-    bit matched;
     logic [7:0] address;
     address = data[39:32];
     if (data[191:40] != 0) fail($sformatf("read response with bits above 39 set: %048h", data));
-    matched = 0;
-    while (outstanding.size() > 0 && !matched) begin
-      r = outstanding.pop_front();
-      if (r.address == address) begin
-        matched = 1;
-      end else if (r.droppable) begin
-        reads_dropped++;
-        dropped_set_high[r.drop_set] = cycle;
-      end else begin
-        fail($sformatf("read of %02h at cycle %0d was never answered (response for %02h came, queue had room)", r.address, r.issue, address));
-      end
+    if (outstanding.size() == 0) begin
+      fail($sformatf("read response for %02h with no read waiting in the queue", address));
+      return;
     end
-    if (!matched) begin
-      fail($sformatf("read response for %02h with no read waiting", address));
+    r = outstanding.pop_front();
+    if (read_latency < 0) begin
+      read_latency = cycle - r.issue;
+      $display("%0d: read latency %0d cycles", cycle, read_latency);
+      if (read_latency < 2 || read_latency > 12) fail($sformatf("read latency of %0d cycles on an idle bus", read_latency));
+    end else if (cycle < r.issue + read_latency) begin
+      fail($sformatf("read of %02h at cycle %0d answered after %0d cycles, sooner than the idle bus latency %0d",
+                     r.address, r.issue, cycle - r.issue, read_latency));
+    end
+    if (r.address != address) begin
+      fail($sformatf("response for %02h where the read of %02h at cycle %0d is first in the queue", address, r.address, r.issue));
       return;
     end
     reads_answered++;
-    last_response = cycle;
-    if (r.drop_set >= 0) dropped_set_low[r.drop_set] = -1;
+    response_cycle = cycle;
     response_by_id[r.id] = data[31:0];
     if (r.is_static) begin
       if (data[31:0] !== r.value)
@@ -556,6 +631,14 @@ module str_channel_tb;
     end else begin
       deferred.push_back('{address, r.issue, cycle, data[31:0]});
     end
+  endtask
+
+  // responses take idle cycles
+  task automatic check_idle_cycle();
+    if (read_latency < 0 || outstanding.size() == 0) return;
+    if (outstanding[0].issue + read_latency <= cycle)
+      fail($sformatf("idle equalizer cycle with the response to the read of %02h at cycle %0d waiting",
+                     outstanding[0].address, outstanding[0].issue));
   endtask
 
   // events from register writes
@@ -576,27 +659,9 @@ module str_channel_tb;
   endtask
 
   task automatic loop_restart_event();
-    int in_flight, last, start;
-    bit certain;
-    in_flight = -1;
-    certain = 0;
-    for (int i = slip_start.size() - 1; i >= 0; i--) begin
-      if (slip_epoch[i] != epoch) continue;
-      start = slip_start[i];
-      last = symbols[slip_symbol[i]].last_cycle;
-      if (start <= cycle - 3 && (last < 0 || cycle < last)) begin
-        in_flight = slip_symbol[i];
-        certain = 1;
-      end else if (start <= cycle + 3 && (last < 0 || cycle <= last + 42)) begin
-        in_flight = slip_symbol[i];
-      end
-      break;
-    end
     restart_write.push_back(cycle);
-    restart_tagged.push_back(in_flight);
-    restart_certain.push_back(certain);
     foreach (hypotheses[i]) hypotheses[i].restart_pending = 1;
-    $display("%0d: LOOP_RESTART written, slip in flight: %s", cycle, in_flight < 0 ? "no" : certain ? "yes" : "maybe");
+    $display("%0d: LOOP_RESTART written", cycle);
   endtask
 
   task automatic apply_write(logic [7:0] address, logic [31:0] value);
@@ -671,6 +736,8 @@ module str_channel_tb;
 
     if (have_sequence && fft_tx_tag[1:0] != last_sequence + 2'd1)
       fail($sformatf("window sequence %0d follows %0d", fft_tx_tag[1:0], last_sequence));
+    if (!have_sequence && fft_tx_tag[1:0] != 2'd0)
+      fail($sformatf("first window after the block reset has sequence %0d", fft_tx_tag[1:0]));
     have_sequence = 1;
     last_sequence = fft_tx_tag[1:0];
 
@@ -688,6 +755,8 @@ module str_channel_tb;
       window_position = epoch_position[e] + 544 + slip;
       if (epoch_catchup[e] && spacing != 33) begin
         epoch_catchup[e] = 0;
+        slip_accumulator = 0;
+        accumulator_other = catchup_slip != 0 ? catchup_slip : NEVER;
         epoch_catchup_end[e] = epoch_windows[e] - 1;
         $display("%0d: catch-up ended at window %0d, lag %0d", cycle, epoch_windows[e] - 1, previous_lag);
         if (previous_lag >= 112 + 80) fail($sformatf("catch-up ended late: lag %0d at the window that ended it", previous_lag));
@@ -695,18 +764,29 @@ module str_channel_tb;
       if (epoch_catchup[e]) begin
         if (previous_lag < 112 - 16) fail($sformatf("still catching up with a lag of %0d", previous_lag));
       end else begin
-        expected = 34;
-        if (slip_accumulator >= 16) begin
-          expected = 35;
-          slip_accumulator = 0;
-        end else if (slip_accumulator <= -16) begin
-          expected = 33;
-          slip_accumulator = 0;
+        expected = expected_spacing(slip_accumulator);
+        if (spacing == expected) begin
+          if (accumulator_other != NEVER && spacing != expected_spacing(accumulator_other)) accumulator_other = NEVER;
+        end else if (accumulator_other != NEVER && spacing == expected_spacing(accumulator_other)) begin
+          slip_accumulator = accumulator_other;
+          accumulator_other = NEVER;
+        end else begin
+          fail($sformatf("window spacing %0d, expected %0d (slip accumulator %0d)", spacing, expected, slip_accumulator));
         end
-        if (spacing != expected) fail($sformatf("window spacing %0d, expected %0d", spacing, expected));
+        if (slip_accumulator >= 16 || slip_accumulator <= -16) slip_accumulator = 0;
+        if (accumulator_other != NEVER && (accumulator_other >= 16 || accumulator_other <= -16)) accumulator_other = 0;
       end
     end
-    slip_accumulator += slip;
+
+    // held at 0 while catching up; the window that ends the catch-up may or may not add its slip
+    if (epoch_catchup[e]) begin
+      slip_accumulator = 0;
+      accumulator_other = NEVER;
+      catchup_slip = slip;
+    end else begin
+      slip_accumulator += slip;
+      if (accumulator_other != NEVER) accumulator_other += slip;
+    end
     previous_lag = lag - window_position;
     epoch_last_start[e] = cycle;
     epoch_position[e] = window_position;
@@ -726,6 +806,9 @@ module str_channel_tb;
       slip_symbol.push_back(s.id);
       slip_direction.push_back(slip);
       slip_epoch.push_back(e);
+      slip_low.push_back(0);
+      slip_high.push_back(0);
+      slip_known.push_back(0);
       $display("%0d: window %0d of lock %0d moved %s", cycle, s.index, e, slip > 0 ? "later" : "earlier");
     end
   endtask
@@ -777,6 +860,12 @@ module str_channel_tb;
     end
   endtask
 
+  function automatic int expected_spacing(int accumulator);
+    if (accumulator >= 16) return 35;
+    if (accumulator <= -16) return 33;
+    return 34;
+  endfunction
+
   // estimator hypotheses for one symbol that left on the equalizer bus
   task automatic evaluate_symbol(Symbol s);
     LoopState next [$];
@@ -794,8 +883,7 @@ module str_channel_tb;
     if (restart_write.size() > 0) begin
       int r;
       r = restart_write.size() - 1;
-      in_flight = restart_tagged[r];
-      certain = restart_certain[r];
+      resolve_restart(r, in_flight, certain);
       lowest = restart_write[r] + 1;
       highest = restart_write[r] + 4;
       if (in_flight >= 0) begin
@@ -888,7 +976,6 @@ module str_channel_tb;
                        beat, head.index, head.epoch, cycle, eq_valid, eq_index));
       end
       head.eq_seen[beat] = eq_data;
-      last_eq_beat = cycle;
       if (beat == 0 && head.epoch == 0) eq_first[head.index] = cycle;
       if (test_name == "workload" && head.epoch == 0 && 32 * head.index + beat < 4096) begin
         if (eq_data !== eq_file[32 * head.index + beat])
@@ -909,6 +996,7 @@ module str_channel_tb;
     end else begin
       if (eq_valid !== 1'b0) fail("eq_valid unknown");
       if (eq_data !== '0 || eq_index !== '0) fail("eq_data or eq_index is not 0 in an idle cycle");
+      check_idle_cycle();
     end
   endtask
 
@@ -1126,11 +1214,12 @@ module str_channel_tb;
       observe_phase();
       observe_windows();
       observe_equalizer();
-      process_deferred();
+      decide_reads();
+      process_deferred(0);
       drive_reset();
       drive_phy();
       drive_return();
-      if (cycle > WATCHDOG_CYCLES) begin
+      if (cycle > watchdog_cycles) begin
         fail("watchdog: the run did not finish");
         finished = 1;
         $finish;
@@ -1220,22 +1309,11 @@ module str_channel_tb;
   task automatic drain_accesses();
     int waited;
     waited = 0;
-    while ((access_queue.size() > 0 || outstanding.size() > 0) && waited < 600) begin
-      bit all_droppable;
-      all_droppable = access_queue.size() == 0;
-      foreach (outstanding[i]) if (!outstanding[i].droppable) all_droppable = 0;
-      if (all_droppable && cycle - last_response > 80) break;
+    while ((access_queue.size() > 0 || undecided.size() > 0 || outstanding.size() > 0) && waited < 600) begin
       tick();
       waited++;
     end
-
-    // reads that met a full queue show no gap until a later response
-    while (outstanding.size() > 0 && outstanding[0].droppable) begin
-      reads_dropped++;
-      dropped_set_high[outstanding[0].drop_set] = cycle;
-      void'(outstanding.pop_front());
-    end
-    if (access_queue.size() > 0 || outstanding.size() > 0)
+    if (access_queue.size() > 0 || undecided.size() > 0 || outstanding.size() > 0)
       fail($sformatf("register accesses did not drain: %0d to send, %0d reads unanswered (oldest of %02h at cycle %0d)",
                      access_queue.size(), outstanding.size(), outstanding.size() > 0 ? outstanding[0].address : 8'h00,
                      outstanding.size() > 0 ? outstanding[0].issue : -1));
@@ -1286,6 +1364,7 @@ module str_channel_tb;
   // block reset in the middle of whatever is running
   task automatic block_reset(int length);
     drain_accesses();
+    process_deferred(1);
     era_checks();
     reset_request = 1;
     reset_length = length;
@@ -1297,6 +1376,7 @@ module str_channel_tb;
     fft_busy = 0;
     fft_open_aborted = 0;
     eq_pending.delete();
+    undecided.delete();
     outstanding.delete();
     deferred.delete();
     drift_reads.delete();
@@ -1305,9 +1385,10 @@ module str_channel_tb;
     slip_symbol.delete();
     slip_direction.delete();
     slip_epoch.delete();
+    slip_low.delete();
+    slip_high.delete();
+    slip_known.delete();
     restart_write.delete();
-    restart_tagged.delete();
-    restart_certain.delete();
     reacquire_write.delete();
     dropped_set_low.delete();
     dropped_set_high.delete();
@@ -1321,6 +1402,7 @@ module str_channel_tb;
     have_sequence = 0;
     mark_pending = 0;
     slip_accumulator = 0;
+    accumulator_other = NEVER;
     play_word = -1;
     play_start = -1;
     foreach (slot_free[i]) slot_free[i] = 0;
@@ -1338,8 +1420,11 @@ module str_channel_tb;
     h = hypotheses[0];
 
     foreach (slip_start[k]) begin
+      int low, high;
       e = slip_epoch[k];
       start = slip_start[k];
+      slip_event_window(k, low, high);
+      $display("slip window at cycle %0d: SLIP_IN_FLIGHT set between cycles %0d and %0d", start, low, high);
       direction = slip_direction[k];
       previous = (k > 0 && slip_epoch[k - 1] == e) ? k - 1 : -1;
       if (previous >= 0) begin
@@ -1353,7 +1438,7 @@ module str_channel_tb;
         if (epoch_marked[e] < 0 || h.bank_symbol[j] < epoch_marked[e]) continue;
         if (!(h.bank_last[j] + 1 < start && start <= h.bank_last[j] + 82)) continue;
         if (threshold_direction(h.bank_tau[j]) != direction) continue;
-        if (previous >= 0 && h.bank_symbol[j] < slip_symbol[previous]) continue;
+        if (previous >= 0 && h.bank_symbol[j] <= slip_symbol[previous]) continue;
         found = 1;
       end
       if (!found) fail($sformatf("slip %s at cycle %0d has no estimate behind it", direction > 0 ? "later" : "earlier", start));
@@ -1370,7 +1455,7 @@ module str_channel_tb;
       if (epoch_end[e] >= 0 && epoch_end[e] <= last + 82) continue;
       if (epoch_last_start[e] < last + 82) continue;
       skip = 0;
-      foreach (restart_write[r]) if (restart_write[r] >= last - 120 && restart_write[r] <= last + 50) skip = 1;
+      foreach (restart_write[r]) if (restart_write[r] >= last - 120 && restart_write[r] <= last + 44) skip = 1;
       kstar = -1;
       foreach (slip_start[k]) if (slip_epoch[k] == e && slip_start[k] <= last + 1) kstar = k;
       if (kstar >= 0 && slip_symbol[kstar] >= h.bank_symbol[j]) skip = 1;
@@ -1428,7 +1513,12 @@ module str_channel_tb;
     end
     if (fft_busy || eq_pending.size() > 0) fail("symbols still waiting for the equalizer at the end");
     drain_accesses();
-    wait_cycles(12);
+    waited = 0;
+    while (deferred.size() > 0 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    process_deferred(1);
     era_checks();
     $display("%0d: %0d equalizer symbols checked, %0d reads answered, %0d dropped, %0d ignored in reset",
              cycle, equalizer_checked, reads_answered, reads_dropped, reads_ignored);
@@ -1459,14 +1549,30 @@ module str_channel_tb;
   // runs
 
   task automatic run_stream();
-    int later, earlier;
+    logic [7:0] rotation [3];
+    int next_read, checked;
+    rotation = '{STATUS, SLIP_COUNT, DRIFT};
     start_block(0, params[3], params[4], params[5]);
     wait_lock_and_check();
+    next_read = cycle + 40;
+    checked = -1;
     while (epoch_windows[epoch] < fft_limit) begin
-      logic [7:0] rotation [3];
-      rotation = '{STATUS, SLIP_COUNT, DRIFT};
-      wait_cycles(40);
-      read_register(rotation[epoch_windows[epoch] % 3]);
+      Symbol newest;
+      tick();
+      if (cycle >= next_read) begin
+        read_register(rotation[epoch_windows[epoch] % 3]);
+        next_read = cycle + 40;
+      end
+
+      // status between the latest decision and the tagged window
+      if (eq_pending.size() == 0) continue;
+      newest = eq_pending[eq_pending.size() - 1];
+      if (newest.id == checked || newest.last_cycle != cycle) continue;
+      checked = newest.id;
+      if (access_queue.size() == 0 && predicted_slip(newest) != 0) begin
+        place_access(cycle + 45, 0, STATUS, '0);
+        place_access(cycle + 52, 0, STATUS, '0);
+      end
     end
     read_register(STATUS);
     finish_run_checks_workload();
@@ -1563,39 +1669,173 @@ module str_channel_tb;
     finish_run();
   endtask
 
+  // predicted slip of symbol s
+  function automatic int predicted_slip(Symbol s);
+    LoopState h;
+    int direction, latest_tagged;
+    if (hypotheses.size() == 0 || hypotheses[0].restart_pending || s.epoch != epoch) return 0;
+    latest_tagged = slip_symbol.size() > 0 ? slip_symbol[slip_symbol.size() - 1] : -1;
+    h = hypotheses[0].copy();
+    foreach (h.bank_symbol[j]) begin
+      if (h.bank_kind[j] == 0 && h.bank_epoch[j] == s.epoch && h.bank_symbol[j] > latest_tagged &&
+          threshold_direction(h.bank_tau[j]) != 0) return 0;
+    end
+    direction = 0;
+    foreach (eq_pending[i]) begin
+      Symbol pending;
+      pending = eq_pending[i];
+      if (pending.marked || h.fresh) begin
+        h.reference(pending);
+        direction = 0;
+      end else begin
+        h.track(pending);
+        direction = pending.id > latest_tagged ? threshold_direction(h.tau) : 0;
+      end
+      if (direction != 0 && pending.id != s.id) return 0;
+    end
+    return direction;
+  endfunction
+
+  // replay under a new lock
+  task automatic replay_stream();
+    int w;
+    while (epoch_windows[epoch] < fft_limit || fft_queue.size() > 0 || fft_busy || eq_pending.size() > 0) tick();
+    drain_accesses();
+    w = cycle + 1;
+    place_access(w, 1, CONTROL, 32'h3);
+    play_word = -1;
+    play_start = NEVER;
+    wait_until(w + 24);
+    play_start = w + 40;
+    wait_windows(epoch, 1);
+  endtask
+
+  // restarts before and after tagged windows
   task automatic run_loop_restart();
-    int offsets [12];
-    int k, start, w, done, in_flight;
-    offsets = '{3, 37, 68, 4, 52, 69, 5, 36, 84, 20, 112, 150};
+    int after [12];
+    bit landed [64];
+    bit missed [64];
+    int planned_at, planned_for, planned_symbol, checked_slips, after_done, ahead, restarts, odd_restarts;
+    int largest, passes, waiting_tagged;
+    bit all_resolved;
+
+    after = '{3, 37, 68, 4, 52, 69, 5, 36, 84, 20, 112, 150};
+    watchdog_cycles = 60000;
     start_block(0, params[3], params[4], params[5]);
     wait_lock_and_check();
-    done = 0;
-    k = 0;
-    while (epoch_windows[epoch] < fft_limit - 8) begin
-      if (slip_start.size() > k) begin
-        start = slip_start[k];
-        w = start + offsets[done % 12];
-        if (w > cycle + 1 && access_queue.size() == 0) begin
-          place_access(w, 1, CONTROL, 32'h5);
-          place_access(w + 1, 0, STATUS, '0);
-          place_access(w + 2, 0, STATUS, '0);
-          place_access(w + 3, 0, DRIFT, '0);
-          $display("%0d: loop restart planned %0d cycles after the slip window start", cycle, offsets[done % 12]);
-          done++;
+
+    planned_at = -1;
+    planned_for = 0;
+    planned_symbol = -1;
+    checked_slips = 0;
+    after_done = 0;
+    ahead = 4;
+    restarts = 0;
+    odd_restarts = 0;
+    waiting_tagged = -1;
+    passes = 0;
+    all_resolved = 0;
+
+    while (!all_resolved && passes < 14) begin
+      while (epoch_windows[epoch] < fft_limit - 8) begin
+        Symbol newest;
+        tick();
+
+        // restart that met no slip
+        if (planned_at >= 0 && cycle > planned_at + 120) begin
+          missed[planned_for] = 1;
+          $display("%0d: no slip followed the restart at cycle %0d", cycle, planned_at);
+          planned_at = -1;
         end
-        k++;
+
+        // where the restart landed
+        if (slip_start.size() > checked_slips) begin
+          int start, distance;
+          start = slip_start[checked_slips];
+          checked_slips++;
+          if (planned_at >= 0) begin
+            distance = start - planned_at;
+            if (symbols[slip_symbol[checked_slips - 1]].epoch == epoch && distance >= 1 && distance < 64) begin
+              landed[distance] = 1;
+              ahead = symbols[slip_symbol[checked_slips - 1]].index - symbols[planned_symbol].index;
+              waiting_tagged = slip_symbol[checked_slips - 1];
+            end
+            $display("%0d: restart at cycle %0d, %0d cycles before the tagged window start", cycle, planned_at, distance);
+            planned_at = -1;
+          end else if (after_done < 12 && checked_slips % 4 == 0 && cycle + 1 < start + after[after_done] &&
+                       access_queue.size() == 0) begin
+            place_access(start + after[after_done], 1, CONTROL, 32'h5);
+            place_access(start + after[after_done] + 1, 0, STATUS, '0);
+            place_access(start + after[after_done] + 2, 0, STATUS, '0);
+            place_access(start + after[after_done] + 3, 0, DRIFT, '0);
+            $display("%0d: loop restart planned %0d cycles after the slip window start", cycle, after[after_done]);
+            after_done++;
+            restarts++;
+          end
+        end
+
+        // status while the restart waits
+        if (waiting_tagged >= 0 && symbols[waiting_tagged].last_cycle >= 0 && access_queue.size() == 0) begin
+          place_access(symbols[waiting_tagged].last_cycle + 20, 0, STATUS, '0);
+          place_access(symbols[waiting_tagged].last_cycle + 50, 0, STATUS, '0);
+          waiting_tagged = -1;
+        end
+
+        // plan the next distance
+        if (eq_pending.size() == 0) continue;
+        newest = eq_pending[eq_pending.size() - 1];
+        if (newest.id == planned_symbol || newest.last_cycle != cycle || planned_at >= 0) continue;
+        if (after_done < 12 && checked_slips % 4 == 3) continue;
+        if (predicted_slip(newest) == 0) continue;
+        planned_for = 0;
+        for (int d = 36; d >= 1; d--) if (!landed[d] && !missed[d]) planned_for = d;
+        if (planned_for == 0) continue;
+        planned_symbol = newest.id;
+        planned_at = epoch_last_start[epoch] + (newest.index + ahead - epoch_windows[epoch] + 1) * (epoch_catchup[epoch] ? 33 : 34)
+                     - planned_for;
+        if (planned_at <= cycle + 1 || access_queue.size() > 0) begin
+          planned_at = -1;
+          continue;
+        end
+        place_access(planned_at, 1, CONTROL, 32'h5);
+        place_access(planned_at + 1, 0, STATUS, '0);
+        place_access(planned_at + 2, 0, STATUS, '0);
+        place_access(planned_at + 3, 0, DRIFT, '0);
+        restarts++;
+        $display("%0d: loop restart planned at cycle %0d, aimed %0d cycles before the tagged window start", cycle, planned_at, planned_for);
       end
-      tick();
+
+      all_resolved = after_done == 12;
+      for (int d = 1; d <= 36; d++) if (!landed[d] && !missed[d]) all_resolved = 0;
+      passes++;
+      if (!all_resolved) replay_stream();
     end
+
     wait_cycles(20);
     place_access(cycle + 2, 1, CONTROL, 32'h5);
     place_access(cycle + 3, 0, STATUS, '0);
-    $display("%0d loop restarts during slips", done);
-    if (done < 3) fail($sformatf("only %0d slips to restart the loop against", done));
     wait_windows(epoch, fft_limit);
     check_slip_direction();
     drain_accesses();
     wait_cycles(12);
+
+    largest = 0;
+    for (int d = 1; d < 64; d++) if (landed[d]) largest = d;
+    foreach (restart_write[r]) begin
+      int in_flight, slips;
+      bit certain;
+      resolve_restart(r, in_flight, certain);
+      slips = 0;
+      foreach (slip_start[k]) if (slip_start[k] < restart_write[r]) slips++;
+      if (in_flight < 0 && slips % 2 == 1) odd_restarts++;
+    end
+    $display("%0d loop restarts in %0d passes of the stream, %0d with no slip in flight after an odd number of slips, %0d STATUS reads with RESTART_WAIT",
+             restarts, passes, odd_restarts, restart_wait_seen);
+    $display("restarts before the tagged window start met the slip up to %0d cycles before it", largest);
+    if (odd_restarts == 0) fail("no loop restart after an odd number of slips with no slip in flight");
+    for (int d = 1; d <= 36; d++) if (!landed[d] && !missed[d]) fail($sformatf("no loop restart %0d cycles before a tagged window start", d));
+    if (largest < 20) fail($sformatf("loop restarts before the tagged window start reached only %0d cycles", largest));
+    if (after_done < 12) fail($sformatf("only %0d of 12 loop restarts after a slip window start", after_done));
     if (restart_wait_seen == 0) fail("RESTART_WAIT was never read as 1 after a loop restart during a slip");
     finish_run();
   endtask
@@ -1661,14 +1901,15 @@ module str_channel_tb;
     drain_accesses();
     if (reads_dropped != 0) fail("a read was dropped at the highest read rate");
 
-    // overflow of the response queue while the equalizer bus is busy
+    // queue overflow up to an idle cycle
     $display("%0d: response queue overflow", cycle);
-    while (!(eq_pending.size() > 0 && cycle + 1 >= eq_pending[0].last_cycle + 60 && !fft_busy)) tick();
+    while (eq_pending.size() == 0 || eq_pending[eq_pending.size() - 1].last_cycle + 60 + 26 - read_latency <= cycle + 1) tick();
+    position = eq_pending[eq_pending.size() - 1].last_cycle + 60 + 26 - read_latency;
     drops_before = reads_dropped;
-    hold_returns(12);
-    for (int i = 0; i < 10; i++) place_access(cycle + 2 + i, 0, 8'(i % 9), '0);
+    for (int i = 0; i < 10; i++) place_access(position + i, 0, 8'(i % 9), '0);
     drain_accesses();
-    if (reads_dropped == drops_before) fail("ten reads on a busy equalizer bus dropped nothing");
+    if (reads_dropped == drops_before) fail("reads on a busy equalizer bus dropped nothing");
+    if (reads_on_leaving == 0) fail("bench: no read met a full queue in the cycle its head left");
     read_value(STATUS, value);
     if (!value[8]) fail("READ_DROPPED not set after an overflow");
     write_register(STATUS, 32'h100);
