@@ -1,0 +1,119 @@
+DESIGN := str_channel
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+THREADS ?= 7
+
+RTL_FILES ?= $(shell python3 scripts/design_files.py files)
+RTL_INCLUDE ?= $(shell python3 scripts/design_files.py inc)
+SDC_FUNC ?= constraints/$(DESIGN).func.sdc
+SDC_SHIFT ?= constraints/$(DESIGN).shift.sdc
+export THREADS RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT
+# abc stalls with a long TMPDIR
+export TMPDIR := /tmp
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit
+RUN = scripts/run_stage.sh
+
+# a stage's key hashes its inputs and the key of the stage before, and names
+# its stamp, so a stage runs again only when the content of its inputs changes
+# and file dates never matter
+key = $(shell (echo '$(1)'; cat $(2)) 2>&1 | sha256sum | cut -c1-16)
+forget = $(if $(wildcard $(1)),,$(shell rm -f $(STAMPS)/$(2)-*))
+
+SETUP := flow/setup.tcl flow/plan.tcl flow/views.tcl
+SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell $(YOSYS) -V) $(shell openroad -version),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(RTL_FILES) $(wildcard design.json))
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/spine.tcl flow/pdn.tcl)
+GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/place.tcl flow/checks.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/check_mode.tcl)
+PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) flow/place.tcl)
+
+$(call forget,$(BUILD)/synth.v,synth)
+$(call forget,$(BUILD)/floorplan.odb,floorplan)
+$(call forget,$(BUILD)/global_place.odb,global_place)
+$(call forget,$(BUILD)/placed.odb,place)
+
+SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
+FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
+PLACE_STAMP := $(STAMPS)/place-$(PLACE_KEY)
+
+.PHONY: all synth floorplan global-place place cts route finish ci-flow \
+	check-floorplan check-floorplan-fault check-gate-faults picture times clean
+
+all: place
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global-place: $(GLOBAL_PLACE_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	@mkdir -p $(STAMPS) $(BUILD)/reports
+	@rm -f $(STAMPS)/synth-*
+	@$(RUN) synth $(LOGS) $(YOSYS) -c flow/synth.tcl
+	@python3 scripts/unit_cells.py $(BUILD)/reports/synth_units.txt $(BUILD)/synth.v > $(BUILD)/reports/synth_units_summary.txt
+	@touch $@
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	@rm -f $(STAMPS)/floorplan-*
+	@$(RUN) floorplan $(LOGS) $(OPENROAD) flow/floorplan.tcl
+	@touch $@
+
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	@rm -f $(STAMPS)/global_place-*
+	@PLACE_STEP=global $(RUN) global_place $(LOGS) $(OPENROAD) flow/place.tcl
+	@$(RUN) check_shift $(LOGS) $(OPENROAD) flow/check_mode.tcl
+	@touch $@
+
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
+	@rm -f $(STAMPS)/place-*
+	@PLACE_STEP=detail $(RUN) place $(LOGS) $(OPENROAD) flow/place.tcl
+	@touch $@
+
+# later stages read placed.odb and write cts.odb, routed.odb and final.odb
+cts route finish: place
+	@echo "$@ is not in the flow yet"
+	@exit 1
+
+# ci runs to global placement and its gate, then the floorplan checks
+ci-flow: global-place
+	@CHECK_DB=$(BUILD)/global_place.odb $(RUN) check_floorplan $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-floorplan-fault FAULT_STAGE= FAULT_SOURCE=$(BUILD)/global_place.odb
+	@$(RUN) gate_faults $(LOGS) $(OPENROAD) scripts/gate_faults.tcl
+	@$(MAKE) --no-print-directory times
+
+check-floorplan: place
+	@CHECK_DB=$(BUILD)/placed.odb $(RUN) check_floorplan $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a copy with one macro turned away from its logic
+FAULT_STAGE ?= place
+FAULT_SOURCE ?= $(BUILD)/placed.odb
+check-floorplan-fault: $(FAULT_STAGE)
+	@mkdir -p $(BUILD)/fault
+	@FAULT_SOURCE=$(FAULT_SOURCE) FAULT_DB=$(BUILD)/fault/turned.odb \
+		$(RUN) damage $(LOGS) $(OPENROAD) scripts/turn_macro.tcl
+	@if CHECK_DB=$(BUILD)/fault/turned.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_fault.log 2>&1; then \
+		echo "check_floorplan passed a turned macro"; exit 1; fi
+	@grep -q "^FAIL orientation" $(LOGS)/check_floorplan_fault.log || \
+		{ echo "check_floorplan failed, but not on the turned macro"; exit 1; }
+	@echo "check_floorplan failed on the turned macro, as it should"
+
+# the gate of global placement must catch each of four damages
+check-gate-faults: global-place
+	@$(RUN) gate_faults $(LOGS) $(OPENROAD) scripts/gate_faults.tcl
+
+PYTHON_EXE ?= python3
+picture: place
+	@$(RUN) layout_dump $(LOGS) $(OPENROAD) scripts/layout_dump.tcl
+	@$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout_shapes.txt runs/placed.png > $(BUILD)/reports/picture_legend.txt
+	@echo "runs/placed.png, $$(du -k runs/placed.png | cut -f1) kB"
+
+times:
+	@for stage in synth floorplan global_place check_shift place check_floorplan gate_faults; do \
+		test -f $(LOGS)/$$stage.seconds && echo "$$stage $$(cat $(LOGS)/$$stage.seconds) s"; \
+	done; true
+
+clean:
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/fault $(BUILD)/*.odb $(BUILD)/synth.v
