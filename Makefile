@@ -38,7 +38,8 @@ FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_KEY)
 
-.PHONY: all synth floorplan global-place place cts route finish ci-flow \
+.PHONY: all synth floorplan global-place place cts route finish ci ci-function ci-early \
+	ci-model ci-phy ci-flow \
 	check-floorplan check-floorplan-fault check-gate-faults picture times clean
 
 all: place
@@ -117,3 +118,32 @@ times:
 
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/fault $(BUILD)/*.odb $(BUILD)/synth.v
+
+# continuous integration
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_THREADS ?= 7
+
+ci: ci-function ci-model ci-flow ci-early ci-phy
+	@echo "ci passed"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
+
+# the model check must pass, and fail on a perturbed case
+ci-model:
+	@mkdir -p $(BUILD) $(LOGS)
+	python3 tests/model_check.py
+	@if python3 tests/model_check.py --perturb eq > $(BUILD)/model_fault.log 2>&1; then \
+		echo "model check passed a perturbed case"; exit 1; fi
+	@echo "model check failed on the perturbed case, as it should"
+
+# the PHY ports must see 60 ps at SS, and a strong driver must fail
+ci-phy: ci-flow
+	PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) $(OPENROAD) scripts/phy_port_transition.tcl
+	@if PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) PHY_DRIVER=BUFx4_ASAP7_75t_R \
+		$(OPENROAD) scripts/phy_port_transition.tcl > $(LOGS)/phy_fault.log 2>&1; then \
+		echo "phy transition check passed a strong driver"; exit 1; fi
+	@echo "phy transition check failed on a strong driver, as it should"

@@ -98,6 +98,30 @@ def check_estimator():
           "tau %.4f sample for a window %.1f sample late" % (result.tau / model.ONE_SAMPLE, late))
 
 
+def check_slow_drift():
+    tones = [20, 50, 80, 110, 140, 170, 200, 230]
+    drift_per_symbol = 544 * 0.1e-6
+    symbols = 3000
+    pilots_at = lambda offset: [
+        (int(round(700 * math.cos(-2 * math.pi * k * offset / model.BODY + 0.3))),
+         int(round(700 * math.sin(-2 * math.pi * k * offset / model.BODY + 0.3)))) for k in tones]
+    estimator = model.PilotEstimator()
+    estimator.step(pilots_at(0), tones, 1, 3, restart=True)
+    offsets = []
+    for index in range(1, symbols + 1):
+        result = estimator.step(pilots_at(index * drift_per_symbol), tones, 1, 3)
+        offsets.append(result.offset - model.PHASE_TURN if result.offset >= model.PHASE_TURN // 2 else result.offset)
+
+    # the phase of tone 64 is 64 * R, which must follow the true 128 * 64 * offset
+    true_offset = symbols * drift_per_symbol
+    expected = round(128 * true_offset)
+    steps = sum(1 for before, after in zip(offsets, offsets[1:]) if after != before)
+    check("slow_drift_tracking", abs(offsets[-1] - expected) <= 1,
+          "R %d after %d symbols at 0.1 ppm, expected %d" % (offsets[-1], symbols, expected))
+    check("slow_drift_steps", steps >= expected,
+          "R stepped %d times, tone 64 turned by %d LSB" % (steps, 64 * offsets[-1]))
+
+
 # generated cases
 
 def check_twiddle():
@@ -183,6 +207,7 @@ def main():
     check_vectoring()
     check_rotation()
     check_estimator()
+    check_slow_drift()
     check_twiddle()
     for name in STREAMS:
         check_stream(name, options.perturb)

@@ -1,0 +1,19 @@
+Runs
+====
+
+Every flow run that decided something, in order. Slack is at the slow corner
+(SS) with ideal clocks before the clock tree, hold at the fast corner (FF).
+Area is the standard cell area of the netlist at that stage, macros
+excluded. A dash marks a figure that the stage does not produce.
+
+=========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
+Run        Commit    Stage        WNS core / half / qtr (ps)      TNS (ns)    Hold      Overflow  DRC    Cells        Area um2
+=========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
+synth-1    8e90ab3   synthesis    --                              --          --        --        --     79,166       10,209
+place-1    09a6990   detailed     -826 / -387 / +78               -474.8      -8.6      --        --     90,703       11,661
+=========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
+
+Records:
+
+* :doc:`synth-1` (cell count by unit, choice of CORR_WINDOW)
+* :doc:`place-1` (first placement, worst paths)
