@@ -31,7 +31,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -62,7 +62,8 @@
       "+test=loop_restart",
       "+test=config",
       "+test=cadence",
-      "+test=frames"
+      "+test=frames",
+      "+test=acquisition"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,6 +6,7 @@ module str_channel_tb;
 
   localparam int NEVER = 32'h3fffffff;
   localparam int CORR_WINDOW = 128;
+  localparam int EPOCHS = 1024;
 
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] STATUS = 8'h01;
@@ -96,23 +97,25 @@ module str_channel_tb;
   // phy
   int  play_start = -1;
   int  play_word = -1;
+  int  play_end = NEVER;
   bit  junk_valid = 0;
   int  capture_cycle [8192];
 
   // epochs: one per lock attempt, opened by a reset or REACQUIRE
   int  epoch = 0;
-  int  epoch_era [64];
-  int  epoch_start [64];
-  int  epoch_training [64];
-  int  epoch_first_window [64];
-  int  epoch_end [64];
-  int  epoch_windows [64];
-  int  epoch_last_start [64];
-  int  epoch_position [64];
-  int  epoch_catchup [64];
-  int  epoch_catchup_end [64];
-  int  epoch_marked [64];
-  int  epoch_locked_before [64];
+  int  epoch_era [EPOCHS];
+  int  epoch_start [EPOCHS];
+  int  epoch_training [EPOCHS];
+  int  epoch_first_window [EPOCHS];
+  int  epoch_end [EPOCHS];
+  int  epoch_windows [EPOCHS];
+  int  epoch_last_start [EPOCHS];
+  int  epoch_position [EPOCHS];
+  int  epoch_catchup [EPOCHS];
+  int  epoch_catchup_end [EPOCHS];
+  int  epoch_marked [EPOCHS];
+  int  epoch_locked_before [EPOCHS];
+  int  epoch_boundary [EPOCHS];
   bit  mark_pending = 0;
   logic [1:0] mark_sequence = '0;
   int  slip_accumulator = 0;
@@ -491,14 +494,18 @@ module str_channel_tb;
   endfunction
 
   function automatic bit boundary_possible(int c, logic [31:0] data);
-    int e;
-    bit locked_before;
+    int e, previous;
     e = epoch_at(c);
     if (data[31:12] != 0) return 0;
-    if (epoch_first_window[e] >= 0 && c >= epoch_first_window[e]) return data[11:0] == 12'(boundary_sample);
-    locked_before = epoch_locked_before[e];
-    if (!locked_before && (epoch_training[e] < 0 || c < epoch_training[e])) return data == 0;
-    return data == 0 || data[11:0] == 12'(boundary_sample);
+    if (epoch_first_window[e] >= 0 && c >= epoch_first_window[e]) return data[11:0] == 12'(epoch_boundary[e]);
+    if (data == 0) return 1;
+    if (epoch_training[e] >= 0 && c >= epoch_training[e] && data[11:0] == 12'(epoch_boundary[e])) return 1;
+    if (!epoch_locked_before[e]) return 0;
+
+    // the boundary of the latest lock before this epoch
+    previous = -1;
+    for (int k = 0; k < e; k++) if (epoch_era[k] == epoch_era[e] && epoch_first_window[k] >= 0) previous = k;
+    return previous >= 0 && data[11:0] == 12'(epoch_boundary[previous]);
   endfunction
 
   function automatic void slip_counts_at(int c, output int later, output int earlier, output int uncertain);
@@ -540,7 +547,7 @@ module str_channel_tb;
       BOUNDARY: begin
         ok = 0;
         for (int c = r.issue; c <= r.response + 4; c++) if (boundary_possible(c, r.data)) ok = 1;
-        if (!ok) fail($sformatf("BOUNDARY read at cycle %0d returned %08h, boundary is %03h", r.issue, r.data, boundary_sample % 4096));
+        if (!ok) fail($sformatf("BOUNDARY read at cycle %0d returned %08h, boundary is %03h", r.issue, r.data, epoch_boundary[epoch_at(r.issue)] % 4096));
       end
       SLIP_COUNT: begin
         ok = 0;
@@ -648,6 +655,7 @@ module str_channel_tb;
     epoch_era[epoch] = era;
     epoch_start[epoch] = start;
     epoch_training[epoch] = -1;
+    epoch_boundary[epoch] = boundary_sample;
     epoch_first_window[epoch] = -1;
     epoch_end[epoch] = -1;
     epoch_windows[epoch] = 0;
@@ -744,12 +752,12 @@ module str_channel_tb;
     lag = written_samples(cycle);
     if (epoch_windows[e] == 0) begin
       if (slip != 0) fail("the first window after a lock carries a slip");
-      window_position = boundary_sample;
+      window_position = epoch_boundary[e];
       epoch_first_window[e] = cycle;
       epoch_catchup[e] = 1;
       mark_pending = 1;
       mark_sequence = fft_tx_tag[1:0];
-      $display("%0d: first window of lock %0d, sequence %0d, lag %0d", cycle, e, fft_tx_tag[1:0], lag - boundary_sample);
+      $display("%0d: first window of lock %0d, sequence %0d, lag %0d", cycle, e, fft_tx_tag[1:0], lag - window_position);
     end else begin
       spacing = cycle - epoch_last_start[e];
       window_position = epoch_position[e] + 544 + slip;
@@ -852,8 +860,8 @@ module str_channel_tb;
       window_open = 0;
       last_window_end = cycle;
       window_symbol.window_end = cycle;
-      transform(window_symbol);
       if (!fft_stop && !reset_request && window_symbol.index < fft_limit) begin
+        transform(window_symbol);
         window_symbol.ready_cycle = cycle + 1 + fft_delay;
         fft_queue.push_back(window_symbol);
       end
@@ -1026,11 +1034,11 @@ module str_channel_tb;
       play_word = 0;
       foreach (capture_cycle[i]) capture_cycle[i] = -1;
     end
-    if (play_word >= 0) begin
+    if (play_word >= 0 && play_word < play_end) begin
       phy_data = play_data(play_word);
       phy_valid = 1;
       if (play_word < 8192) capture_cycle[play_word] = cycle + 2;
-      if (play_word == (boundary_sample + CORR_WINDOW - 1) / 32 && epoch_training[epoch] < 0) begin
+      if (play_word == (epoch_boundary[epoch] + CORR_WINDOW - 1) / 32 && epoch_training[epoch] < 0) begin
         epoch_training[epoch] = cycle + 2;
         $display("%0d: training symbol captured with word %0d", cycle + 2, play_word);
       end
@@ -1231,6 +1239,9 @@ module str_channel_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.90909;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
+
+  // free-running scan clock
+  initial forever #5.0 scan_clk = ~scan_clk;
 
   // sequencer helpers, run between rising edge and the next half cycle
 
@@ -2041,6 +2052,294 @@ module str_channel_tb;
     finish_run();
   endtask
 
+  // acquisition run
+
+  logic [127:0] training_bits = '0;
+  bit           sample_sign [4096 + CORR_WINDOW];
+  int           match_count [4096];
+  int           counted_words = 0;
+  int           acquisitions = 0;
+  int           locks_checked = 0;
+  int           peak_at [$];
+  int           peak_flips [$];
+
+  function automatic logic [127:0] random_training();
+    logic [127:0] value;
+    for (int i = 0; i < 4; i++) value[32*i +: 32] = random_next();
+    return value;
+  endfunction
+
+  function automatic logic [127:0] random_mask(int flips);
+    logic [127:0] mask;
+    mask = '0;
+    while ($countones(mask) < flips) mask[random_next() % 128] = 1'b1;
+    return mask;
+  endfunction
+
+  // drop a lock before its stream is replaced, so that no window is checked against the new one
+  task automatic end_lock();
+    int reacquire_at;
+    if (epoch_first_window[epoch] < 0) return;
+    drain_accesses();
+    reacquire_at = cycle + 1;
+    place_access(reacquire_at, 1, CONTROL, 32'h2);
+    play_word = -1;
+    play_start = NEVER;
+    wait_until(reacquire_at + 1);
+  endtask
+
+  task automatic fill_random(int words);
+    end_lock();
+    stream_words = words;
+    for (int n = 0; n < words; n++)
+      for (int i = 0; i < 8; i++) stream[n][32*i +: 32] = random_next();
+  endtask
+
+  // training signs, flipped by mask
+  task automatic place_pattern(logic [127:0] mask, int start);
+    int index;
+    for (int i = 0; i < CORR_WINDOW; i++) begin
+      index = start + i;
+      stream[index / 32][8 * (index % 32) + 7] = training_bits[i] ^ mask[i];
+    end
+  endtask
+
+  // C(p) over the stream and 17 zero words
+  task automatic count_matches();
+    logic [7:0] sample;
+    counted_words = stream_words + 17;
+    for (int k = 0; k < 32 * counted_words + CORR_WINDOW - 1; k++) begin
+      sample = play_sample(k - CORR_WINDOW + 1);
+      sample_sign[k] = sample[7];
+    end
+    for (int p = 0; p < 32 * counted_words; p++) begin
+      match_count[p] = 0;
+      for (int i = 0; i < CORR_WINDOW; i++) if (sample_sign[p + i] == training_bits[i]) match_count[p]++;
+    end
+  endtask
+
+  // boundary of the lock, NEVER for none
+  function automatic int predicted_boundary(int threshold, output int span_end);
+    int first, best, largest;
+    first = -1;
+    for (int p = 0; p < 32 * counted_words && first < 0; p++) if (match_count[p] >= threshold) first = p / 32;
+    span_end = first + 16;
+    if (first < 0 || span_end >= counted_words) return NEVER;
+    largest = -1;
+    best = 0;
+    for (int p = 32 * first; p < 32 * first + 544; p++) begin
+      if (match_count[p] > largest) begin
+        largest = match_count[p];
+        best = p;
+      end
+    end
+    return best - CORR_WINDOW + 1;
+  endfunction
+
+  function automatic int largest_count();
+    int largest;
+    largest = 0;
+    for (int p = 0; p < 32 * counted_words; p++) if (match_count[p] > largest) largest = match_count[p];
+    return largest;
+  endfunction
+
+  // one acquisition from a REACQUIRE
+  task automatic acquire(int threshold, bit enable, int expected, int span_end);
+    logic [31:0] status, boundary;
+    int reacquire_at, limit;
+    drain_accesses();
+    acquisitions++;
+    reacquire_at = cycle + 1;
+    boundary_sample = expected;
+    place_access(reacquire_at, 1, CONTROL, {30'b0, 1'b1, enable});
+    play_word = -1;
+    play_start = NEVER;
+    play_end = expected == NEVER ? counted_words : NEVER;
+    for (int i = 0; i < 4; i++) write_register(TRAINING + 8'(i), training_bits[32*i +: 32]);
+    write_register(ACQ_THRESHOLD, 32'(threshold));
+    read_register(ACQ_THRESHOLD);
+    read_register(TRAINING + 8'(acquisitions % 4));
+    read_register(CONTROL);
+    drain_accesses();
+    wait_until(reacquire_at + 24);
+    play_start = reacquire_at + 40 > cycle + 2 ? reacquire_at + 40 : cycle + 2;
+
+    if (expected == NEVER) begin
+      while (play_word < play_end) tick();
+      wait_cycles(60);
+      read_value(STATUS, status);
+      if (status[0]) fail($sformatf("acquisition %0d locked with threshold %0d, above every count", acquisitions, threshold));
+      return;
+    end
+
+    while (play_word <= span_end) tick();
+    limit = cycle + 120;
+    while (epoch_windows[epoch] == 0 && cycle < limit) tick();
+    if (epoch_windows[epoch] == 0) begin
+      fail($sformatf("acquisition %0d with threshold %0d did not lock, boundary %0d expected", acquisitions, threshold, expected));
+    end else begin
+      if (epoch_first_window[epoch] <= capture_cycle[span_end])
+        fail($sformatf("acquisition %0d locked before word %0d, the last of the span, was captured", acquisitions, span_end));
+      while (window_open) tick();
+    end
+    read_value(STATUS, status);
+    read_value(BOUNDARY, boundary);
+    if (!status[0]) fail($sformatf("acquisition %0d: LOCKED reads 0 after the lock", acquisitions));
+    if (boundary !== 32'(expected))
+      fail($sformatf("acquisition %0d with threshold %0d: BOUNDARY %0d, expected %0d", acquisitions, threshold, boundary, expected));
+    locks_checked++;
+  endtask
+
+  // exact threshold, then one above
+  task automatic peak_pair(logic [127:0] mask, int position);
+    int start, peak, expected, span_end, unused;
+    bit found;
+    found = 0;
+    for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+      training_bits = random_training();
+      start = 32 * (random_next() % 3) + (position + 1) % 32;
+      peak = start + CORR_WINDOW - 1;
+      fill_random(peak / 32 + 17);
+      place_pattern(mask, start);
+      count_matches();
+      expected = predicted_boundary(match_count[peak], span_end);
+      found = expected == start && predicted_boundary(match_count[peak] + 1, unused) == NEVER;
+    end
+    if (!found) begin
+      fail($sformatf("bench: no stream with its peak at position %0d", position));
+      return;
+    end
+    acquire(match_count[peak], 1, expected, span_end);
+    acquire(match_count[peak] + 1, 1, NEVER, 0);
+  endtask
+
+  // first peak sets the threshold
+  task automatic several_peaks(int winner, string what);
+    int expected, span_end, words, threshold;
+    bit found;
+    found = 0;
+    words = peak_at[peak_at.size() - 1] / 32 + 17;
+    for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+      training_bits = random_training();
+      fill_random(words);
+      foreach (peak_at[i]) place_pattern(random_mask(peak_flips[i]), peak_at[i] - CORR_WINDOW + 1);
+      count_matches();
+      threshold = match_count[peak_at[0]];
+      expected = predicted_boundary(threshold, span_end);
+      found = expected == peak_at[winner] - CORR_WINDOW + 1;
+    end
+    if (!found) begin
+      fail($sformatf("bench: no stream for %s", what));
+      return;
+    end
+    $display("%0d: %s: threshold %0d, boundary %0d", cycle, what, threshold, expected);
+    acquire(threshold, 1, expected, span_end);
+  endtask
+
+  // ties within a word
+  task automatic periodic_ties(logic [3:0] unit, int start, int length);
+    int expected, span_end, ties, largest;
+    training_bits = '0;
+    for (int i = 0; i < CORR_WINDOW; i++) training_bits[i] = unit[i % 4];
+    fill_random((start + length) / 32 + 17);
+    for (int k = 0; k < length; k++) stream[(start + k) / 32][8 * ((start + k) % 32) + 7] = unit[k % 4];
+    count_matches();
+    largest = largest_count();
+    expected = predicted_boundary(largest, span_end);
+    ties = 0;
+    for (int p = 0; p < 32 * counted_words; p++) if (match_count[p] == largest) ties++;
+    $display("%0d: periodic pattern %b: %0d positions at the largest count %0d, boundary %0d", cycle, unit, ties, largest, expected);
+    if (expected == NEVER || expected < 0 || ties < 2) begin
+      fail($sformatf("bench: periodic pattern %b gives no usable tie", unit));
+      return;
+    end
+    acquire(largest, 1, expected, span_end);
+    acquire(largest + 1, 1, NEVER, 0);
+  endtask
+
+  task automatic run_acquisition();
+    int order [128];
+    logic [127:0] mask;
+    int expected, span_end, largest, swap, other;
+    bit found;
+
+    watchdog_cycles = 400000;
+    fft_stop = 1;
+    reset_length = 10;
+    while (phase_rise < 0) tick();
+    release_from_reset(10);
+
+    // The first four masks split the training bits in quarters, so that every
+    // bit is mismatched once at the peak of every position.
+    for (int position = 0; position < 32 && failures < 8; position++) begin
+      foreach (order[i]) order[i] = i;
+      for (int i = 127; i > 0; i--) begin
+        other = random_next() % (i + 1);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      for (int sweep = 0; sweep < 6 && failures < 8; sweep++) begin
+        mask = '0;
+        if (sweep < 4) for (int i = 32 * sweep; i < 32 * sweep + 32; i++) mask[order[i]] = 1'b1;
+        else mask = random_mask(sweep == 4 ? random_next() % 12 : 12 + random_next() % 34);
+        peak_pair(mask, position);
+      end
+    end
+    $display("%0d: position sweep done, %0d acquisitions", cycle, acquisitions);
+
+    // random training and samples
+    for (int k = 0; k < 16 && failures < 8; k++) begin
+      found = 0;
+      for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+        training_bits = random_training();
+        fill_random(24 + random_next() % 16);
+        count_matches();
+        largest = largest_count();
+        expected = predicted_boundary(largest, span_end);
+        found = expected != NEVER && expected >= 0;
+      end
+      if (!found) begin
+        fail("bench: no random stream with a usable lock");
+        continue;
+      end
+      $display("%0d: random stream: largest count %0d, boundary %0d", cycle, largest, expected);
+      acquire(largest, 1, expected, span_end);
+      acquire(largest + 1, 1, NEVER, 0);
+    end
+
+    // larger peak later in the span
+    peak_at = '{32 * 6 + 12, 32 * 6 + 543};
+    peak_flips = '{24, 8};
+    several_peaks(1, "larger peak at the last position of the span");
+    peak_at = '{32 * 6 + 12, 32 * 6 + 544};
+    several_peaks(0, "larger peak just after the span");
+    peak_at = '{32 * 5 + 22, 32 * 5 + 222, 32 * 5 + 422};
+    peak_flips = '{30, 10, 10};
+    several_peaks(1, "two equal larger peaks after the first crossing");
+
+    // ties
+    peak_at = '{32 * 6 + 3, 32 * 6 + 303};
+    peak_flips = '{16, 16};
+    several_peaks(0, "equal peaks 300 samples apart");
+    peak_at = '{32 * 6 + 31, 32 * 6 + 543};
+    several_peaks(0, "equal peak at the last position of the span");
+    periodic_ties(4'b0011, 37, 190);
+    periodic_ties(4'b1111, 70, 160);
+    periodic_ties(4'b0110, 95, 230);
+
+    // search disabled
+    peak_at = '{32 * 5 + 12};
+    peak_flips = '{20};
+    several_peaks(0, "single peak");
+    expected = predicted_boundary(match_count[peak_at[0]], span_end);
+    acquire(match_count[peak_at[0]], 0, NEVER, 0);
+    acquire(match_count[peak_at[0]], 1, expected, span_end);
+
+    $display("%0d: %0d acquisitions, %0d locks checked", cycle, acquisitions, locks_checked);
+    finish_run();
+  endtask
+
   initial begin
     string path;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2072,6 +2371,7 @@ module str_channel_tb;
     if (test_name == "workload") $readmemh("tests/cases/nodrift.eq.hex", eq_file);
     stream_words = int'(params[0]);
     boundary_sample = int'(params[1]);
+    epoch_boundary[0] = boundary_sample;
     fft_limit = 1 + int'(params[6]);
     if (stream_words <= 0 || stream_words > 4096) begin
       fail($sformatf("%s.params.hex gives %0d stream words", case_name, stream_words));
@@ -2088,6 +2388,7 @@ module str_channel_tb;
       "config": run_config();
       "cadence": run_cadence();
       "frames": run_frames();
+      "acquisition": run_acquisition();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
