@@ -52,7 +52,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # the kit cells written into the RTL stay untouched, and the resizer cannot
 # buffer a net that reaches a dont-touch pin, so each of their data inputs on
-# a shared net gets a buffer of its own
+# every data input gets a buffer of its own, since repair cannot buffer a net
+# that ends on a dont-touch pin
 set kept_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {\.u_(cell|select)$} [$inst getName]] && ![[$inst getMaster] isBlock]} {
@@ -70,7 +71,7 @@ foreach inst $kept_cells {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $pin in $clock_pins || $net eq "NULL" || [llength [$net getITerms]] <= 2} {
+    if {![$iterm isInputSignal] || $pin in $clock_pins || $net eq "NULL"} {
       continue
     }
     set name "[$inst getName]_${pin}_isolation"

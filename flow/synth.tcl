@@ -58,7 +58,56 @@ set liberty_args {}
 foreach lib [corner_libs SS] {
   lappend liberty_args -liberty $lib
 }
-abc -D $synth_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+set abc_args [list -constr $constraint_file {*}$liberty_args {*}$dont_use_args]
+
+# abc sees neither flops nor wires, so it gets the period less a scan flop's
+# clock to output and setup times and 100 ps for wires
+set abc_margin_ps 190
+
+# the macros' read data comes about 175 ps after a flop's output would
+set macro_read_ps 175
+
+# divided clock units
+set divided_units {
+  2 {u_phy_capture u_correlator u_peak_search}
+  4 {u_pilot_est}
+}
+
+# One abc run over the whole design takes its slowest path, on a divided
+# clock, as the delay target and turns the core adders into ripple chains to
+# save area. So the logic of each clock is mapped on its own, and logic that
+# two clocks share goes with the faster. The cells after the macros' read
+# ports get a target shorter by the read time.
+set multiples {}
+set divided_sinks {}
+foreach {multiple units} $divided_units {
+  set patterns {}
+  foreach unit $units {
+    lappend patterns c:$unit.*
+  }
+  set unions [lrepeat [expr {[llength $units] - 1}] %u]
+  select -set sinks_$multiple {*}$patterns {*}$unions t:*_ASAP7_75t_* %i
+  if {[lindex [tee -q -s result.string select -count @sinks_$multiple] 0] == 0} {
+    error "no flops in $units"
+  }
+  lappend multiples $multiple
+  lappend divided_sinks @sinks_$multiple %d
+}
+
+# %cie stops at mapped cells, so cones start one step before them
+select -set faster t:*_ASAP7_75t_* t:fakeregfile_* %u {*}$divided_sinks o:* %u %ci1 %cie*
+foreach multiple $multiples {
+  select -set cone_$multiple @sinks_$multiple %ci1 %cie* @faster %d
+  select -set faster @faster @cone_$multiple %u
+}
+select -set late t:fakeregfile_* %co1 %coe*
+
+# mapping per clock
+abc -D [expr {$synth_period_ps - $abc_margin_ps - $macro_read_ps}] {*}$abc_args @late
+foreach multiple $multiples {
+  abc -D [expr {$multiple * $synth_period_ps - $abc_margin_ps}] {*}$abc_args @cone_$multiple
+}
+abc -D [expr {$synth_period_ps - $abc_margin_ps}] {*}$abc_args
 
 setundef -zero
 splitnets

@@ -104,33 +104,33 @@ module cordic_lane (
     localparam int First = 2 * s - 2;
     localparam int ZWidth = (s == 2) ? 12 : (s == 3) ? 10 : (s == 4) ? 8 : (s == 5) ? 6 : 4;
 
-    logic signed [15:0] mid_x;
-    logic signed [15:0] mid_y;
     logic               first_step;
     logic               second_step;
+    logic signed [15:0] shift_x;
+    logic signed [15:0] shift_y;
+    logic signed [15:0] mid_x;
+    logic signed [15:0] mid_y;
+    logic signed [15:0] mid_shift_x;
+    logic signed [15:0] mid_shift_y;
     logic signed [15:0] next_x;
     logic signed [15:0] next_y;
 
     assign first_step = !stage_z[s-1][15];
     assign second_step = first_step ? (stage_z[s-1] >= $signed(Angle[First])) : (stage_z[s-1] >= -$signed(Angle[First]));
 
-    always_comb begin
-      if (first_step) begin
-        mid_x = stage_x[s-1] - (stage_y[s-1] >>> First);
-        mid_y = stage_y[s-1] + (stage_x[s-1] >>> First);
-      end else begin
-        mid_x = stage_x[s-1] + (stage_y[s-1] >>> First);
-        mid_y = stage_y[s-1] - (stage_x[s-1] >>> First);
-      end
+    // A subtraction is an add of the inverted operand with a carry in, so
+    // that each step maps to one adder instead of an adder, a subtractor and
+    // a mux. The shifts sit in their own signals, since inside the unsigned
+    // sum >>> would shift in zeros.
+    assign shift_x = stage_x[s-1] >>> First;
+    assign shift_y = stage_y[s-1] >>> First;
+    assign mid_x = stage_x[s-1] + (shift_y ^ {16{first_step}}) + 16'(first_step);
+    assign mid_y = stage_y[s-1] + (shift_x ^ {16{!first_step}}) + 16'(!first_step);
 
-      if (second_step) begin
-        next_x = mid_x - (mid_y >>> (First + 1));
-        next_y = mid_y + (mid_x >>> (First + 1));
-      end else begin
-        next_x = mid_x + (mid_y >>> (First + 1));
-        next_y = mid_y - (mid_x >>> (First + 1));
-      end
-    end
+    assign mid_shift_x = mid_x >>> (First + 1);
+    assign mid_shift_y = mid_y >>> (First + 1);
+    assign next_x = mid_x + (mid_shift_y ^ {16{second_step}}) + 16'(second_step);
+    assign next_y = mid_y + (mid_shift_x ^ {16{!second_step}}) + 16'(!second_step);
 
     always_ff @(posedge clk) begin
       stage_x[s] <= next_x;
