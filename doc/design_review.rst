@@ -3,65 +3,171 @@ Design review
 
 The plan was reviewed before design work against the requirements, by
 reviewers who had no part in it. Each finding below was shown with a failing
-case. A second reading of the plan found four more cases (R2-1 to R2-4). The
-last column names the testbench run, assertion or flow run that covers the
-finding, and its result on the run named in the README.
+case. A second reading of the plan found four more cases (R2-1 to R2-4), and
+the design work found two (P-1 and P-2). The last column names the testbench
+run, assertion, check or flow run that covers the finding, and its result on
+the commit named in the README.
 
-====== ========= ============================================ ================================================ ===============================================
-Case   Severity  Failing case                                 Fix or reason for none                           Covered by
-====== ========= ============================================ ================================================ ===============================================
-DR-01  serious   A PHY that launches on the other core edge   The divider phase is fixed by the synchronous    Testbench (every run): the PHY launches only
-                 leaves 34 ps of setup at the input           reset and shown on ``phy_phase``, a core         on ``phy_phase`` and checks its first rise and
-                 register, and the SDC cannot show it.        register at the south pins.                      alternation after reset. Netlist simulation of
-                                                                                                               the divided clocks after reset: not built yet.
-DR-02  serious   The core domain left reset while the         All three domain resets stay asserted for 16     ``+test=block_reset``: a register read in the
-                 divided domains held never-clocked state,    core cycles with every clock running and are     first cycle after reset is answered. Four-state
-                 and a register read in the first cycle       released on a core edge that is a clk_qtr        simulation: not built yet.
-                 after reset returned unreset state.          rising edge.
-DR-03  serious   A closed clock gate kept the configuration   Every clock gate's enable is forced on while     ``+test=block_reset``, ``+test=reacquire`` and
-                 bank and the estimator unreset.              its domain is in reset, and every domain reset   ``+test=loop_restart``. Four-state simulation
-                                                              lasts at least two cycles of its clock.          of gated registers: not built yet.
-DR-04  serious   A soft reset held until the next symbol      Controls act at once as stretched pulses. A      ``+test=reacquire``, ``+test=loop_restart``
-                 never released, and a pilot-table write      one-unit setting applies at that unit's next     and ``+test=config`` (pilot writes in every
-                 between symbols reached two units on         symbol, and each captured pilot carries its      idle position, each symbol checked against one
-                 different symbols.                           own tone index.                                  pilot set).
-DR-05  serious   A loop restart with a slip in flight         The in-flight flag and the tagged sequence are   ``+test=loop_restart`` (a restart in each cycle
-                 cleared the interlock, so the tagged         held in clk_core, and a loop restart waits       between a slip decision and the return of its
-                 symbol stepped the loop wrongly or a second  while a slip is in flight.                       tagged symbol) and an assertion of at most one
-                 slip was decided.                                                                             slip in flight.
-DR-06  serious   One pilot register set was overwritten by    Two pilot banks chosen by the sequence bit,      ``+test=cadence`` (33- and late cadence, pilots
-                 the next symbol before clk_qtr took it.      each ready until clk_qtr acknowledges it.        in beats 0 and 31) and an assertion that a
-                                                                                                               ready bank is never written.
-DR-07  serious   A slip arriving mid-window broke the         The request is a toggle turned into a one-cycle  Assertion that a window's slip is constant
-                 window, and a 4-cycle request armed two      core event, folded into the window's own slip    over its 32 beats. ``+test=drift_later`` and
-                 windows.                                     register only at its first beat.                 ``+test=drift_earlier`` (one slip per
-                                                                                                               decision).
-DR-08  serious   Separate latency targets left 10 ps of the   One latency target of about 320 ps at SS for     Skew and insertion script on every routed
-                 80 ps crossing skew for both trees.          every sink, divided trees built shorter by the   database: not built yet (clock tree not run).
-                                                              divider, buffer and mux delay.
-DR-09  serious   The 2.5% IR limit was read as shared with    No change. The block is one hardened level, and  ``signoff ir`` with the stated sources: not
-         as      the chip top.                                its 2.5% is measured from its own M7 pins. The   run yet.
-         reported                                             top's drop to those pins is the top's budget.
-DR-10  minor     The outline was sized from Liberty macro     Core sized from LEF outlines and hold buffers,   Utilization in the floorplan check on each
-                 area and left out hold buffers (55.3%).      about 173 x 108 um, sized again at RTL freeze.   placed database.
-DR-11  minor     Sixteen chains within one domain each        A common maximum chain length, chains per        Scan check in the floorplan check. Scan shift
-                 could not be balanced.                       domain as needed (24 in all), balanced within    simulation: not built yet.
-                                                              a domain.
-DR-12  minor     Readout paced by the pilot delivery left     Readout 48 core cycles after each symbol's last  Every run checks the equalizer cadence against
-                 no idle cycle on every other symbol, and     beat, window starts scheduled in core cycles.    the return cadence. ``+test=config`` runs the
-                 row-paced window starts moved in 2-cycle                                                      highest read rate.
-                 steps.
-R2-1   serious   The phase macros start from unknown data,    ``phase_acc`` keeps a page-valid flag, cleared   ``+test=block_reset``, and gate-level
-                 and a loop restart kept the old rotation.    by the block reset, and the phase is always      simulation from random memory contents.
-                                                              ``k * R_applied``. The first result after
-                                                              reset, lock or restart loads ``k * R``.
-R2-2   serious   A loop restart after an odd number of slips  The slip toggle and its core copy are reset     ``+test=loop_restart`` after an odd number of
-                 created a false slip from the reset toggle.  only by the block reset.                         slips.
-R2-3   serious   Slope steps below one phase LSB were lost,   The phase is ``k * R`` with ``R`` rounded from   Reference model check at low drift.
-                 so a slow drift was never corrected.         the 2^-24 sample estimate each symbol, never a
-                                                              sum of rounded steps.
-R2-4   serious   A re-acquisition with a slip pending either  A REACQUIRE cancels a slip that no window has    ``+test=reacquire``.
-                 shifted the new boundary or blocked every    taken and clears SLIP_IN_FLIGHT in the same
-                 later slip.                                  cycle. A window already started sends all 32
-                                                              beats.
-====== ========= ============================================ ================================================ ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 28 30
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - serious
+     - A PHY that launches on the other core edge leaves 34 ps of setup at
+       the input register, and the SDC cannot show it.
+     - The divider phase is fixed by the synchronous reset and shown on
+       ``phy_phase``, a core register at the south pins.
+     - Every testbench run (pass): the PHY launches only on ``phy_phase`` and
+       the bench checks its first rise and alternation after reset. Netlist
+       simulation of the divided clocks after reset: not built.
+   * - DR-02
+     - serious
+     - The core domain left reset while the divided domains held
+       never-clocked state, and a register read in the first cycle after
+       reset returned unreset state.
+     - All three domain resets stay asserted for 16 core cycles with every
+       clock running and are seen released at one core edge that is a
+       clk_qtr rising edge.
+     - ``+test=block_reset`` (pass): a read in the first cycle after reset
+       is answered and one a cycle earlier is ignored. Four-state
+       simulation: not built.
+   * - DR-03
+     - serious
+     - A closed clock gate kept the configuration bank and the estimator
+       unreset.
+     - Every clock gate's enable is forced on while its domain is in reset,
+       and every domain reset lasts two cycles of its clock.
+     - ``+test=block_reset``, ``+test=reacquire`` and ``+test=loop_restart``
+       (pass). Assertions that each soft reset changes off its domain's
+       edges. Four-state simulation of gated registers: not built.
+   * - DR-04
+     - serious
+     - A soft reset held until the next symbol never released, and a
+       pilot-table write between symbols reached two units on different
+       symbols.
+     - Controls act at once as stretched pulses. A one-unit setting applies
+       at that unit's next symbol, and each captured pilot carries its own
+       tone index.
+     - ``+test=reacquire``, ``+test=loop_restart`` and ``+test=config``
+       (pass: pilot writes in 33 positions around the symbol start, each
+       symbol checked against one pilot set).
+   * - DR-05
+     - serious
+     - A loop restart with a slip in flight cleared the interlock, so the
+       tagged symbol stepped the loop wrongly or a second slip was decided.
+     - The in-flight flag and the tagged sequence are held in clk_core, and
+       a loop restart waits while a slip is in flight.
+     - ``+test=loop_restart`` (pass: 48 restarts from 36 cycles before the
+       slip window to after it) and the assertion ``one_slip_in_flight``.
+   * - DR-06
+     - serious
+     - One pilot register set was overwritten by the next symbol before
+       clk_qtr took it.
+     - Two pilot banks chosen by the sequence bit, each ready until clk_qtr
+       acknowledges it.
+     - ``+test=cadence`` (pass: 33-cycle and late returns, pilots in beats 0
+       and 31 at all four clk_qtr phases) and an assertion in ``tone_hold``
+       that a ready bank is never written.
+   * - DR-07
+     - serious
+     - A slip arriving mid-window broke the window, and a 4-cycle request
+       armed two windows.
+     - The request is a toggle turned into a one-cycle core event, folded
+       into the window's own slip register only at its first beat.
+     - Assertion ``slip_fixed_in_window``. ``+test=drift_later`` and
+       ``+test=drift_earlier`` (pass: 8 slips each, in the drift's
+       direction, each backed by an estimate past one sample).
+   * - DR-08
+     - serious
+     - Separate latency targets left 10 ps of the 80 ps crossing skew for
+       both trees.
+     - One latency target of about 320 ps at SS for every sink, divided
+       trees built shorter by the divider, buffer and mux delay.
+     - Skew and insertion script on every database after the clock tree:
+       not run yet, since the flow ends at placement.
+   * - DR-09
+     - serious as reported, no change
+     - The 2.5% IR limit was read as shared with the chip top.
+     - No change. The block is one hardened level, and its 2.5% is measured
+       from its own M7 pins. The top's drop to those pins is the top's
+       budget.
+     - ``signoff`` ir with the stated sources: not run yet.
+   * - DR-10
+     - minor
+     - The outline was sized from Liberty macro area and left out hold
+       buffers (55.3%).
+     - Core sized from LEF outlines and hold buffers, and sized again at RTL
+       freeze.
+     - Floorplan check on each placed database (pass at 52% in place-1). The
+       core grew with the cell count (runs/synth-1).
+   * - DR-11
+     - minor
+     - Sixteen chains within one domain each could not be balanced.
+     - A common maximum chain length, chains per domain as needed (24 in
+       all), balanced within a domain.
+     - Scan item of the floorplan check (pass: 24 chains of 284 to 293).
+       Scan shift simulation: not built.
+   * - DR-12
+     - minor
+     - Readout paced by the pilot delivery left no idle cycle on every other
+       symbol, and row-paced window starts moved in 2-cycle steps.
+     - Readout 48 core cycles after each symbol's last beat, window starts
+       scheduled in core cycles.
+     - Every run checks the equalizer cadence against the return cadence,
+       and ``+test=config`` runs the highest read rate (pass).
+   * - R2-1
+     - serious
+     - The phase macros start from unknown data, and a loop restart kept the
+       old rotation.
+     - ``phase_acc`` keeps a page-valid flag cleared by the block reset, and
+       the phase is always ``k * R_applied``. The first result after reset,
+       lock or restart loads ``k * R``.
+     - ``+test=block_reset`` (pass). Gate-level simulation from random
+       memory contents: not run yet.
+   * - R2-2
+     - serious
+     - A loop restart after an odd number of slips created a false slip from
+       the reset toggle.
+     - The slip toggle and its core copy are reset only by the block reset.
+     - ``+test=loop_restart`` (pass: two restarts after an odd number of
+       slips, no false slip).
+   * - R2-3
+     - serious
+     - Slope steps below one phase LSB were lost, so a slow drift was never
+       corrected.
+     - The phase is ``k * R`` with ``R`` rounded each symbol from the
+       estimate in 2^-24 sample, never a sum of rounded steps.
+     - ``tests/model_check.py`` at 0.1 ppm (pass: R reaches 21 after 3,000
+       symbols, as expected), and every equalizer beat of the testbench is
+       checked against ``k * R_applied``.
+   * - R2-4
+     - serious
+     - A re-acquisition with a slip pending either shifted the new boundary
+       or blocked every later slip.
+     - A REACQUIRE cancels a slip that no window has taken and clears
+       SLIP_IN_FLIGHT in the same cycle. A window already started sends all
+       32 beats.
+     - ``+test=reacquire`` (pass: REACQUIRE with a slip in flight, a new
+       lock and a loop restart).
+   * - P-1
+     - serious
+     - In zero-delay simulation a divided clock rises after the core
+       registers have taken their new values, so a core to divided crossing
+       was sampled a cycle early, unlike the hardware.
+     - Core registers that a divided domain reads change only at core edges
+       that are not rising edges of the reading clock.
+     - Assertions ``rst_half_off_edge``, ``rst_qtr_off_edge`` and
+       ``flight_off_qtr_edge``, seen to fire on copies without the fix.
+   * - P-2
+     - serious
+     - SLIP_IN_FLIGHT set at the window that takes the slip, up to 35 cycles
+       after the decision, let the estimator decide a second slip first.
+     - The slip event itself sets SLIP_IN_FLIGHT.
+     - Assertion ``one_slip_in_flight`` and the bench's slip flag window in
+       ``+test=drift_later`` (pass).

@@ -3,7 +3,7 @@ Interface
 
 This chapter gives what is seen at the ports and in the registers of
 ``str_channel``. Internal timing that the ports do not show is described in
-:doc:`plan`.
+the specification.
 
 Ports
 -----
@@ -49,7 +49,7 @@ The PHY launches a word at each rising edge of clk_half, which is the end of a
 core cycle in which ``phy_phase`` is 0. The block captures it at the next
 rising edge of clk_half. The first word captured after the block reset is the
 one captured at the edge where the domain resets are first seen released
-(:doc:`plan`, Resets). Words with ``phy_valid`` at 0 are ignored. The PHY must
+(Resets, in the specification). Words with ``phy_valid`` at 0 are ignored. The PHY must
 keep ``phy_valid`` at 1 while the block is locked, because the window schedule
 counts core cycles.
 
@@ -57,8 +57,8 @@ Window beats
 ------------
 
 A window is 32 beats on consecutive core cycles with ``fft_tx_valid`` at 1 and
-one tag. Window starts are 33, 34 or 35 cycles apart (:doc:`plan`, Window
-controller), so there is at least one idle cycle between windows. The tag's
+one tag. Window starts are 33, 34 or 35 cycles apart (Window
+controller, in the specification), so there is at least one idle cycle between windows. The tag's
 sequence field counts windows modulo 4. ``fft_tx_data`` is 0 in idle cycles.
 
 Return beats

@@ -13,7 +13,7 @@ same symbol.
 
 The block is one flat hardened level in ASAP7, clocked at 1.1 GHz, and is placed
 four times at the chip top. Ports, packets and registers are specified in
-:doc:`interface`. This document covers function, timing, clocking, resets,
+the Interface chapter. This document covers function, timing, clocking, resets,
 floorplan and the derivation of the main sizes.
 
 Rates
@@ -162,7 +162,7 @@ its 32nd tone beat. Beat ``b`` carries tones ``8b`` to ``8b + 7``. Tone beats of
 one symbol may have gaps. A type 0 beat with no open symbol is dropped and sets
 FRAME_ERROR. A type 1 beat while a symbol is open discards the open symbol
 (its slot is never read and its pilots are never taken) and sets FRAME_ERROR.
-Type 2 and 3 beats are register accesses (:doc:`interface`).
+Type 2 and 3 beats are register accesses (the Interface chapter).
 
 ``tone_hold`` writes tone beat ``b`` of a symbol with sequence ``q`` into row
 ``32q + b`` of its three banks (8 tones of 24 bits per row), so there are four

@@ -15,5 +15,5 @@ place-1    09a6990   detailed     -826 / -387 / +78               -474.8      -8
 
 Records:
 
-* :doc:`synth-1` (cell count by unit, choice of CORR_WINDOW)
-* :doc:`place-1` (first placement, worst paths)
+* synth-1 (cell count by unit, choice of CORR_WINDOW)
+* place-1 (first placement, worst paths)
