@@ -11,6 +11,7 @@ Run        Commit    Stage        WNS core / half / qtr (ps)      TNS (ns)    Ho
 =========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 synth-1    8e90ab3   synthesis    --                              --          --        --        --     79,166       10,209
 place-1    09a6990   detailed     -826 / -387 / +78               -474.8      -8.6      --        --     90,703       11,661
+place-2    0a99e44   detailed     -18.8 / -1.7 / -42.5            -0.211      -7.2      --        --     79,674       10,900
 =========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:

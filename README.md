@@ -1,0 +1,95 @@
+# Denebola-STR
+
+Denebola-STR (`str_channel`) is the symbol timing recovery of one receive
+channel of a 100G DMT optical access OLT, in ASAP7 at 1.1 GHz. It finds the
+symbol boundary of the PHY's 17.6 GS/s sample stream with a training
+correlator, cuts each 544-sample symbol to its 512-sample FFT window, holds
+the 256 returned tones while a pilot estimator on a quarter-rate clock
+measures the sampling drift, and sends the tones to the equalizer rotated by
+the predicted linear phase. When the drift passes one sample the window slips
+by one sample and the rotation steps back on the same symbol. The block runs
+on clk_core with on-block clk_half and clk_qtr dividers and a scan clock, and
+holds nine SRAMs.
+
+![placed layout](runs/placed.png)
+
+The picture is the placed design of run place-1 (cordic lanes in the upper
+half under the equalizer pins, correlator in the lower half, sample buffer
+macros at the lower east edge, tone hold and phase macros at the upper east
+edge).
+
+**Status: not signed off.** The RTL, testbench, model, constraints and the
+flow through detailed placement exist at full size. Clock tree, routing,
+finish and the sign-off run are not built yet. Placed timing misses the
+clock. The figures below come from commit `COMMIT` and name their run.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput | 34 core cycles per symbol | 34 | testbench workload |
+| Testbench | every run passes | RUNS | signoff bench |
+| Coverage | 90% lines and branches | passes | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | MUTANTS | signoff mutants |
+| Setup, clk_core (placed, ideal clocks) | 0 ps | -826 ps | place-1 |
+| Setup, clk_half (placed, ideal clocks) | 0 ps | -387 ps | place-1 |
+| Setup, clk_qtr (placed, ideal clocks) | 0 ps | +78 ps | place-1 |
+| Hold at FF | 0 ps | -8.6 ps before the clock tree | place-1 |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff early |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff early |
+| PHY port transition at SS | at least 60 ps | 88.6 ps | scripts/phy_port_transition.tcl, place-1 |
+| Skew | 80 ps | not measured (no clock tree) | |
+| Insertion delay | 350 ps core, 420 ps divided | not measured (no clock tree) | |
+| SLVT share | at most 35% of cells | 7.4% | synth-1 |
+| Outline | 1.6:1, long edges south and north | 209.1 x 130.7 um, 1.600 | place-1 |
+| Utilization | 54% | 52% placed | place-1 |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.3% of M7 tracks blocked | place-1 |
+| Static IR drop | 2.5% per rail | not measured | |
+| Cells | about 50,000 | 79,166 after synthesis | synth-1 |
+| Divided clocks phase-aligned after reset | netlist simulation | not built | |
+| DRC, LVS, antennas | clean | not run | |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off; only
+`SIGNOFF PASS` is signed off), yosys with read_slang, OpenROAD, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the ASAP7
+platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, which is
+read in place.
+
+## Test command
+
+    make ci
+
+This runs, in order: `signoff run signoff/str_channel.toml --only
+lock,design,bench,coverage,mutants`; the model check (`tests/model_check.py`,
+which must also fail on a perturbed case); the flow through global placement
+with its gate (`make ci-flow`: an SDC name that matches nothing, an
+unconstrained endpoint, an illegal macro or an unconnected supply stops it),
+the floorplan and scan check on the placed database and its fault copy;
+`signoff run --early` on the placed database; and the PHY port transition
+script with its fault case. CI calls it through `.ci/run`.
+
+Other targets: `make synth`, `make floorplan`, `make global-place`,
+`make place`, `make check-floorplan`, `make picture`. `tb/run.sh [test]`
+builds the testbench with Verilator and runs one or all of its runs. Flow
+runs use 7 threads (`THREADS`). `build/` holds everything generated.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`) |
+| `rtl/` | SystemVerilog, one module per file, with the SRAM, clock gate, clock mux and clock buffer wrappers |
+| `model/` | bit-exact reference model and the generator of the test inputs |
+| `tests/` | model check and the generated test inputs (`tests/cases/`) |
+| `tb/` | self-checking top-level testbench and the SRAM models |
+| `constraints/` | SDC for the modes func and shift |
+| `flow/` | Tcl flow library and stage scripts |
+| `scripts/` | floorplan and scan check, PHY transition check, picture |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | table of runs and a record of each |
+
+## Open items
+
+OPEN
