@@ -13,39 +13,41 @@ holds nine SRAMs.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed design of run place-1 (cordic lanes in the upper
-half under the equalizer pins, correlator in the lower half, sample buffer
-macros at the lower east edge, tone hold and phase macros at the upper east
-edge).
+The picture is the placed design of run place-2: the CORDIC lanes in the
+upper half under the equalizer pins, the correlator in the lower half over
+the PHY pins, the sample buffer macros at the lower east edge and the tone
+hold and phase macros at the upper east edge.
 
 **Status: not signed off.** The RTL, testbench, model, constraints and the
-flow through detailed placement exist at full size. Clock tree, routing,
-finish and the sign-off run are not built yet. Placed timing misses the
-clock. The figures below come from commit `COMMIT` and name their run.
+flow through detailed placement exist at full size, and placed timing with
+ideal clocks is within 5% of each period. Clock tree, routing, finish and
+the whole sign-off run are not built yet, so most targets are not measured.
+The figures below come from commit `0a99e44` and name their run: the
+function checks of `make ci` on that commit, and the runs in `runs/`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 34 core cycles per symbol | 34 | testbench workload |
-| Testbench | every run passes | RUNS | signoff bench |
-| Coverage | 90% lines and branches | passes | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | MUTANTS | signoff mutants |
-| Setup, clk_core (placed, ideal clocks) | 0 ps | -826 ps | place-1 |
-| Setup, clk_half (placed, ideal clocks) | 0 ps | -387 ps | place-1 |
-| Setup, clk_qtr (placed, ideal clocks) | 0 ps | +78 ps | place-1 |
-| Hold at FF | 0 ps | -8.6 ps before the clock tree | place-1 |
+| Testbench | every run passes | 10 of 10 runs pass | signoff bench |
+| Coverage | 90% lines and branches | pass | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 80% | signoff mutants |
+| Setup, clk_core (placed, ideal clocks) | 0 ps | -18.8 ps | place-2 |
+| Setup, clk_half (placed, ideal clocks) | 0 ps | -1.7 ps | place-2 |
+| Setup, clk_qtr (placed, ideal clocks) | 0 ps | -42.5 ps | place-2 |
+| Hold at FF | 0 ps | -7.2 ps before the clock tree | place-2 |
 | Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff early |
 | Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff early |
-| PHY port transition at SS | at least 60 ps | 88.6 ps | scripts/phy_port_transition.tcl, place-1 |
+| PHY port transition at SS | at least 60 ps | 88.6 ps | scripts/phy_port_transition.tcl, place-2 |
 | Skew | 80 ps | not measured (no clock tree) | |
 | Insertion delay | 350 ps core, 420 ps divided | not measured (no clock tree) | |
-| SLVT share | at most 35% of cells | 7.4% | synth-1 |
-| Outline | 1.6:1, long edges south and north | 209.1 x 130.7 um, 1.600 | place-1 |
-| Utilization | 54% | 52% placed | place-1 |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.3% of M7 tracks blocked | place-1 |
+| SLVT share | at most 35% of cells | 12.7% after synthesis | place-2 |
+| Outline | 1.6:1, long edges south and north | 210.0 x 131.2 um, 1.60 | place-2 |
+| Utilization | 54% | 49% placed | place-2 |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.3% of M7 tracks blocked | place-2 |
 | Static IR drop | 2.5% per rail | not measured | |
-| Cells | about 50,000 | 79,166 after synthesis | synth-1 |
+| Cells | about 50,000 | 79,137 after synthesis | place-2 |
 | Divided clocks phase-aligned after reset | netlist simulation | not built | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -92,4 +94,23 @@ runs use 7 threads (`THREADS`). `build/` holds everything generated.
 
 ## Open items
 
-OPEN
+Each stands in `signoff/pending` with its reason.
+
+- Clock tree, routing, fill and GDS are not in the flow yet, so every
+  check that needs the routed database or the GDS (timing with parasitics,
+  skew, insertion delay, power, IR drop, DRC, LVS, antennas, equivalence,
+  gate-level runs) has not run.
+- The block has 79,137 cells after synthesis against about 50,000 planned.
+  The eight CORDIC lanes, the correlator and the estimator are larger than
+  the plan's estimates, and no correlator window in the allowed range brings
+  the block near the plan (runs/synth-1.rst). `CORR_WINDOW` stays at 128 for
+  acquisition margin.
+- The scan shift simulation, the four-state simulation and the netlist
+  simulation of the divided clocks after reset are not built yet.
+- The `scan_en` budget of 3,000 ps is timed in neither mode, because both
+  modes hold `scan_en` by case analysis.
+- Two mutants survive that no test at the ports can show as the
+  specification stands (a phase counter's reset value and a write held one
+  cycle to keep off a clk_qtr edge), and one (the restart mark's sequence,
+  one cycle late after a new lock) that only a symbol of the old lock
+  ending in the cycle after the first window of the new lock would show.
