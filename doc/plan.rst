@@ -420,6 +420,12 @@ about 400 um2, which gives 7,600 um2 of standard cells. The nine macros cover
 about 173 x 108 um. The outline is fixed at RTL freeze from the cell area of
 that run.
 
+The first full synthesis gave 79,137 cells and 10,261 um2 of standard cells,
+which the floorplan script scales the same way to a core of about
+210 x 131 um. The flow derives the core from the synthesized area, the 54%
+target and the 1.6:1 ratio in one place (``flow/plan.tcl``), so it follows
+the design until the freeze.
+
 Port budgets
 ~~~~~~~~~~~~
 
