@@ -39,6 +39,7 @@ module window_ctrl (
   logic        window_slip;
   logic        window_direction;
   logic [1:0]  window_sequence;
+  logic [1:0]  window_count;
   logic [1:0]  next_sequence;
 
   logic        slip_toggle_seen;
@@ -74,7 +75,7 @@ module window_ctrl (
   assign last_beat = cycle_count == 6'd31;
   assign launch = lock_rise | (locked_seen & locked & cycle_count == {4'b1000, spacing_code});
   assign take = launch & ~lock_rise & slip_pending;
-  assign next_sequence = window_sequence + 2'd1;
+  assign next_sequence = window_count + 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,16 +123,18 @@ module window_ctrl (
     end
   end
 
-  // the sequence resets to 3 so that the first window after reset is 0
+  // window count and tag
   always_ff @(posedge clk) begin
     if (rst) begin
       window_slip <= 1'b0;
       window_direction <= 1'b0;
-      window_sequence <= 2'd3;
+      window_sequence <= 2'd0;
+      window_count <= 2'd0;
     end else if (launch) begin
       window_slip <= take;
       window_direction <= take & pending_direction;
-      window_sequence <= next_sequence;
+      window_sequence <= window_count;
+      window_count <= next_sequence;
     end
   end
 
@@ -219,7 +222,7 @@ module window_ctrl (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      slip_sequence <= next_sequence;
+      slip_sequence <= window_count;
     end
   end
 
@@ -232,7 +235,7 @@ module window_ctrl (
       restart_arm <= lock_rise;
       if (lock_rise) begin
         restart_pending <= 1'b1;
-        restart_sequence <= next_sequence;
+        restart_sequence <= window_count;
       end else if (restart_result) begin
         restart_pending <= 1'b0;
       end
