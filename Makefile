@@ -1,5 +1,6 @@
 DESIGN := str_channel
 BUILD := build/$(DESIGN)
+FINAL := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 THREADS ?= 7
@@ -27,20 +28,29 @@ SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell $(YOSYS) -V) $(shell
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/spine.tcl flow/pdn.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/place.tcl flow/checks.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/check_mode.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) flow/place.tcl)
+CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) flow/cts.tcl flow/checks.tcl flow/scan_lib.tcl scripts/clock_report.tcl)
+ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) flow/route.tcl)
+FINISH_KEY := $(call key,$(ROUTE_KEY),$(SETUP) flow/finish.tcl)
 
 $(call forget,$(BUILD)/synth.v,synth)
 $(call forget,$(BUILD)/floorplan.odb,floorplan)
 $(call forget,$(BUILD)/global_place.odb,global_place)
 $(call forget,$(BUILD)/placed.odb,place)
+$(call forget,$(BUILD)/cts.odb,cts)
+$(call forget,$(BUILD)/routed.odb,route)
+$(call forget,$(FINAL)/$(DESIGN).gds,finish)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_KEY)
+CTS_STAMP := $(STAMPS)/cts-$(CTS_KEY)
+ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_KEY)
+FINISH_STAMP := $(STAMPS)/finish-$(FINISH_KEY)
 
 .PHONY: all synth floorplan global-place place cts route finish ci ci-function ci-early \
 	ci-model ci-phy ci-flow \
-	check-floorplan check-floorplan-fault check-gate-faults picture times clean
+	check-floorplan check-floorplan-fault check-gate-faults clock-report picture times clean
 
 all: place
 
@@ -48,6 +58,9 @@ synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global-place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
 
 $(SYNTH_STAMP):
 	@mkdir -p $(STAMPS) $(BUILD)/reports
@@ -72,10 +85,42 @@ $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	@PLACE_STEP=detail $(RUN) place $(LOGS) $(OPENROAD) flow/place.tcl
 	@touch $@
 
-# later stages read placed.odb and write cts.odb, routed.odb and final.odb
-cts route finish: place
-	@echo "$@ is not in the flow yet"
-	@exit 1
+# the clock tree stage fails when the tree misses a latency or skew limit
+$(CTS_STAMP): | $(PLACE_STAMP)
+	@rm -f $(STAMPS)/cts-*
+	@$(RUN) cts $(LOGS) $(OPENROAD) flow/cts.tcl
+	@CLOCK_DB=$(BUILD)/cts.odb $(RUN) clock_report_cts $(LOGS) $(OPENROAD) scripts/clock_report.tcl
+	@touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	@rm -f $(STAMPS)/route-*
+	@$(RUN) route $(LOGS) $(OPENROAD) flow/route.tcl
+	@touch $@
+
+# the layout's LEF paths count from the DEF's folder, or the GDS loses its
+# vias with only a warning
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the register files have no layout and stay empty cells in the GDS
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	@rm -f $(STAMPS)/finish-*
+	@$(RUN) finish $(LOGS) $(OPENROAD) flow/finish.tcl
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FINAL)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL)
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' $(RUN) gds $(LOGS) klayout -zz -rd design_name=$(DESIGN) \
+		-rd in_def=$(FINAL)/$(DESIGN).def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+		-rd out_file=$(FINAL)/$(DESIGN).gds -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py
+	@touch $@
+
+# CLOCK_DB names the database, cts.odb by default
+clock-report:
+	@$(RUN) clock_report $(LOGS) $(OPENROAD) scripts/clock_report.tcl
+	@cat $(LOGS)/clock_report.log | sed -n '/^clock /,$$p'
 
 # ci runs to global placement and its gate, then the floorplan checks
 ci-flow: global-place
@@ -112,12 +157,15 @@ picture: place
 	@echo "runs/placed.png, $$(du -k runs/placed.png | cut -f1) kB"
 
 times:
-	@for stage in synth floorplan global_place check_shift place check_floorplan gate_faults; do \
+	@for stage in synth floorplan global_place check_shift place cts clock_report_cts route finish gds \
+		check_floorplan gate_faults; do \
 		test -f $(LOGS)/$$stage.seconds && echo "$$stage $$(cat $(LOGS)/$$stage.seconds) s"; \
 	done; true
 
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/fault $(BUILD)/*.odb $(BUILD)/synth.v
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/fault $(BUILD)/*.odb $(BUILD)/synth.v $(FINAL)
+
+include tests/netsim.mk
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
