@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements, by
 reviewers who had no part in it. Each finding below was shown with a failing
 case. A second reading of the plan found four more cases (R2-1 to R2-4), and
-the design work found two (P-1 and P-2). The last column names the testbench
+the design work found three (P-1 to P-3). The last column names the testbench
 run, assertion, check or flow run that covers the finding, and its result on
 the commit named in the README.
 
@@ -24,8 +24,9 @@ the commit named in the README.
      - The divider phase is fixed by the synchronous reset and shown on
        ``phy_phase``, a core register at the south pins.
      - Every testbench run (pass): the PHY launches only on ``phy_phase`` and
-       the bench checks its first rise and alternation after reset. Netlist
-       simulation of the divided clocks after reset: not built.
+       the bench checks its first rise and alternation after reset.
+       ``make clock-phase`` on the place-2 netlist (pass: clk_half and
+       clk_qtr rise together at the first edge after each of three resets).
    * - DR-02
      - serious
      - The core domain left reset while the divided domains held
@@ -35,8 +36,9 @@ the commit named in the README.
        clock running and are seen released at one core edge that is a
        clk_qtr rising edge.
      - ``+test=block_reset`` (pass): a read in the first cycle after reset
-       is answered and one a cycle earlier is ignored. Four-state
-       simulation: not built.
+       is answered and one a cycle earlier is ignored. ``make four-state``
+       on the synthesized netlist of d990783 (pass: every control output
+       known from the end of reset, a read in the first cycle answered).
    * - DR-03
      - serious
      - A closed clock gate kept the configuration bank and the estimator
@@ -45,7 +47,8 @@ the commit named in the README.
        and every domain reset lasts two cycles of its clock.
      - ``+test=block_reset``, ``+test=reacquire`` and ``+test=loop_restart``
        (pass). Assertions that each soft reset changes off its domain's
-       edges. Four-state simulation of gated registers: not built.
+       edges. ``make four-state`` (pass) reads registers behind the clock
+       gates right after reset and gets known values.
    * - DR-04
      - serious
      - A soft reset held until the next symbol never released, and a
@@ -112,7 +115,8 @@ the commit named in the README.
      - A common maximum chain length, chains per domain as needed (24 in
        all), balanced within a domain.
      - Scan item of the floorplan check (pass: 24 chains of 284 to 293).
-       Scan shift simulation: not built.
+       ``make scan-shift`` on the place-2 netlist (pass: each chain returns
+       its pattern after exactly its length).
    * - DR-12
      - minor
      - Readout paced by the pilot delivery left no idle cycle on every other
@@ -128,8 +132,9 @@ the commit named in the README.
      - ``phase_acc`` keeps a page-valid flag cleared by the block reset, and
        the phase is always ``k * R_applied``. The first result after reset,
        lock or restart loads ``k * R``.
-     - ``+test=block_reset`` (pass). Gate-level simulation from random
-       memory contents: not run yet.
+     - ``+test=block_reset`` (pass), and ``make four-state`` with the
+       macros starting unknown (pass). Gate-level runs of the bench from
+       random memory contents: not run yet.
    * - R2-2
      - serious
      - A loop restart after an odd number of slips created a false slip from
@@ -171,3 +176,10 @@ the commit named in the README.
      - The slip event itself sets SLIP_IN_FLIGHT.
      - Assertion ``one_slip_in_flight`` and the bench's slip flag window in
        ``+test=drift_later`` (pass).
+   * - P-3
+     - minor
+     - The window sequence register reset to 3, and its mapped reset logic
+       stayed unknown in four-state netlist simulation, so ``fft_tx_tag``
+       was unknown in every window.
+     - A window count that resets to 0 gives each window its sequence.
+     - ``make four-state`` (pass on d990783, fail before).

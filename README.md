@@ -48,7 +48,9 @@ function checks of `make ci` on that commit, and the runs in `runs/`.
 | Routing layers | M1 to M7, a third of M7 kept for the top | 33.3% of M7 tracks blocked | place-2 |
 | Static IR drop | 2.5% per rail | not measured | |
 | Cells | about 50,000 | 79,137 after synthesis | place-2 |
-| Divided clocks phase-aligned after reset | netlist simulation | not built | |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, place-2 netlist |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, place-2 netlist |
+| No control output unknown after reset | four-state simulation | pass | make four-state, netlist of d990783 |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Tools
@@ -105,8 +107,8 @@ Each stands in `signoff/pending` with its reason.
   the plan's estimates, and no correlator window in the allowed range brings
   the block near the plan (runs/synth-1.rst). `CORR_WINDOW` stays at 128 for
   acquisition margin.
-- The scan shift simulation, the four-state simulation and the netlist
-  simulation of the divided clocks after reset are not built yet.
+- The scan shift, four-state and divided-clock netlist simulations pass
+  on the placed or synthesized netlist, but not yet on a final netlist.
 - The `scan_en` budget of 3,000 ps is timed in neither mode, because both
   modes hold `scan_en` by case analysis.
 - Two mutants survive that no test at the ports can show as the
