@@ -113,21 +113,22 @@ window ``k`` to the start of window ``k+1`` is:
   it reaches -16, after which the accumulator returns to 0.
 
 The slip accumulator adds each window's slip at its start. It is held at 0
-while catching up, because the catch-up itself absorbs those slips. The lag at a window
-start is the number of samples written into the buffer up to that core cycle,
+while catching up, because the catch-up itself absorbs those slips. The lag at
+a window start is the number of samples written into the buffer up to that core
+cycle,
 counted in steps of 16 by the core cycle's position in the clk_half cycle, less
 the window's start address. The write pointer is only checked against the
 schedule: a lag below 80 samples or above 3968 samples at a window start sets
 the sticky LAG_ERROR status bit. After acquisition the first window lies about
-700 samples behind the writer, so the catch-up takes about 40 windows. In steady
+800 samples behind the writer, so the catch-up takes about 40 windows. In steady
 state the lag stays between 81 and 127 samples, so the reader never comes within
 two rows of the writer and no macro ever reads and writes one row at once.
 
 The tag of a window is ``{direction, slip, sequence[1:0]}``. Sequence counts
 windows modulo 4, is 0 for the first window after the block reset and is never
-reset by a lock. Slip is 1 on the first window
-taken after a slip, and direction is 0 when that window moved one sample later
-(``slip = +1``) and 1 when it moved one sample earlier.
+reset by a lock. Slip is 1 on the first window taken after a slip, and
+direction is 0 when that window moved one sample later (``slip = +1``) and 1
+when it moved one sample earlier.
 
 Slip transfer
 ~~~~~~~~~~~~~
