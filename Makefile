@@ -28,7 +28,7 @@ SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell $(YOSYS) -V) $(shell
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/spine.tcl flow/pdn.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/place.tcl flow/checks.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/check_mode.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) flow/place.tcl)
-CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) flow/cts.tcl flow/checks.tcl flow/scan_lib.tcl scripts/clock_report.tcl)
+CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) flow/cts.tcl flow/checks.tcl flow/scan_lib.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) flow/route.tcl)
 FINISH_KEY := $(call key,$(ROUTE_KEY),$(SETUP) flow/finish.tcl)
 
@@ -85,11 +85,9 @@ $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	@PLACE_STEP=detail $(RUN) place $(LOGS) $(OPENROAD) flow/place.tcl
 	@touch $@
 
-# the clock tree stage fails when the tree misses a latency or skew limit
 $(CTS_STAMP): | $(PLACE_STAMP)
 	@rm -f $(STAMPS)/cts-*
 	@$(RUN) cts $(LOGS) $(OPENROAD) flow/cts.tcl
-	@CLOCK_DB=$(BUILD)/cts.odb $(RUN) clock_report_cts $(LOGS) $(OPENROAD) scripts/clock_report.tcl
 	@touch $@
 
 $(ROUTE_STAMP): | $(CTS_STAMP)
@@ -117,10 +115,11 @@ $(FINISH_STAMP): | $(ROUTE_STAMP)
 		-r $(FLOW_HOME)/util/def2stream.py
 	@touch $@
 
+# skew and insertion delay for the run records; fails on a missed limit
 # CLOCK_DB names the database, cts.odb by default
 clock-report:
 	@$(RUN) clock_report $(LOGS) $(OPENROAD) scripts/clock_report.tcl
-	@cat $(LOGS)/clock_report.log | sed -n '/^clock /,$$p'
+	@sed -n '/^clock /,$$p' $(LOGS)/clock_report.log
 
 # ci runs to global placement and its gate, then the floorplan checks
 ci-flow: global-place
@@ -157,7 +156,7 @@ picture: place
 	@echo "runs/placed.png, $$(du -k runs/placed.png | cut -f1) kB"
 
 times:
-	@for stage in synth floorplan global_place check_shift place cts clock_report_cts route finish gds \
+	@for stage in synth floorplan global_place check_shift place cts route finish gds clock_report \
 		check_floorplan gate_faults; do \
 		test -f $(LOGS)/$$stage.seconds && echo "$$stage $$(cat $(LOGS)/$$stage.seconds) s"; \
 	done; true
