@@ -19,11 +19,14 @@ the PHY pins, the sample buffer macros at the lower east edge and the tone
 hold and phase macros at the upper east edge.
 
 **Status: not signed off.** The RTL, testbench, model, constraints and the
-flow through detailed placement exist at full size, and placed timing with
-ideal clocks is within 5% of each period. Clock tree, routing, finish and
-the whole sign-off run are not built yet, so most targets are not measured.
-The figures below come from commit `0a99e44` and name their run: the
-function checks of `make ci` on that commit, and the runs in `runs/`.
+whole flow from synthesis to GDS exist at full size. The first routed block
+(run route-1) has no router, DRC or LVS violation and meets IR drop and the
+skew limits, but it misses setup by 2.6 ps, hold in shift mode by 65 ps,
+the slew limit on the unbuffered scan enable and the insertion delay of
+clk_core. It was built from the place-2 database, whose RTL predates one
+small change (commit d990783). The function checks are from commit
+`d25d818` (`make ci` on a clean checkout), the layout figures from the runs
+named in the table and recorded in `runs/`.
 
 ## Targets
 
@@ -33,25 +36,28 @@ function checks of `make ci` on that commit, and the runs in `runs/`.
 | Testbench | every run passes | 10 of 10 runs pass | signoff bench |
 | Coverage | 90% lines and branches | pass | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 80% | signoff mutants |
-| Setup, clk_core (placed, ideal clocks) | 0 ps | -18.8 ps | place-2 |
-| Setup, clk_half (placed, ideal clocks) | 0 ps | -1.7 ps | place-2 |
-| Setup, clk_qtr (placed, ideal clocks) | 0 ps | -42.5 ps | place-2 |
-| Hold at FF | 0 ps | -7.2 ps before the clock tree | place-2 |
+| Setup at SS, extracted | 0 ps | -2.6 ps (2 endpoints) | route-1 |
+| Setup at SS, placed with ideal clocks | within 5% of each period | -18.8 / -1.7 / -42.5 ps | place-2 |
+| Hold, func (SS, TT, FF) | 0 ps | -8.1 / -4.8 / -5.2 ps | route-1 |
+| Hold, shift | 0 ps | -65.1 ps | route-1 |
 | Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff early |
 | Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff early |
 | PHY port transition at SS | at least 60 ps | 88.6 ps | scripts/phy_port_transition.tcl, place-2 |
-| Skew | 80 ps | not measured (no clock tree) | |
-| Insertion delay | 350 ps core, 420 ps divided | not measured (no clock tree) | |
+| Skew within each domain | 80 ps | 38 / 27 / 27 ps | route-1 |
+| Skew at core to divided crossings | 80 ps | 37.9 ps worst | route-1 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 409 / 404 / 413 ps | route-1 |
 | SLVT share | at most 35% of cells | 12.7% after synthesis | place-2 |
 | Outline | 1.6:1, long edges south and north | 210.0 x 131.2 um, 1.60 | place-2 |
-| Utilization | 54% | 49% placed | place-2 |
+| Utilization | 54% | 51.1% routed | route-1 |
 | Routing layers | M1 to M7, a third of M7 kept for the top | 33.3% of M7 tracks blocked | place-2 |
-| Static IR drop | 2.5% per rail | not measured | |
+| Static IR drop | 2.5% per rail | 0.92%, fed over every M7 pin | route-1 |
+| Slew, capacitance | Liberty limits | scan_en unbuffered, 310 ns | route-1 |
+| Power on the workload | none | 116.1 mW (macros estimated) | route-1 |
 | Cells | about 50,000 | 79,137 after synthesis | place-2 |
 | Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, place-2 netlist |
 | Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, place-2 netlist |
 | No control output unknown after reset | four-state simulation | pass | make four-state, netlist of d990783 |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | clean (DRC on 62 of 308 windows) | route-1 |
 
 ## Tools
 
@@ -98,10 +104,13 @@ runs use 7 threads (`THREADS`). `build/` holds everything generated.
 
 Each stands in `signoff/pending` with its reason.
 
-- Clock tree, routing, fill and GDS are not in the flow yet, so every
-  check that needs the routed database or the GDS (timing with parasitics,
-  skew, insertion delay, power, IR drop, DRC, LVS, antennas, equivalence,
-  gate-level runs) has not run.
+- The routed block of route-1 misses setup by 2.6 ps and hold by up to
+  65 ps in shift mode (the flow repairs hold in func mode only), scan_en
+  is one unbuffered net, scan_clk has no port buffer, and clk_core's
+  insertion delay is 409 ps against 350 ps because the divided trees start
+  about 150 ps late and the core tree is padded to them.
+- Equivalence, the RTL comparison, structure, crossings and the gate-level
+  runs of the bench have not run, and no whole sign-off run has been made.
 - The block has 79,137 cells after synthesis against about 50,000 planned.
   The eight CORDIC lanes, the correlator and the estimator are larger than
   the plan's estimates, and no correlator window in the allowed range brings
