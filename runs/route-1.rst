@@ -77,3 +77,15 @@ IR drop                     0.92% (6.5 mV), fed over every M7 pin shape,
                             not yet at the top's M8 crossings
 utilization                 51.1%, 86,211 cells, 11,511 um2
 ==========================  ============================================
+
+Next
+----
+
+The scan enable and the shift-mode hold misses have one cause. The flow
+times with the func SDC, which holds ``scan_en`` at 0 by case analysis, so
+repair sees a constant net and never buffers it, and no path of shift mode
+is ever repaired. The flow must time with ``scan_en`` left free, and hold
+repair must run in a session with the fast corner alone, which also avoids
+the 4,600 extra hold buffers. The clk_core insertion delay needs a shorter
+path ahead of the divided trees (a stronger kept buffer and mux) so that
+the core tree need not be padded.
