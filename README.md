@@ -54,9 +54,9 @@ named in the table and recorded in `runs/`.
 | Slew, capacitance | Liberty limits | scan_en unbuffered, 310 ns | route-1 |
 | Power on the workload | none | 116.1 mW (macros estimated) | route-1 |
 | Cells | about 50,000 | 79,137 after synthesis | place-2 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, place-2 netlist |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, place-2 netlist |
-| No control output unknown after reset | four-state simulation | pass | make four-state, netlist of d990783 |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, route-1 final netlist |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, route-1 final netlist |
+| No control output unknown after reset | four-state simulation | pass on the netlist of d990783, fail on route-1's older netlist | make four-state |
 | DRC, LVS, antennas | clean | clean (DRC on 62 of 308 windows) | route-1 |
 
 ## Tools
@@ -116,8 +116,10 @@ Each stands in `signoff/pending` with its reason.
   the plan's estimates, and no correlator window in the allowed range brings
   the block near the plan (runs/synth-1.rst). `CORR_WINDOW` stays at 128 for
   acquisition margin.
-- The scan shift, four-state and divided-clock netlist simulations pass
-  on the placed or synthesized netlist, but not yet on a final netlist.
+- The scan shift and divided-clock netlist simulations pass on the route-1
+  final netlist. The four-state simulation fails there, on the window
+  sequence reset fixed in d990783 after that netlist, and passes on the
+  synthesized netlist of d990783.
 - The `scan_en` budget of 3,000 ps is timed in neither mode, because both
   modes hold `scan_en` by case analysis.
 - Two mutants survive that no test at the ports can show as the
