@@ -15,6 +15,7 @@ synth-1    8e90ab3   synthesis    --                              --          --
 place-1    09a6990   detailed     -826 / -387 / +78               -474.8      -8.6      --        --     90,703       11,661
 place-2    0a99e44   detailed     -18.8 / -1.7 / -42.5            -0.211      -7.2      --        --     79,674       10,900
 route-1    d25d818   finish       -2.6 / +37.9 / +57.8            -0.003      -65.1     0         0      86,211       11,511
+route-2    d25d818   finish       -4.5 (worst of all clocks)      -0.009      -70.2     0         --     85,851       11,470
 =========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:

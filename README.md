@@ -19,14 +19,15 @@ the PHY pins, the sample buffer macros at the lower east edge and the tone
 hold and phase macros at the upper east edge.
 
 **Status: not signed off.** The RTL, testbench, model, constraints and the
-whole flow from synthesis to GDS exist at full size. The first routed block
-(run route-1) has no router, DRC or LVS violation and meets IR drop and the
-skew limits, but it misses setup by 2.6 ps, hold in shift mode by 65 ps,
-the slew limit on the unbuffered scan enable and the insertion delay of
-clk_core. It was built from the place-2 database, whose RTL predates one
-small change (commit d990783). The function checks are from commit
-`d25d818` (`make ci` on a clean checkout), the layout figures from the runs
-named in the table and recorded in `runs/`.
+whole flow from synthesis to GDS exist at full size. The routed block of
+run route-2 (commit `d25d818`, built from synthesis by `make finish`) has no
+router violation, meets IR drop and the skew limits, and passes the scan
+shift, four-state and clock-phase netlist simulations, but it misses setup
+by 4.5 ps, hold by 5.5 ps in func and 70 ps in shift, the slew limit on the
+unbuffered scan enable, one clock pin's slew and the insertion delay of
+clk_core. DRC and LVS passed on the previous layout, route-1. The function
+checks are from `make ci` on a clean checkout of `d25d818`, the layout
+figures from the runs named in the table and recorded in `runs/`.
 
 ## Targets
 
@@ -36,27 +37,28 @@ named in the table and recorded in `runs/`.
 | Testbench | every run passes | 10 of 10 runs pass | signoff bench |
 | Coverage | 90% lines and branches | pass | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 80% | signoff mutants |
-| Setup at SS, extracted | 0 ps | -2.6 ps (2 endpoints) | route-1 |
+| Setup at SS, extracted | 0 ps | -4.5 ps (5 endpoints) | route-2 |
 | Setup at SS, placed with ideal clocks | within 5% of each period | -18.8 / -1.7 / -42.5 ps | place-2 |
-| Hold, func (SS, TT, FF) | 0 ps | -8.1 / -4.8 / -5.2 ps | route-1 |
-| Hold, shift | 0 ps | -65.1 ps | route-1 |
+| Hold, func, FF | 0 ps | -5.5 ps (30 endpoints) | route-2 |
+| Hold, shift | 0 ps | -70.2 ps | route-2 |
 | Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff early |
 | Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff early |
 | PHY port transition at SS | at least 60 ps | 88.6 ps | scripts/phy_port_transition.tcl, place-2 |
-| Skew within each domain | 80 ps | 38 / 27 / 27 ps | route-1 |
-| Skew at core to divided crossings | 80 ps | 37.9 ps worst | route-1 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 409 / 404 / 413 ps | route-1 |
+| Skew within each domain | 80 ps | 46.7 / 24.6 / 17.9 ps | route-2 |
+| Skew at core to divided crossings | 80 ps | 31.3 ps worst | route-2 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 417.7 / 400.0 / 396.6 ps | route-2 |
+| Clock pin slew at TT | 60 ps | 71.1 ps at one register | route-2 |
 | SLVT share | at most 35% of cells | 12.7% after synthesis | place-2 |
 | Outline | 1.6:1, long edges south and north | 210.0 x 131.2 um, 1.60 | place-2 |
-| Utilization | 54% | 51.1% routed | route-1 |
+| Utilization | 54% | 50.9% routed | route-2 |
 | Routing layers | M1 to M7, a third of M7 kept for the top | 33.3% of M7 tracks blocked | place-2 |
-| Static IR drop | 2.5% per rail | 0.92%, fed over every M7 pin | route-1 |
-| Slew, capacitance | Liberty limits | scan_en unbuffered, 310 ns | route-1 |
-| Power on the workload | none | 116.1 mW (macros estimated) | route-1 |
+| Static IR drop | 2.5% per rail | 0.92%, fed over every M7 pin | route-2 |
+| Slew, capacitance | Liberty limits | scan_en unbuffered, 460 ns | route-2 |
+| Power on the workload | none | 116.1 mW (macros estimated) | route-2 |
 | Cells | about 50,000 | 79,137 after synthesis | place-2 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, route-1 final netlist |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, route-1 final netlist |
-| No control output unknown after reset | four-state simulation | pass on the netlist of d990783, fail on route-1's older netlist | make four-state |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, route-2 |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, route-2 |
+| No control output unknown after reset | four-state simulation | pass | make four-state, route-2 |
 | DRC, LVS, antennas | clean | clean (DRC on 62 of 308 windows) | route-1 |
 
 ## Tools
@@ -104,22 +106,21 @@ runs use 7 threads (`THREADS`). `build/` holds everything generated.
 
 Each stands in `signoff/pending` with its reason.
 
-- The routed block of route-1 misses setup by 2.6 ps and hold by up to
-  65 ps in shift mode (the flow repairs hold in func mode only), scan_en
-  is one unbuffered net, scan_clk has no port buffer, and clk_core's
-  insertion delay is 409 ps against 350 ps because the divided trees start
+- The routed block of route-2 misses setup by 4.5 ps and hold by 5.5 ps
+  in func and up to 70 ps in shift mode. The flow times with scan_en held
+  at 0, so repair neither buffers the scan enable (one net of about 6,900
+  pins) nor repairs shift paths. scan_clk has no port buffer, the
+  phy_phase register's clock pin sees 71 ps of slew, and clk_core's
+  insertion delay is 418 ps against 350 ps because the divided trees start
   about 150 ps late and the core tree is padded to them.
 - Equivalence, the RTL comparison, structure, crossings and the gate-level
-  runs of the bench have not run, and no whole sign-off run has been made.
+  runs of the bench have not run, no whole sign-off run has been made, and
+  DRC and LVS have not run on route-2.
 - The block has 79,137 cells after synthesis against about 50,000 planned.
   The eight CORDIC lanes, the correlator and the estimator are larger than
   the plan's estimates, and no correlator window in the allowed range brings
   the block near the plan (runs/synth-1.rst). `CORR_WINDOW` stays at 128 for
   acquisition margin.
-- The scan shift and divided-clock netlist simulations pass on the route-1
-  final netlist. The four-state simulation fails there, on the window
-  sequence reset fixed in d990783 after that netlist, and passes on the
-  synthesized netlist of d990783.
 - The `scan_en` budget of 3,000 ps is timed in neither mode, because both
   modes hold `scan_en` by case analysis.
 - Two mutants survive that no test at the ports can show as the
