@@ -22,14 +22,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "core %.3f x %.3f um, %.0f um2 of cells and %.0f um2 of macros after synthesis" \
   $core_width $core_height $cell_area $macro_area]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $tracks_script
 
 # the block keeps its routing layers, for later stages and checks

@@ -10,10 +10,19 @@ set spine_first_track 16
 set m7_strap_width 0.544
 set m6_m7_cut_pitch 0.078
 
+# design rule repair
+# high-fanout nets sized with placement or global-route parasitics came out
+# up to 7% over the slew limit once extracted, so repair aims 15% below it
+set slew_margin 15
+set cap_margin 15
+
 # floorplan
 set utilization_target 0.54
 set aspect_ratio 1.6
-set core_margin 2.16
+# the die is placed four times at the top, so it keeps the core's 1.6:1 with
+# margins of 2.16 um east and west and 1.35 um (five rows) north and south
+set core_margin_x 2.16
+set core_margin_y 1.35
 # the outline is fixed at RTL freeze: the routed block of run route-3 holds
 # 11,571 um2 of cells and 2,434 um2 of macros, which fill this core to 54%
 set core_width 203.904

@@ -84,7 +84,15 @@ if {abs($ratio - $aspect_ratio) > 0.02} {
 if {$core_width <= $core_height} {
   lappend faults "long edges are not south and north"
 }
-record outline $faults [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
+# the top places the die, so it keeps the ratio too
+set die_width [microns [expr {$die_x1 - $die_x0}]]
+set die_height [microns [expr {$die_y1 - $die_y0}]]
+set die_ratio [expr {$die_width / $die_height}]
+if {abs($die_ratio - $aspect_ratio) > 0.005} {
+  lappend faults [format "die ratio %.3f, planned %.2f" $die_ratio $aspect_ratio]
+}
+record outline $faults [format "core %.3f x %.3f um, ratio %.3f, die %.3f x %.3f um, ratio %.3f" \
+  $core_width $core_height $ratio $die_width $die_height $die_ratio]
 
 # macros
 set macros [block_macros $block]

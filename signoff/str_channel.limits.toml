@@ -70,3 +70,13 @@ output_ns = [0.0, 0.455]
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 34.0
+
+# outline fixed at RTL freeze: the core holds the frozen cells and macros at
+# 54% utilization, and the die adds the core margins
+[[goal]]
+figure = "core_area_um2"
+max = 25986.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 27436.0
