@@ -30,6 +30,11 @@ opt_clean
 # cells placed by hand in the RTL stay as written
 setattr -set keep 1 t:*_ASAP7_75t_*
 
+# keep on a register's output wire marks a copy made for fanout; the register
+# itself needs keep too, or the copies merge with each other and with any
+# equal register elsewhere
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # generic gates per unit, before flattening
 synth -top $design_name -run :fine
 design -save coarse

@@ -15,7 +15,15 @@ module read_align (
 
   logic       read_valid;
   logic [3:0] read_tag;
-  logic [4:0] read_offset;
+  // one copy of the offset per quarter of each rotate stage, so that each
+  // drives about 60 select inputs in place of 250; keep stops synthesis from
+  // merging the equal registers
+  (* keep *) logic [4:0] offset_copy_0;
+  (* keep *) logic [4:0] offset_copy_1;
+  (* keep *) logic [4:0] offset_copy_2;
+  (* keep *) logic [4:0] offset_copy_3;
+  logic [4:0] read_offset [4];
+  logic [247:0] turned_16;
   logic [247:0] shift_16;
   logic [183:0] shift_8;
   logic [151:0] shift_4;
@@ -33,16 +41,40 @@ module read_align (
 
   always_ff @(posedge clk) begin
     read_tag <= beat_tag;
-    read_offset <= read_address[4:0];
+    offset_copy_0 <= read_address[4:0];
+    offset_copy_1 <= read_address[4:0];
+    offset_copy_2 <= read_address[4:0];
+    offset_copy_3 <= read_address[4:0];
   end
+
+  assign read_offset[0] = offset_copy_0;
+  assign read_offset[1] = offset_copy_1;
+  assign read_offset[2] = offset_copy_2;
+  assign read_offset[3] = offset_copy_3;
 
   // rotate the 32 bank samples by the offset and keep 16
   // Each stage keeps only the samples that later stages can still reach.
-  assign shift_16 = read_offset[4] ? {read_data[119:0], read_data[255:128]} : read_data[247:0];
-  assign shift_8 = read_offset[3] ? shift_16[247:64] : shift_16[183:0];
-  assign shift_4 = read_offset[2] ? shift_8[183:32] : shift_8[151:0];
-  assign shift_2 = read_offset[1] ? shift_4[151:16] : shift_4[135:0];
-  assign shift_1 = read_offset[0] ? shift_2[135:8] : shift_2[127:0];
+  assign turned_16 = {read_data[119:0], read_data[255:128]};
+
+  for (genvar index = 0; index < 248; index++) begin : stage_16
+    assign shift_16[index] = read_offset[index / 62][4] ? turned_16[index] : read_data[index];
+  end
+
+  for (genvar index = 0; index < 184; index++) begin : stage_8
+    assign shift_8[index] = read_offset[index / 46][3] ? shift_16[index + 64] : shift_16[index];
+  end
+
+  for (genvar index = 0; index < 152; index++) begin : stage_4
+    assign shift_4[index] = read_offset[index / 38][2] ? shift_8[index + 32] : shift_8[index];
+  end
+
+  for (genvar index = 0; index < 136; index++) begin : stage_2
+    assign shift_2[index] = read_offset[index / 34][1] ? shift_4[index + 16] : shift_4[index];
+  end
+
+  for (genvar index = 0; index < 128; index++) begin : stage_1
+    assign shift_1[index] = read_offset[index / 32][0] ? shift_2[index + 8] : shift_2[index];
+  end
 
   // output registers at the east pins
   always_ff @(posedge clk) begin
