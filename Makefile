@@ -25,13 +25,15 @@ key = $(shell (echo '$(1)'; cat $(2)) 2>&1 | sha256sum | cut -c1-16)
 forget = $(if $(wildcard $(1)),,$(shell rm -f $(STAMPS)/$(2)-*))
 
 SETUP := flow/setup.tcl flow/plan.tcl flow/views.tcl
-SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell $(YOSYS) -V) $(shell openroad -version),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(RTL_FILES) $(wildcard design.json))
+# design.json gives synthesis only its file lists, which the key names, so
+# its bench settings start no new build
+SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell $(YOSYS) -V) $(shell openroad -version),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(RTL_FILES))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/spine.tcl flow/pdn.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/place.tcl flow/checks.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/check_mode.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/detail_place.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/cts.tcl flow/hold.tcl flow/checks.tcl flow/scan_lib.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/route.tcl flow/route_hold.tcl flow/detail_route.tcl flow/reports.tcl)
-ECO_KEY := $(call key,$(ROUTE_KEY),$(SETUP) $(SDC_FLOW) flow/eco.tcl flow/nets.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),$(SETUP) $(SDC_FLOW) $(SDC_FUNC) flow/eco.tcl flow/nets.tcl scripts/clock_report.tcl)
 FINISH_KEY := $(call key,$(ECO_KEY),$(SETUP) $(SDC_FLOW) flow/finish.tcl flow/nets.tcl)
 
 $(call forget,$(BUILD)/synth.v,synth)
@@ -93,21 +95,35 @@ $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 $(CTS_STAMP): | $(PLACE_STAMP)
 	@rm -f $(STAMPS)/cts-*
 	@$(RUN) cts $(LOGS) $(OPENROAD) flow/cts.tcl
-	@$(RUN) hold $(LOGS) $(OPENROAD) flow/hold.tcl
+	@HOLD_CORNER=ff HOLD_INPUT=cts_setup.odb HOLD_OUTPUT=cts_hold_ff.odb $(RUN) hold_ff $(LOGS) $(OPENROAD) flow/hold.tcl
+	@HOLD_CORNER=ss HOLD_INPUT=cts_hold_ff.odb HOLD_OUTPUT=cts.odb $(RUN) hold_ss $(LOGS) $(OPENROAD) flow/hold.tcl
 	@touch $@
 
 $(ROUTE_STAMP): | $(CTS_STAMP)
 	@rm -f $(STAMPS)/route-*
 	@$(RUN) global_route $(LOGS) $(OPENROAD) flow/route.tcl
-	@$(RUN) route_hold $(LOGS) $(OPENROAD) flow/route_hold.tcl
+	@HOLD_CORNER=ff HOLD_INPUT=global_routed.odb HOLD_OUTPUT=global_routed_hold_ff.odb $(RUN) route_hold_ff $(LOGS) $(OPENROAD) flow/route_hold.tcl
+	@HOLD_CORNER=ss HOLD_INPUT=global_routed_hold_ff.odb HOLD_OUTPUT=global_routed_hold.odb $(RUN) route_hold_ss $(LOGS) $(OPENROAD) flow/route_hold.tcl
 	@$(RUN) route $(LOGS) $(OPENROAD) flow/detail_route.tcl
 	@touch $@
 
-# the last setup misses at SS, then hold at FF, on the routed database
+# on the routed database: setup and design rules at SS, hold at FF, hold and
+# design rules at SS, then threshold swaps for setup at SS; the clock figures
+# follow each step, since any ECO can move the crossing skew
+# a missed clock limit is reported and judged at sign-off, and the flow goes
+# on to the layout
+eco_step = ECO_STEP=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+	$(RUN) eco_$(1)_$(2) $(LOGS) $(OPENROAD) flow/eco.tcl && \
+	grep -E '^eco_$(1)_$(2)' $(LOGS)/eco_$(1)_$(2).log && \
+	{ CLOCK_DB=$(BUILD)/$(4) $(RUN) clock_eco_$(1)_$(2) $(LOGS) $(OPENROAD) scripts/clock_report.tcl || \
+	echo "clock limits missed after eco_$(1)_$(2)"; } && \
+	sed -n '/^clock /,$$p' $(LOGS)/clock_eco_$(1)_$(2).log
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	@rm -f $(STAMPS)/eco-*
-	@ECO_CORNER=ss ECO_INPUT=routed.odb ECO_OUTPUT=routed_setup.odb $(RUN) eco_setup $(LOGS) $(OPENROAD) flow/eco.tcl
-	@ECO_CORNER=ff ECO_INPUT=routed_setup.odb ECO_OUTPUT=routed_eco.odb $(RUN) eco_hold $(LOGS) $(OPENROAD) flow/eco.tcl
+	@$(call eco_step,setup,ss,routed.odb,routed_setup.odb)
+	@$(call eco_step,hold,ff,routed_setup.odb,routed_hold_ff.odb)
+	@$(call eco_step,hold,ss,routed_hold_ff.odb,routed_hold_ss.odb)
+	@$(call eco_step,threshold,ss,routed_hold_ss.odb,routed_eco.odb)
 	@touch $@
 
 # the layout's LEF paths count from the DEF's folder, or the GDS loses its
@@ -152,7 +168,7 @@ check-floorplan: place
 	@CHECK_DB=$(BUILD)/placed.odb $(RUN) check_floorplan $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a copy with one macro turned away from its logic,
-# and on a copy with every cell in SLVT
+# on a copy with every cell in SLVT and on a die of 1.58:1
 FAULT_STAGE ?= place
 FAULT_SOURCE ?= $(BUILD)/placed.odb
 check-floorplan-fault: $(FAULT_STAGE)
@@ -173,6 +189,14 @@ check-floorplan-fault: $(FAULT_STAGE)
 	@grep -q "^FAIL slvt" $(LOGS)/check_floorplan_slvt.log || \
 		{ echo "check_floorplan failed, but not on the SLVT share"; exit 1; }
 	@echo "check_floorplan failed on the all-SLVT copy, as it should"
+	@FAULT_SOURCE=$(FAULT_SOURCE) FAULT_DB=$(BUILD)/fault/die.odb \
+		$(RUN) damage_die $(LOGS) $(OPENROAD) scripts/die_copy.tcl
+	@if CHECK_DB=$(BUILD)/fault/die.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_die.log 2>&1; then \
+		echo "check_floorplan passed a die of the wrong ratio"; exit 1; fi
+	@grep -q "^FAIL outline" $(LOGS)/check_floorplan_die.log || \
+		{ echo "check_floorplan failed, but not on the die ratio"; exit 1; }
+	@echo "check_floorplan failed on the die of the wrong ratio, as it should"
 
 # the gate of global placement must catch each of four damages
 check-gate-faults: global-place
@@ -190,8 +214,8 @@ picture-final: finish
 	@echo "runs/layout.png, $$(du -k runs/layout.png | cut -f1) kB"
 
 times:
-	@for stage in synth floorplan global_place check_shift place cts hold global_route route_hold route \
-		eco_setup eco_hold finish gds clock_report check_floorplan gate_faults; do \
+	@for stage in synth floorplan global_place check_shift place cts hold_ff hold_ss global_route route_hold_ff route_hold_ss route \
+		eco_setup_ss eco_hold_ff eco_hold_ss eco_threshold_ss finish gds clock_report check_floorplan gate_faults; do \
 		test -f $(LOGS)/$$stage.seconds && echo "$$stage $$(cat $(LOGS)/$$stage.seconds) s"; \
 	done; true
 

@@ -515,6 +515,87 @@ foreach pass {1} {
     $pass $padded $removed $earliest $mean $latest]
 }
 
+# crossing pads
+# The core registers beside the clock pin, the domain resets among them, see
+# the earliest edge of the core tree, while the divided registers that they
+# trade with sit near the top of theirs (79.8 ps core to clk_qtr in route-5).
+# Each core register more than the margin ahead of the latest divided
+# register across a crossing gets one pad on its clock pin, within the core's
+# cap, so that a later ECO cannot push the pair past the skew limit.
+set crossing_margin 50
+sta::worst_slack_cmd max
+set register_latency {}
+foreach pin [get_pins [all_registers -clock_pins]] {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path ne "NULL"} {
+    dict set register_latency [get_full_name [$pin instance]] [list $pin [sta::time_sta_ui [$path arrival]]]
+  }
+}
+set core_registers {}
+foreach pin $core_pins {
+  dict set core_registers [get_full_name [$pin instance]] 1
+}
+set partner_latest {}
+foreach divided {clk_half clk_qtr} {
+  foreach {from to} [list clk_core $divided $divided clk_core] {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set capture [get_full_name [[$end pin] instance]]
+      foreach start [get_fanin -to [$end pin] -startpoints_only -flat] {
+        set launch [get_full_name [$start instance]]
+        if {$from eq "clk_core"} {
+          lassign [list $launch $capture] core partner
+        } else {
+          lassign [list $capture $launch] core partner
+        }
+        if {![dict exists $core_registers $core] || ![dict exists $register_latency $partner]} {
+          continue
+        }
+        set partner_time [lindex [dict get $register_latency $partner] 1]
+        if {![dict exists $partner_latest $core] || [dict get $partner_latest $core] < $partner_time} {
+          dict set partner_latest $core $partner_time
+        }
+      }
+    }
+  }
+}
+set crossing_pads {}
+dict for {core partner_time} $partner_latest {
+  lassign [dict get $register_latency $core] pin time
+  if {$partner_time - $time > $crossing_margin && $time + 40 <= $core_cap} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set pad [string map {. _} $core]_crossing_pad
+    insert_buffer -buffer_cell $pad_buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $pad -net_name $pad
+    dict set crossing_pads $core $pad
+  }
+}
+estimate_parasitics -placement
+
+# a pad that took its register past the cap comes out again
+set removed 0
+dict for {core pad_name} $crossing_pads {
+  lassign [dict get $register_latency $core] pin time
+  if {[lindex [pin_latency [list $pin]] 2] <= $core_cap} {
+    continue
+  }
+  set pad [$block findInst $pad_name]
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm Y] getNet]
+  set clock_pin [sta::sta_to_db_pin $pin]
+  $clock_pin disconnect
+  $clock_pin connect $input_net
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+estimate_parasitics -placement
+lassign [pin_latency $core_pins] earliest mean latest
+puts [format "crossing pads: %d core registers in crossings, %d padded, %d taken out again, core %.1f / %.1f / %.1f ps" \
+  [dict size $partner_latest] [dict size $crossing_pads] $removed $earliest $mean $latest]
+
 foreach inst $kept_clock_cells {
   $inst setDoNotTouch 1
 }
@@ -528,7 +609,7 @@ write_timing_reports cts_tree
 report_clock_latency -scenes $slow_corner > $report_dir/cts_tree_latency.txt
 
 # design and setup repair; hold follows in a session of its own
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 detailed_placement
 optimize_mirroring

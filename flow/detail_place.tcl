@@ -26,7 +26,7 @@ foreach inst $muxes {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

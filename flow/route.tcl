@@ -24,7 +24,7 @@ report_routed_timing global_route
 set setup_slack [sta::worst_slack_cmd max]
 if {$setup_slack < 0} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup
   detailed_placement
   check_placement -verbose
