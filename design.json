@@ -63,7 +63,9 @@
       "+test=config",
       "+test=cadence",
       "+test=frames",
-      "+test=acquisition"
+      "+test=acquisition",
+      "+test=half_reset",
+      "+test=qtr_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,7 +47,12 @@ the commit named in the README.
      - Every clock gate's enable is forced on while its domain is in reset,
        and every domain reset lasts two cycles of its clock.
      - ``+test=block_reset``, ``+test=reacquire`` and ``+test=loop_restart``
-       (pass). Assertions that each soft reset changes off its domain's
+       (pass). ``+test=half_reset`` (pass: REACQUIRE in mid-traffic at both
+       clk_half phases, the PHY word at the fifth clk_half edge after the
+       beat taken as word 0) and ``+test=qtr_reset`` (pass: LOOP_RESTART one
+       to three cycles before a symbol's last tone beat at all four clk_qtr
+       phases, the bank that waits for the reset taken as the new reference).
+       Assertions that each soft reset changes off its domain's
        edges. ``make four-state`` (pass) reads registers behind the clock
        gates right after reset and gets known values.
    * - DR-04
@@ -60,7 +65,10 @@ the commit named in the README.
        tone index.
      - ``+test=reacquire``, ``+test=loop_restart`` and ``+test=config``
        (pass: pilot writes in 33 positions around the symbol start, each
-       symbol checked against one pilot set).
+       symbol checked against one pilot set). ``+test=half_reset`` and
+       ``+test=qtr_reset`` (pass: each soft reset alone ends after two cycles
+       of its clock, and the PHY word or pilot bank in the first cycle after
+       it is taken).
    * - DR-05
      - serious
      - A loop restart with a slip in flight cleared the interlock, so the

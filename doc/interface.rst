@@ -149,6 +149,15 @@ REACQUIRE and LOOP_RESTART in one write             Both act. The restart waits 
 Register access during the block reset              Ignored. The first access in the cycle
                                                     after the reset ends is answered.
 PHY word during a clk_half domain reset             Ignored.
+REACQUIRE and the PHY words around it               The clk_half domain is in reset at the third
+                                                    and fourth rising edges of clk_half after
+                                                    the REACQUIRE beat. The word captured at the
+                                                    fifth edge is word 0.
+Two LOOP_RESTART writes within one symbol           Not specified. The second restart can meet
+                                                    the phase accumulator still settling from
+                                                    the first, which the RTL asserts against.
+                                                    Software must leave one symbol between
+                                                    restarts.
 Type 0 beat with no open symbol                     Dropped, FRAME_ERROR set.
 Type 1 beat while a symbol is open                  The open symbol is discarded, the new one
                                                     opens, FRAME_ERROR set.

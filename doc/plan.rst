@@ -102,7 +102,12 @@ own slip gives the sample address ``a``, its upper bits give the group
 ``g = a >> 3`` and the row ``g >> 2``, and bank ``i`` reads row ``(g >> 2) + 1``
 when ``i < (g mod 4)`` and row ``g >> 2`` otherwise. ``read_align`` takes the
 three or four bank words as one run of 32 samples that starts at group ``g``
-and keeps samples ``a mod 8`` to ``a mod 8 + 15`` of it.
+and keeps samples ``a mod 8`` to ``a mod 8 + 15`` of it. It does so in five
+rotate stages of 16, 8, 4, 2 and 1 samples, selected by the registered
+``a mod 32``. That register is held in four equal copies, each selecting one
+quarter of every stage's bits, so that no select net drives more than about
+60 inputs in the one-cycle read (a single register drove 110 pins through a
+repair buffer in route-5 and broke the slew limit).
 
 Window starts are scheduled in core cycles. The spacing from the start of
 window ``k`` to the start of window ``k+1`` is:
@@ -413,22 +418,46 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The planned logic is about 50,000 cells at about 0.12 um2 each, 6,000 um2.
-Scan, clock tree and repair add about 20%, and hold buffers at the SRAM inputs
-about 400 um2, which gives 7,600 um2 of standard cells. The nine macros cover
-2,434 um2 by their LEF outlines (seven of 8.36 x 33.6 um and two of
-8.36 x 28 um). At 54% utilization the core is 18,600 um2, which at 1.6:1 is
-about 173 x 108 um. The outline is fixed at RTL freeze from the cell area of
-that run.
+The block was first estimated at about 50,000 cells. At full size, with
+``CORR_WINDOW`` at 128, it maps to about 79,000 cells, and that measured count
+is the block's planned size. Run route-6 maps to 78,821 cells, the nine
+macros included, with 6,879 registers, split by unit as below (yosys generic
+gates before mapping, since ABC renames the combinational cells, and mapped
+registers):
 
-The first full synthesis gave 79,137 cells and 10,261 um2 of standard cells,
-and until RTL freeze the flow sized the core from the synthesized area grown
-by 15%, which gave about 209 x 131 um. At RTL freeze the routed block of run
-route-3 held 11,571 um2 of standard cells and the 2,434 um2 of macros, 14,005
-um2 in all, so the core is fixed at 203.904 x 127.44 um (25,986 um2, 1.600:1,
-a whole number of sites and row pairs), which those cells fill to 53.9%. The
-die adds a 2.16 um margin on every side. ``flow/plan.tcl`` holds the fixed
-size.
+=================  =============  =========
+Unit               Generic gates  Registers
+=================  =============  =========
+cordic lanes (8)   43,856         2,938
+u_correlator       28,297         392
+u_pilot_est        9,186          580
+u_phase_acc        3,307          325
+u_tone_hold        2,640          824
+u_peak_search      2,037          62
+u_config_regs      1,867          427
+u_read_align       1,006          158
+u_window_ctrl      639            110
+u_fft_rx           459            412
+u_phy_capture      420            418
+u_eq_out           298            204
+u_clock_reset      85             22
+u_sample_buffer    61             7
+=================  =============  =========
+
+The correlator costs about 142 cells per window sample, and the lanes and the
+estimator are larger than the first estimate. No window size in the range
+that the architecture allows brings the block near 50,000 cells (64 gives
+about 70,000 and leaves too little acquisition margin), so the window stays
+at 128.
+
+The nine macros cover 2,434 um2 by their LEF outlines (seven of 8.36 x 33.6
+um and two of 8.36 x 28 um). At RTL freeze the routed block of run route-3
+held 11,571 um2 of standard cells and the macros, 14,005 um2 in all, so the
+core is fixed at 203.904 x 127.44 um (25,986 um2, 1.600:1, a whole number of
+sites and row pairs), which those cells fill to 53.9%. The top places the
+die, so the die keeps 1.6:1 as well: it adds 2.16 um east and west and
+1.35 um (five rows) north and south, 208.224 x 130.14 um (27,098 um2).
+``flow/plan.tcl`` holds the fixed size.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -503,3 +532,31 @@ The flow times both modes in one session. Its constraints
 functional clock and ``scan_clk`` as two physically exclusive clocks. Repair
 then buffers the scan enable and fixes hold on shift paths between the trees,
 which sign-off times in the shift mode.
+
+Verification limits
+-------------------
+
+The testbench judges the block at its ports against this document. Three
+kinds of internal fault change nothing that the ports show within the limits
+given here, so no run can catch them.
+
+The exact edge of clk_half or clk_qtr at which a crossing is first used is not
+visible. This document bounds when a result arrives (40 core cycles after the
+last tone beat, 44 after a loop restart) and says that settings act at once,
+but it does not fix the edge at which the estimator takes a pilot bank or
+latches LOOP_GAIN, or at which ACQ_ENABLE, ACQ_THRESHOLD and TRAINING reach
+the correlator. A phase count that is off by one in the configuration
+registers or beside the pilot ready flags moves such a crossing by one cycle of
+the divided clock in simulation. The ports then show a DRIFT value, a slip or
+a loop restart that meets a pilot bank one clk_qtr cycle earlier or later, or
+a setting that applies one PHY word earlier, and each of these is an allowed
+outcome.
+
+A read of the tone hold banks outside the 32 readout cycles of a symbol
+returns a row that no equalizer beat carries, because the equalizer bus is 0
+in idle cycles. Such reads show only as read power of the macros.
+
+The lane phases ``k * R`` of a result are formed within two core cycles of its
+arrival. A result arrives at least four core cycles before the readout of its
+symbol (44 and 48 cycles after the last tone beat), so a multiple that is
+formed one cycle late still serves its readout.

@@ -234,6 +234,9 @@ module str_channel_tb;
   int fast_returns = 0;
   int restart_wait_seen = 0;
   int frame_discards = 0;
+  int returns_completed = 0;
+  int restart_checks = 0;
+  int restart_checks_decisive = 0;
 
   // basic helpers
 
@@ -902,6 +905,14 @@ module str_channel_tb;
       end
     end
 
+    // a symbol that completed after a loop restart had acted is the first bank after it
+    if (s.restart_first) begin
+      restart_checks++;
+      ok = 1;
+      foreach (hypotheses[i]) if ((hypotheses[i].r_applied & 16'hffff) == 0) ok = 0;
+      if (ok) restart_checks_decisive++;
+    end
+
     first_bad = -1;
     foreach (hypotheses[i]) begin
       h = hypotheses[i];
@@ -922,6 +933,11 @@ module str_channel_tb;
         end
       end else begin
         allow_track = 1;
+      end
+      if (s.restart_first) begin
+        allow_track = 0;
+        allow_cut = 0;
+        allow_reference = 1;
       end
 
       for (int option = 0; option < 3; option++) begin
@@ -1087,6 +1103,7 @@ module str_channel_tb;
     end
     fft_last_last = cycle;
     slot_free[s.tag[1:0]] = cycle + 101;
+    returns_completed++;
     eq_pending.push_back(s);
     fft_current = null;
     fft_busy = 0;
@@ -1313,6 +1330,11 @@ module str_channel_tb;
     a.id = access_serial++;
     access_queue.push_back(a);
   endtask
+
+  function automatic int place_read(int at, logic [7:0] address);
+    hold_cycles[at] = 1;
+    return push_access(0, address, '0, at);
+  endfunction
 
   task automatic hold_starts(int count);
     fft_start_hold_until = cycle + 1 + count;
@@ -2097,6 +2119,111 @@ module str_channel_tb;
     finish_run();
   endtask
 
+  // clk_half domain reset alone
+
+  // REACQUIRE in mid-traffic, with a valid PHY word at every clk_half edge.
+  // The domain is in reset at the third and fourth rising edges of clk_half
+  // after the REACQUIRE beat, so the stream starts at the fifth, which must
+  // take it as word 0.
+  task automatic half_reset_at(int parity);
+    int ids [12];
+    int w, first_low, first_capture;
+
+    hold_starts(NEVER / 2);
+    while (eq_pending.size() > 0 || fft_busy) tick();
+    while (!(window_open && window_beats >= 4 && window_beats <= 20 && (cycle + 1 - phase_rise) % 2 == parity)) tick();
+    w = cycle + 1;
+    place_access(w, 1, CONTROL, 32'h3);
+    for (int i = 0; i < 12; i++) ids[i] = place_read(w + 1 + i, STATUS);
+
+    // capture cycles of clk_half edges have the parity of phase_rise
+    first_capture = (w + 1 - phase_rise) % 2 == 0 ? w + 9 : w + 10;
+    wait_until(w + 1);
+    junk_valid = 1;
+    play_word = -1;
+    play_start = first_capture - 2;
+
+    while (!response_by_id.exists(ids[11]) && cycle < w + 60) tick();
+    if (!response_by_id.exists(ids[11])) begin
+      fail("no response to the STATUS reads after REACQUIRE");
+      return;
+    end
+    first_low = -1;
+    for (int i = 11; i >= 0; i--) if (!response_by_id[ids[i]][0]) first_low = w + 1 + i;
+    if (first_low < 0) fail($sformatf("LOCKED still reads 1 twelve cycles after the REACQUIRE at cycle %0d", w));
+    for (int i = 0; i < 12; i++) begin
+      if (first_low >= 0 && w + 1 + i > first_low && response_by_id[ids[i]][0])
+        fail($sformatf("LOCKED reads 1 at cycle %0d, after it read 0 at cycle %0d", w + 1 + i, first_low));
+    end
+    $display("%0d: REACQUIRE at cycle %0d, LOCKED reads 0 from cycle %0d, stream word 0 captured at cycle %0d",
+             cycle, w, first_low, first_capture);
+
+    fft_start_hold_until = -1;
+    wait_windows(epoch, 1);
+    read_register(STATUS);
+    read_register(BOUNDARY);
+    drain_accesses();
+  endtask
+
+  task automatic run_half_reset();
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    wait_windows(epoch, 8);
+    half_reset_at(0);
+    wait_windows(epoch, 6);
+    half_reset_at(1);
+    wait_windows(epoch, 24);
+    read_register(SLIP_COUNT);
+    fft_limit = 24;
+    finish_run();
+  endtask
+
+  // clk_qtr domain reset alone
+
+  // LOOP_RESTART written 1 to 3 cycles before a symbol's last tone beat, with
+  // that beat at each clk_qtr phase. The restart acts before the symbol is
+  // complete, so its bank is the first after the restart and must become the
+  // new reference, also where it waits for the reset to end.
+  task automatic run_qtr_reset();
+    Symbol s;
+    int w, last, target;
+
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    wait_equalizer(3);
+    for (int i = 0; i < 12; i++) begin
+      while (fft_queue.size() == 0) tick();
+      s = fft_queue[0];
+      s.hold_last = 1;
+      while (s.beats_sent < 31) tick();
+
+      // after the previous symbol's result has arrived
+      w = cycle + 10;
+      last = w + 1 + i / 4;
+      while ((last - phase_rise) % 4 != i % 4) begin
+        w++;
+        last++;
+      end
+      place_access(w, 1, CONTROL, 32'h5);
+      s.next_beat_cycle = last;
+      s.restart_first = 1;
+      while (s.last_cycle < 0) tick();
+      if (s.last_cycle != last) fail($sformatf("bench: last tone beat at cycle %0d, planned %0d", s.last_cycle, last));
+      $display("%0d: LOOP_RESTART at cycle %0d, last tone beat of window %0d at cycle %0d", cycle, w, s.index, last);
+
+      target = returns_completed + 4;
+      while (returns_completed < target) tick();
+    end
+
+    fft_stop = 1;
+    while (fft_busy || eq_pending.size() > 0) tick();
+    $display("%0d of %0d restarts gave a reference that differs from the kept rotation", restart_checks_decisive, restart_checks);
+    if (slip_start.size() != 0) fail("bench: a slip during the loop restarts");
+    if (restart_checks != 12) fail($sformatf("bench: %0d symbols after a loop restart checked, expected 12", restart_checks));
+    if (restart_checks_decisive < 10) fail($sformatf("bench: only %0d restarts met a rotation other than 0", restart_checks_decisive));
+    finish_run();
+  endtask
+
   // acquisition run
 
   logic [127:0] training_bits = '0;
@@ -2389,7 +2516,7 @@ module str_channel_tb;
     string path;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "drift_later", "reacquire", "loop_restart": case_name = "drift_later";
+      "drift_later", "reacquire", "loop_restart", "qtr_reset": case_name = "drift_later";
       "drift_earlier": case_name = "drift_earlier";
       default: case_name = "nodrift";
     endcase
@@ -2433,6 +2560,8 @@ module str_channel_tb;
       "config": run_config();
       "cadence": run_cadence();
       "frames": run_frames();
+      "half_reset": run_half_reset();
+      "qtr_reset": run_qtr_reset();
       "acquisition": run_acquisition();
       default: begin
         fail($sformatf("unknown test %s", test_name));
