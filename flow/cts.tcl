@@ -566,7 +566,8 @@ dict for {core partner_time} $partner_latest {
   if {$partner_time - $time > $crossing_margin && $time + 40 <= $core_cap} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     lassign [$inst getLocation] x y
-    set pad [string map {. _} $core]_crossing_pad
+    # brackets in an instance name do not survive the SPEF that sign-off reads
+    set pad [string map {. _ [ _ ] _} $core]_crossing_pad
     insert_buffer -buffer_cell $pad_buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $pad -net_name $pad
     dict set crossing_pads $core $pad
