@@ -33,7 +33,7 @@ GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/detail_place.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/cts.tcl flow/hold.tcl flow/checks.tcl flow/scan_lib.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/route.tcl flow/route_hold.tcl flow/detail_route.tcl flow/reports.tcl)
-ECO_KEY := $(call key,$(ROUTE_KEY),$(SETUP) $(SDC_FLOW) $(SDC_FUNC) flow/eco.tcl flow/nets.tcl scripts/clock_report.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),$(SETUP) $(SDC_FLOW) $(SDC_FUNC) flow/eco.tcl flow/eco_swap.tcl flow/nets.tcl scripts/clock_report.tcl)
 FINISH_KEY := $(call key,$(ECO_KEY),$(SETUP) $(SDC_FLOW) flow/finish.tcl flow/nets.tcl)
 
 $(call forget,$(BUILD)/synth.v,synth)

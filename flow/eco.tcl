@@ -89,8 +89,10 @@ if {![eco_needed]} {
 
 # state before the repair
 set cells_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -169,11 +171,28 @@ foreach inst [$block getInsts] {
 puts "$eco_name: $moved_cells cells new, moved or resized, [dict size $touched] nets to route again"
 
 global_connect
+
+# threshold swaps only: extraction in this session has dropped the router's
+# patches from the database, so the swaps go onto a fresh copy of the input
+# in a session of its own, and no net is routed again
 if {[dict size $touched] == 0} {
   global_route -end_incremental
-  write_db $eco_output
-  extract_and_read ${eco_name}_after
-  puts "$eco_name after: [eco_figures], before: $before, no net routed again"
+  set swap_file $build_dir/${eco_name}_swaps.txt
+  set handle [open $swap_file w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters_before [$inst getName]] ne $master} {
+      puts $handle "[$inst getName] $master"
+      incr swaps
+    }
+  }
+  close $handle
+  set ::env(SWAP_INPUT) $eco_input
+  set ::env(SWAP_OUTPUT) $eco_output
+  set ::env(SWAP_FILE) $swap_file
+  exec openroad -no_init -exit $flow_dir/eco_swap.tcl >@ stdout 2>@ stderr
+  puts "$eco_name after: [eco_figures], before: $before, $swaps threshold swaps, no net routed again"
   exit
 }
 
