@@ -14,7 +14,10 @@ set eco_input $build_dir/$::env(ECO_INPUT)
 set eco_output $build_dir/$::env(ECO_OUTPUT)
 set eco_name eco_${eco_step}_$eco_corner
 set corners [list $eco_corner [dict get $corners $eco_corner]]
-set hold_margin 3
+# a full reroute moves FF hold by up to 8.4 ps (route-6, hold at FF +2.4 ps
+# before the SS step's reroute and -6.0 ps after it), so the FF step aims
+# above that
+set hold_margin [dict get {ff 12 ss 4} $eco_corner]
 # the routed nets shift slightly when the ECO's nets are routed, so design
 # rule repair keeps a small margin under the limits
 set eco_slew_margin 5
