@@ -21,6 +21,7 @@ route-2    d25d818   finish       -4.5 (worst of all clocks)      -0.009      -7
 route-3    9ffdae5   routed       +0.5 (worst of all clocks)      0.000       n/r       0         0      n/r          11,571
 route-4    9ffdae5   routed       -28.2 (worst of all clocks)     n/r         n/r       0         0      n/r          n/r
 route-5    49efffd   finish       -5.0 (worst of all clocks)      -0.005      -27.2     0         0      84,343       11,407
+route-6    4415e59   finish       +10.9 (worst of all clocks)     0.000       -6.0      0         0      84,030       11,509
 =========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -33,3 +34,4 @@ Records:
 * route-3 (both modes in the flow, clock gates at the clock pin, RTL freeze)
 * route-4 (the fixed outline, crossing skew missed at the tree)
 * route-5 (the tree built below its branch heads, ECOs, sign-off)
+* route-6 (the 1.6:1 die, offset copies, hold at both corners, ECO steps)
