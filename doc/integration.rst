@@ -1,69 +1,349 @@
 Integration notes
 =================
 
-``str_channel`` is placed four times at the chip top, once for each receive
-channel, and is signed off once. These notes give what the top must know to
-place, feed and time it. The ports themselves are in the Interface chapter.
+``str_channel`` is one flat hardened level. It is placed four times at the
+chip top, once for each receive channel, and is signed off once. Each copy
+takes one 1.1 GHz clock, a synchronous reset and its supplies from the top,
+and connects to its channel's PHY to the south, its FFT to the east and its
+equalizer to the north. Ports and registers are specified in the Interface
+chapter. Every figure below names the run that produced it.
 
 Outline and pins
 ----------------
 
-The block is a rectangle at 1.6:1 with its long edges south and north. The
-outline is provisional until RTL freeze (the trial placement has a core of
-210.0 x 131.2 um). Pins are on M4 and M5 along their edges:
+The die is 208.224 x 130.14 um (1.6:1) with its long edges south and north.
+The core is 203.904 x 127.44 um, set in by 2.16 um east and west and by
+1.35 um (five rows) north and south. The outline is fixed.
 
-=====  ==========================================================================
-Edge   Pins, in bit order from the west or south end
-=====  ==========================================================================
-north  ``eq_data``, ``eq_index``, ``eq_valid`` over the whole edge
-east   ``fft_tx_*`` on the lower half, ``fft_rx_*`` on the upper half
-south  ``phy_data[127:0]`` on the west part, ``clk_core``, ``rst_n`` and
-       ``phy_phase`` at the centre, ``phy_data[255:128]`` and ``phy_valid`` on
-       the east part
-west   ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-=====  ==========================================================================
+Signal pins lie on the die edge, 0.024 um wide and 0.192 um deep, on M5 along
+the north and south edges and on M4 along the east and west edges. The
+positions are pin centres in route-6, from the south-west corner of the die.
 
-The PHY sits to the south, the FFT to the east and the equalizer to the north,
-so the four copies are best placed side by side in a row, each with its own
-PHY below it.
+=====  =====  ====  ==================================================  ===================
+Edge   Layer  Pins  Ports, from the west or south end                   Centres (um)
+=====  =====  ====  ==================================================  ===================
+north  M5     202   ``eq_data[191]`` to ``eq_data[0]``,                 x 4.620 to 203.532
+                    ``eq_index[8]`` to ``eq_index[0]``, ``eq_valid``
+east   M4     133   ``fft_tx_data[0]`` to ``fft_tx_data[127]``,         y 2.796 to 62.220
+                    ``fft_tx_tag[0]`` to ``fft_tx_tag[3]``,
+                    ``fft_tx_valid``
+east   M4     199   ``fft_rx_data[0]`` to ``fft_rx_data[191]``,         y 67.788 to 127.356
+                    ``fft_rx_tag[0]`` to ``fft_rx_tag[3]``,
+                    ``fft_rx_type[0]``, ``fft_rx_type[1]``,
+                    ``fft_rx_valid``
+south  M5     128   ``phy_data[0]`` to ``phy_data[127]``                x 4.524 to 97.452
+south  M5     3     ``clk_core``, ``rst_n``, ``phy_phase``              x 102.012, 104.076,
+                                                                        106.188
+south  M5     129   ``phy_data[128]`` to ``phy_data[255]``,             x 110.700 to 203.676
+                    ``phy_valid``
+west   M4     51    ``scan_clk``, ``scan_mode``, ``scan_en``,           y 7.644 to 122.460
+                    ``scan_in[0]`` to ``scan_in[23]``,
+                    ``scan_out[0]`` to ``scan_out[23]``
+=====  =====  ====  ==================================================  ===================
+
+Orientation
+~~~~~~~~~~~
+
+The four copies are placed in a row, each with its PHY below it and its
+equalizer above it. Only R0 and MY keep the PHY pins on the south edge and
+the equalizer pins on the north edge. MY mirrors the block about its vertical
+axis, so the FFT pins move from the east edge to the west edge and the scan
+pins to the east edge. The FFT neighbour of an MY copy must therefore sit to
+its west. The order along the north and south edges is reversed as well, with
+``phy_data[0]`` at the east end. MX and R180 would put the PHY pins on the
+north edge and are not allowed.
 
 M7 spine
 --------
 
-The top owns one third of the M7 tracks over the block for its channel
-spine. Counting M7 tracks from the first track of the block's die (pitch
-0.064 um), the block leaves tracks 16 to 31 of every group of 48 free of its
-own wires, from the south edge to the north edge. The period is 3.072 um and
-each free stripe is 16 tracks wide. The block's M7 wires, its supply straps
-included, run only in the other 32 tracks of each group.
+The top owns one third of the M7 tracks over the block for its channel spine.
+Counting from the first M7 track of the die (x = 0.016 um, pitch 0.064 um),
+tracks 16 to 31 of every 48 are kept clear of the block's wires from the south
+die edge to the north die edge. The period is 3.072 um and each opening is
+1.024 um wide, the first from x = 1.008 to 2.032 um. The 68 openings hold
+1,088 of the 3,254 tracks (33.4% in the floorplan check of route-6). The
+block's own M7 wires, its supply straps included, run only in the other 32
+tracks of each period.
+
+In the abstract LEF the openings are free. M7 is obstructed everywhere else
+except over the supply pins, where the top's V7 vias land. M1 to M6 are
+obstructed over the whole die and nothing of the block lies above M7, so the
+top routes freely over the block on M8 and above.
+
+Every copy must be placed so that its openings fall on the spine. Under MY the
+openings are tracks 6 to 21 of every 48, counted from the copy's westmost M7
+track, so an MY copy sits 0.640 um (10 tracks) further east within the period
+than an R0 copy. The die is 67.78 periods wide, and abutted copies therefore
+lose the phase of the spine. Copies of one orientation are stepped by a whole
+number of periods, at least 68 (208.896 um).
 
 Power
 -----
 
-The supply pins VDD and VSS are the block's M7 straps, 0.544 um wide, one in
-the middle of each 32-track gap, VDD and VSS alternating. The top connects
-them from M8 straps that run east to west, 1.6 um wide, VDD and VSS
-alternating, with the straps of one net 10.8 um apart and the first VDD strap
-2.7 um above the block's south die edge (the first VSS strap 5.4 um higher).
-The block's static IR budget is 2.5% of each rail, measured from the points
-where these M8 straps cross the M7 pins, so the top's drop to those points is
-the top's own budget. The sign-off feeds the block at exactly these points
-(``signoff/str_channel.power.toml``, written by ``make power-sources``).
+Grid and IR drop
+~~~~~~~~~~~~~~~~
 
-Clocks and reset
-----------------
+The supply pins ``VDD`` and ``VSS`` are the block's 67 M7 straps (33 VDD and
+34 VSS), 0.544 um wide, which run over the core height from y = 1.341 to
+128.799 um. One strap sits in the middle of each 32-track gap between
+openings, VDD and VSS alternating, starting with VSS at x = 2.784 um, so the
+straps of one net are 6.144 um apart.
 
-``clk_core`` is the only functional clock pin. The block divides it by 2 and
-by 4 itself, so the top distributes one 1.1 GHz clock to each copy. The
-block's insertion delay target is about 320 ps at the slow corner for every
-register and macro, which the four copies share so that they balance.
-``rst_n`` is synchronous to ``clk_core``, so the four copies leave reset on the
-same core cycle when the top releases it on one edge. ``phy_phase`` tells the
-PHY which core edge is a ``clk_half`` edge.
+The top feeds them from M8 straps that run east to west, 1.6 um wide, VDD and
+VSS alternating. The sign-off IR analysis assumed these straps at the heights
+below, measured from the south die edge, and fed the block only where they
+cross the M7 pins. The feed points are written by ``make power-sources``.
 
-Test
+====  ===========================  ======  ===========
+Net   M8 strap centres, y (um)     Straps  Feed points
+====  ===========================  ======  ===========
+VDD   2.7, 13.5, ... 121.5         12      396
+VSS   8.1, 18.9, ... 126.9         12      408
+====  ===========================  ======  ===========
+
+The static IR budget is 2.5% of each rail, measured from these feed points.
+The top's drop to them is the top's own budget. The measured drop is given in
+the README for the run that it names.
+
+Consumption
+~~~~~~~~~~~
+
+On the testbench's sustained workload, the sign-off power check of route-5
+gave 116.1 mW for one copy at 1.1 GHz, or about 464 mW for the four. The
+figure is an estimate. The nine register files are counted at 3 mW for each
+128 x 64 macro and 2 mW for each 64 x 64 macro at 1.1 GHz (25 mW of the
+total), the same estimates that the IR analysis uses.
+
+Clocks
+------
+
+``clk_core`` is the only functional clock that enters the block. The block
+divides it by 2 and by 4 itself (clk_half and clk_qtr), so the top brings one
+1.1 GHz clock to each copy and no divided clock. ``scan_clk`` serves the
+shift mode only.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the late arrival of the rising edge at every register and
+macro clock pin, counted from the ``clk_core`` pin, with extracted parasitics
+and the 5% late derate of the functional constraints. Clock gates and the two
+divider registers are not counted. Both corners are from the final layout of
+route-6, at SS from ``make signoff-clocks`` and at FF from the same
+measurement with the FF libraries alone. The limits apply at SS.
+
+=========  =====  =========================  =========================  ==========
+Clock      Sinks  SS min / mean / max (ps)   FF min / mean / max (ps)   Limit (ps)
+=========  =====  =========================  =========================  ==========
+clk_core   5,427  272.3 / 292.3 / 321.0      175.3 / 186.0 / 200.0      350
+clk_half   879    301.3 / 329.1 / 351.5      181.7 / 205.7 / 227.1      420
+clk_qtr    580    328.9 / 338.2 / 351.8      203.7 / 210.6 / 220.0      420
+=========  =====  =========================  =========================  ==========
+
+Balancing the channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four copies are one layout, so they are balanced when their ``clk_core``
+pins see one arrival. The port budgets count from the clock arrival at a
+reference register whose latency is nearest the mean of the block's
+registers, its late arrival for maximum delays and its early arrival for
+minimum delays. Without derates this is the mean arrival in the table below
+(route-6, the midpoint of early and late), and the top balances against it.
+Each ``clk_core`` pin is taken as a sink with that insertion delay, and the
+registers of the FFT and the equalizer are balanced to the pin's arrival plus
+that delay. The hand-off constraints name the reference register and give its
+early and late arrival in their header.
+
+=========  ===================  ===================
+Clock      Mean at SS (ps)      Mean at FF (ps)
+=========  ===================  ===================
+clk_core   272.3                174.0
+clk_half   306.7                192.4
+=========  ===================  ===================
+
+The PHY ports are timed against clk_half, which arrives 34.4 ps after
+clk_core at SS and 18.4 ps after it at FF (route-6).
+
+Port budgets
+------------
+
+A budget is a maximum delay counted from the reference arrival above. For an
+input it is the time from that edge to the data at the pin, and for an output
+it is the time that the neighbour needs after the pin. Every port also has a
+minimum delay of 0 ps against the same arrival. In shift mode every input and
+output has a budget of 3000 ps against ``scan_clk``.
+
+====================  ========  ===========  =====================  ==========
+Ports                 Clock     Budget (ps)  Driver assumed         Load
+====================  ========  ===========  =====================  ==========
+``phy_data``,         clk_half  in 820       INVxp33_ASAP7_75t_R    2.5 fF of
+``phy_valid``                                                       PHY wire
+``fft_rx_*``          clk_core  in 410       BUFx4_ASAP7_75t_R      --
+``fft_tx_*``          clk_core  out 365      --                     4 fF
+``eq_*``              clk_core  out 455      --                     4 fF
+``rst_n``             clk_core  in 450       BUFx4_ASAP7_75t_R      --
+``phy_phase``         clk_core  out 450      --                     4 fF
+``scan_in``           clk_core  in 450       BUFx4_ASAP7_75t_R      --
+``scan_out``          clk_core  out 450      --                     4 fF
+``scan_en``           scan_clk  in 3000      BUFx4_ASAP7_75t_R      --
+``clk_core``,         --        --           BUFx4_ASAP7_75t_R      --
+``scan_clk``,
+``scan_mode``
+====================  ========  ===========  =====================  ==========
+
+The 4 fF load stands for a mid-size input pin and a few microns of wire. The
+PHY's weak driver and about 12 um of its own wire give every PHY port a
+transition of at least 60 ps at SS (88.1 ps in route-6), which is the edge
+that the PHY interface states.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk_core``. There are no
+asynchronous resets, so ``clk_core`` must run while ``rst_n`` is low. The top
+releases ``rst_n`` to the four copies on one ``clk_core`` edge, and they then
+leave reset on the same core cycle. Each copy goes through these steps:
+
+1. ``rst_n`` is registered once. While the registered value is 0, both
+   dividers are held at 0, ``phy_phase`` is 0 and every domain is in reset.
+2. At the first core edge after the registered value is 1, clk_half and
+   clk_qtr rise together with clk_core and ``phy_phase`` becomes 1.
+3. The domain resets are released 16 core cycles later, at a rising edge of
+   clk_qtr. From that edge on every port accepts transfers.
+
+``phy_phase`` is 1 in each core cycle that begins with a rising edge of
+clk_half. The PHY launches each word at the end of a core cycle in which
+``phy_phase`` is 0, and the block captures it at the next rising edge of
+clk_half.
+
+Soft resets
+~~~~~~~~~~~
+
+Two register bits reset one divided domain each. They arrive as register
+writes on the FFT return bus and are stretched to two cycles of the domain's
+clock. Neither touches the dividers, ``phy_phase`` or the core domain, so the
+clock phases and the PHY's word alignment hold through them.
+
+==============  ====================  ==================================================
+Domain          Started by            Seen at the ports
+==============  ====================  ==================================================
+clk_half        REACQUIRE             PHY words at the third and fourth rising edges of
+                (CONTROL bit 1)       clk_half after the write are ignored, and the word
+                                      at the fifth edge is word 0. The lock is lost. A
+                                      window already started sends all 32 beats, and no
+                                      window starts until the block locks again.
+                                      Symbols already at the FFT come back and leave on
+                                      the equalizer bus as usual.
+clk_qtr         LOOP_RESTART          No port stops. The restart waits while a slip is
+                (CONTROL bit 2)       in flight (RESTART_WAIT). A symbol being measured
+                                      keeps the previous rotation, and the next one
+                                      becomes the new phase reference.
+==============  ====================  ==================================================
+
+Software must leave one symbol between two LOOP_RESTART writes.
+
+Scan
 ----
 
-In shift mode the top drives ``scan_mode`` and ``scan_en`` to 1 and clocks
-``scan_clk`` at up to 100 MHz. The 24 chains invert at every register. Both
-scan inputs hold at 0 in functional mode.
+Every register except the two dividers is a scan register (6,877 in route-6).
+They form 24 chains, each within one clock domain, with ``scan_in`` and
+``scan_out`` on the west edge. ASAP7 scan registers have only an inverted
+output, so the chains invert at every register, and a chain of odd length
+returns its input inverted.
+
+=====  =============  ==========================  ===============================
+Mode   ``scan_mode``  ``scan_en``                 Clocks
+=====  =============  ==========================  ===============================
+func   0              0                           ``clk_core`` at 1.1 GHz,
+                                                  ``scan_clk`` at 0
+shift  1              1 during shift, timed       ``scan_clk`` up to 100 MHz in
+                      against ``scan_clk``        all three domains
+=====  =============  ==========================  ===============================
+
+``scan_en`` is also the test enable of the unit clock gates. It must settle
+within its 3000 ps budget at every scan register and clock gate.
+
+===================  ========  ========  ===================
+Chains               Domain    Length    Output
+===================  ========  ========  ===================
+0 to 2               clk_core  286       as shifted in
+3 to 18              clk_core  285       inverted
+19 to 21             clk_half  293       inverted
+22 and 23            clk_qtr   290       as shifted in
+===================  ========  ========  ===================
+
+The chains are ordered by placement, so their order and lengths can change
+from run to run. The table is that of route-6.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the finished block into
+``build/str_channel/views``. It reads the final layout and builds nothing
+upstream, so ``make finish`` comes first. On any other database it makes a
+trial that is not for hand-off.
+
+=====================================  ===================================================
+File                                   Contents
+=====================================  ===================================================
+``str_channel.gds``                    layout
+``str_channel.v``                      netlist for timing and simulation, without filler
+                                       and tap cells
+``str_channel.lvs.v``                  netlist for the top's LVS, with the supplies and
+                                       every physical cell
+``str_channel.def``                    placed and routed layout
+``str_channel.ss.spef``,               extracted parasitics at SS and FF
+``str_channel.ff.spef``
+``str_channel.MODE.CORNER.sdc``        constraints for func and shift at SS and FF, with
+                                       every port delay written as a number
+``str_channel.lef``                    abstract with the spine openings
+``str_channel.func.ss.lib``,           timing models of the functional mode at SS and FF
+``str_channel.func.ff.lib``
+``reports/``                           setup and hold reports for each mode and corner,
+                                       the checks of the constraints against the source
+                                       and of the models against flat timing, clock
+                                       latency and skew at SS
+=====================================  ===================================================
+
+The target checks its own output and fails on a fault. Each hand-off SDC must
+stand alone and give every path group and interface the slack of the source
+constraints within 0.5 ps. The clk_core arcs of each model are compared with
+flat timing without derates. The abstract is checked for outline, pins,
+supply pins, cover and spine, and an abstract with M7 left whole must fail
+that check. The kit's extraction rules hold one process corner, so the SS and
+FF SPEF carry the same parasitics.
+
+Known gaps
+~~~~~~~~~~
+
+* The PHY inputs have no arcs in the models, because they are timed against
+  clk_half, which is a clock inside the block. The top times them flat, with
+  the netlist, the SPEF and the hand-off SDC, or against the budgets above.
+* Each output has one clock-to-output value, the latest. For hold at the top
+  it reads 9.0 to 9.5 ps late at FF and 17.5 to 17.7 ps late at SS (route-6).
+* ``eq_index[2:0]`` are constant 0 and have no arcs.
+* The models carry no derates, and the top applies its own.
+* Any arc through the register files rests on their typical-only views and is
+  an estimate.
+* The views hold no scan chain description, and the DEF has no scan chain
+  section. The chains are traced from the netlist.
+
+Estimates and margins
+---------------------
+
+The register files have a typical view only, which every corner reads. They
+are derated by 10% in place of the 5% used for the rest of the block, and
+every timing figure through them is an estimate. The power figures of the
+macros are estimates as well, in the consumption figure and in the IR
+analysis.
+
+Hold inside the block is closed to a few picoseconds and should keep some
+margin for flat timing at the top, which sees it with the top's own clock
+arrival and derates. In the sign-off of route-6, hold in shift mode at FF
+missed by up to 6.0 ps on 83 input paths, the worst from ``fft_rx_data[125]``.
+The flow now repairs hold to 12 ps above zero at FF and 4 ps at SS.
+
+The crossing pads of route-6 carry brackets in their names, which its SPEF
+does not keep, so the output nets of 147 of its 150 pads are read without
+parasitics, in its views and in the latency figures above. Its views are
+therefore a trial. Later runs name the pads without brackets.
