@@ -223,12 +223,13 @@ clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/fault $(BUILD)/*.odb $(BUILD)/synth.v $(FINAL)
 
 include tests/netsim.mk
+include flow/views.mk
 
 # the whole sign-off: the block from a clean checkout to GDS, then the
 # command and the project's own checks on the final layout; every part runs,
 # and the target fails if any part failed
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-floorplan signoff-phy
+SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-floorplan signoff-phy signoff-views
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff: finish
 	@failed=""; for part in $(SIGNOFF_PARTS); do \
@@ -250,6 +251,9 @@ signoff-clocks:
 signoff-floorplan:
 	@CHECK_DB=$(FINAL)/$(DESIGN).odb $(RUN) check_final $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
 	@cat $(LOGS)/check_final.log | grep -E "^(PASS|FAIL) "
+
+signoff-views:
+	@$(MAKE) --no-print-directory views
 
 signoff-phy:
 	PHY_DB=$(FINAL)/$(DESIGN).odb PHY_SDC=$(SDC_FUNC) $(OPENROAD) scripts/phy_port_transition.tcl
