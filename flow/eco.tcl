@@ -120,7 +120,7 @@ switch $eco_step {
     repair_timing -hold -hold_margin $hold_margin
   }
   threshold {
-    repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering \
       -skip_buffer_removal -skip_size_down -skip_last_gasp
   }
 }
