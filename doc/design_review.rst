@@ -25,7 +25,7 @@ the commit named in the README.
        ``phy_phase``, a core register at the south pins.
      - Every testbench run (pass): the PHY launches only on ``phy_phase`` and
        the bench checks its first rise and alternation after reset.
-       ``make clock-phase`` on the route-5 netlist (pass: clk_half and
+       ``make clock-phase`` on the route-7 netlist (pass: clk_half and
        clk_qtr rise together at the first edge after each of three resets).
    * - DR-02
      - serious
@@ -37,7 +37,7 @@ the commit named in the README.
        clk_qtr rising edge.
      - ``+test=block_reset`` (pass): a read in the first cycle after reset
        is answered and one a cycle earlier is ignored. ``make four-state``
-       on the synthesized netlist of d990783 and on the route-5 netlist
+       on the synthesized netlist of d990783 and on the route-7 netlist
        (pass: every control output
        known from the end of reset, a read in the first cycle answered).
    * - DR-03
@@ -102,17 +102,17 @@ the commit named in the README.
      - One latency target of about 320 ps at SS for every sink, divided
        trees built shorter by the divider, buffer and mux delay.
      - ``make clock-report`` after the tree and ``make signoff-clocks`` on
-       the routed block of route-5 (pass: insertion 321.1 / 344.5 /
-       349.0 ps, skew within the domains at most 57.6 ps, at the
-       crossings at most 79.8 ps).
+       the routed block of route-7 (pass: insertion 320.3 / 353.6 /
+       353.8 ps, skew within the domains at most 53.6 ps, at the
+       crossings at most 57.3 ps).
    * - DR-09
      - serious as reported, no change
      - The 2.5% IR limit was read as shared with the chip top.
      - No change. The block is one hardened level, and its 2.5% is measured
        from its own M7 pins. The top's drop to those pins is the top's
        budget.
-     - ``signoff`` ir on route-5, fed at the points where the top's M8
-       straps cross the M7 pins (pass).
+     - ``signoff`` ir on route-7, fed at the points where the top's M8
+       straps cross the M7 pins (pass: 1.10% on VDD and 1.06% on VSS).
    * - DR-10
      - minor
      - The outline was sized from Liberty macro area and left out hold
@@ -120,7 +120,7 @@ the commit named in the README.
      - Core sized from LEF outlines and hold buffers, and sized again at RTL
        freeze.
      - Floorplan check on each placed database and on the routed block
-       (pass: 53.7% in route-5). The core was fixed at RTL freeze from
+       (pass: 54.0% in route-7). The core was fixed at RTL freeze from
        the cell and macro area of route-3.
    * - DR-11
      - minor
@@ -128,7 +128,7 @@ the commit named in the README.
      - A common maximum chain length, chains per domain as needed (24 in
        all), balanced within a domain.
      - Scan item of the floorplan check (pass: 24 chains of 284 to 293).
-       ``make scan-shift`` on the route-5 netlist (pass: each chain returns
+       ``make scan-shift`` on the route-7 netlist (pass: each chain returns
        its pattern after exactly its length).
    * - DR-12
      - minor
@@ -146,7 +146,7 @@ the commit named in the README.
        the phase is always ``k * R_applied``. The first result after reset,
        lock or restart loads ``k * R``.
      - ``+test=block_reset`` (pass), and ``make four-state`` with the
-       macros starting unknown (pass). ``signoff`` gatesim on route-5
+       macros starting unknown (pass). ``signoff`` gatesim on route-7
        (pass).
    * - R2-2
      - serious
@@ -196,3 +196,22 @@ the commit named in the README.
        was unknown in every window.
      - A window count that resets to 0 gives each window its sequence.
      - ``make four-state`` (pass on d990783, fail before).
+   * - P-4
+     - serious
+     - The registered read offset of ``read_align``, merged by synthesis
+       with the window start address, drove 110 rotate select pins through
+       one repair buffer. At the one-cycle window read this broke the slew
+       limit and held the worst setup path (route-5).
+     - The offset is held in four registers, each selecting one quarter of
+       every rotate stage, with keep on the registers so that synthesis
+       does not merge them.
+     - ``signoff`` equiv, bench and electrical on route-7 (pass, no pin
+       over the slew limit, setup +7.1 ps at SS).
+   * - P-5
+     - minor
+     - Two LOOP_RESTART writes within one symbol can meet the phase
+       accumulator still settling from the first, which fires its
+       assertion.
+     - No change in the RTL. The Interface chapter leaves the case
+       unspecified and asks software to leave one symbol between restarts.
+     - Seen in a bench experiment, not in a committed run.

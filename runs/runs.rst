@@ -22,6 +22,7 @@ route-3    9ffdae5   routed       +0.5 (worst of all clocks)      0.000       n/
 route-4    9ffdae5   routed       -28.2 (worst of all clocks)     n/r         n/r       0         0      n/r          n/r
 route-5    49efffd   finish       -5.0 (worst of all clocks)      -0.005      -27.2     0         0      84,343       11,407
 route-6    4415e59   finish       +10.9 (worst of all clocks)     0.000       -6.0      0         0      84,030       11,509
+route-7    7d5ab64   finish       +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 =========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -35,3 +36,4 @@ Records:
 * route-4 (the fixed outline, crossing skew missed at the tree)
 * route-5 (the tree built below its branch heads, ECOs, sign-off)
 * route-6 (the 1.6:1 die, offset copies, hold at both corners, ECO steps)
+* route-7 (the whole sign-off from a clean checkout)

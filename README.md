@@ -13,60 +13,66 @@ holds nine SRAMs.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run route-5: the CORDIC lanes in the
+The picture is the routed block of run route-7: the CORDIC lanes in the
 upper half under the equalizer pins, the correlator in the lower half over
 the PHY pins, the sample buffer macros at the lower east edge and the tone
 hold and phase macros at the upper east edge.
 
-**Status: not signed off.** The RTL, testbench, model, constraints and the
-whole flow from synthesis to GDS exist at full size, and RTL freeze is
-declared. The routed block of run route-5 (commit `49efffd`, built from
-synthesis by `make finish`) was put through the whole `signoff run`, which
-ended `SIGNOFF FAIL` only on the stale pending rows since removed, with
-two checks still open: slack (setup -5.0 ps on one endpoint, hold up to
--27.2 ps on scan input paths) and electrical (86 pins up to 343 ps against
-the 320 ps slew limit). Every other check of the command passed, DRC on 59
-of 294 windows, and so did the project's own scripts of `make signoff`.
-The figures below are from that run (`runs/signoff.csv`, `runs/route-5.rst`);
-the function checks are from `make ci` on a clean checkout of this commit.
+**Status: not signed off yet, with every check met on route-7.** Run
+route-7 (`make signoff` on a clean checkout of commit `7d5ab64`, recorded
+in `runs/route-7.rst`) built the block from synthesis to GDS. Its
+`signoff run` passed every check except `record`, which compared the run
+with route-5's figures in `runs/signoff.csv` (`SIGNOFF FAIL`: 27 passed,
+failed: record). `signoff run --record` on the same layout then ended
+`SIGNOFF PASS` and wrote route-7's figures into `runs/signoff.csv`. The
+project's own checks of `make signoff` (netlist simulations, clock report,
+floorplan check, PHY transition check and hand-off views) all passed on
+route-7. The block counts as signed off once one `make signoff` of a
+single commit ends `SIGNOFF PASS`, which has not been run yet. The figures
+below are from route-7, and the function checks are also from `make ci` on
+a clean checkout.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
-standard cells and 2,434 um2 of macros after hold repair at global routing
-(51.3% of that run's core), and the outline is fixed from it at
-203.904 x 127.44 um. Later RTL changes need a reason from a report, a
-review or a failing test.
+standard cells and 2,434 um2 of macros, and the core is fixed from it at
+203.904 x 127.44 um. The die adds 2.16 um east and west and 1.35 um north
+and south (208.224 x 130.14 um, 1.6:1). One change was made after the
+freeze, with its reason from route-5's report: the read offset of
+`read_align` is held in four registers (runs/route-6.rst).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 34 core cycles per symbol | 34 | signoff bench, route-5 |
-| Testbench, RTL and gate level | every run passes | pass | signoff bench and gatesim, route-5 |
-| Coverage | 90% lines and branches | pass | signoff coverage, route-5 |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 5 survivors listed below | signoff mutants, route-5 |
-| Equivalence, RTL comparison, crossings | pass | pass | signoff, route-5 |
-| Setup at SS, extracted | 0 ps | -5.0 ps (1 endpoint) | signoff slack, route-5 |
-| Hold at SS and FF, func | 0 ps | -11.6 ps (3 endpoints, scan inputs) | signoff slack, route-5 |
-| Hold at SS and FF, shift | 0 ps | -27.2 ps (122 endpoints at FF) | signoff slack, route-5 |
-| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, route-5 |
-| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, route-5 |
-| PHY port transition at SS | at least 60 ps | 88.1 ps | make signoff-phy, route-5 |
-| Skew within each domain | 80 ps | 57.6 / 41.1 / 16.8 ps | make signoff-clocks, route-5 |
-| Skew at core to divided crossings | 80 ps | 79.8 ps worst | make signoff-clocks, route-5 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 321.1 / 344.5 / 349.0 ps | make signoff-clocks, route-5 |
-| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, route-5 |
-| Slew, capacitance | Liberty limits | 86 pins up to 343 ps (limit 320) | signoff electrical, route-5 |
-| SLVT share | at most 35% of cells | 9.2% | make signoff-floorplan, route-5 |
-| Outline | 1.6:1, long edges south and north | 203.904 x 127.44 um core, 1.600 | make signoff-floorplan, route-5 |
-| Utilization | 54% | 53.7% | make signoff-floorplan, route-5 |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, route-5 |
-| Static IR drop | 2.5% per rail | pass, fed at the top's M8 crossings | signoff ir, route-5 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, route-5 |
-| Power on the workload | none | 116.1 mW (macros estimated) | signoff power, route-5 |
-| Cells | about 50,000 | 78,509 after synthesis | signoff size, route-5 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, route-5 |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, route-5 |
-| No control output unknown after reset | four-state simulation | pass | make four-state, route-5 |
+| Throughput | 34 core cycles per symbol | 34 | signoff bench, route-7 |
+| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, route-7 |
+| Coverage | 90% lines and branches | pass | signoff coverage, route-7 |
+| Mutants | 85% of 30, 70% of 20 in control | pass, 5 survivors listed below | signoff mutants, route-7 |
+| Equivalence, RTL comparison, crossings | pass | pass | signoff, route-7 |
+| Setup at SS, extracted | 0 ps | +7.1 ps | signoff slack, route-7 |
+| Hold at SS and FF, func and shift | 0 ps | +1.8 ps worst | signoff slack, route-7 |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, route-7 |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, route-7 |
+| PHY port transition at SS | at least 60 ps | 88.1 ps | make signoff-phy, route-7 |
+| Skew within each domain | 80 ps | 48.4 / 53.6 / 23.5 ps | make signoff-clocks, route-7 |
+| Skew at core to divided crossings | 80 ps | 57.3 ps worst | make signoff-clocks, route-7 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 320.3 / 353.6 / 353.8 ps | make signoff-clocks, route-7 |
+| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, route-7 |
+| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, route-7 |
+| SLVT share | at most 35% of cells | 9.6% | make signoff-floorplan, route-7 |
+| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, route-7 |
+| Utilization | 54% | 54.0% | make signoff-floorplan, route-7 |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, route-7 |
+| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, route-7 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, route-7 |
+| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, route-7 |
+| Cells | about 50,000 (an estimate) | 78,821 after synthesis | signoff size, route-7 |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, route-7 |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, route-7 |
+| No control output unknown after reset | four-state simulation | pass | make four-state, route-7 |
+
+The cell count is against the first estimate of about 50,000 cells. The
+block at full size with `CORR_WINDOW` at 128 maps to about 79,000, which
+the specification now gives as the planned size with its split by unit.
 
 ## Tools
 
@@ -91,12 +97,27 @@ script with its fault case. CI calls it through `.ci/run`.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make finish` (to GDS), `make check-floorplan`, `make picture`,
-`make picture-final`, and `make signoff`, which builds the block from a
-clean checkout to GDS and runs `signoff run` and the project's own checks
-(scan shift, four-state and clock-phase simulations on the final netlist,
-the clock report, the floorplan check and the PHY transition check). `tb/run.sh [test]`
-builds the testbench with Verilator and runs one or all of its runs. Flow
-runs use 7 threads (`THREADS`). `build/` holds everything generated.
+`make picture-final`, `make views`, and `make signoff`, which builds the
+block from a clean checkout to GDS and runs `signoff run` and the project's
+own checks (scan shift, four-state and clock-phase simulations on the final
+netlist, the clock report, the floorplan check, the PHY transition check and
+the hand-off views with their read-back checks). `tb/run.sh [test]` builds
+the testbench with Verilator and runs one or all of its runs. Flow runs use
+7 threads (`THREADS`). `build/` holds everything generated.
+
+## Hand-off views
+
+`make views` writes into `build/str_channel/views/` from the final
+database: the GDS, the netlist and an LVS netlist with supplies and
+physical cells, the DEF, SPEF at SS and FF, a standalone SDC for each mode
+and corner with the port delays as numbers, Liberty models at SS and FF for
+func (one corner a session), the abstract LEF with the M7 spine openings,
+and timing and skew reports. Each SDC is read back and its port slacks
+must equal the source constraints' within 0.5 ps, and the abstract is read
+back and must fail when its M7 cover is left uncut. The models have no
+arcs for the PHY inputs, which are timed against the internal clk_half,
+carry no derates, and give each output its latest clock-to-output only.
+Integration is described in `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -115,26 +136,27 @@ runs use 7 threads (`THREADS`). `build/` holds everything generated.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+`signoff/pending` is empty.
 
-- Slack: setup misses by 5.0 ps on one endpoint (the window start address
-  to the FFT send register) after the hold ECO's reroute. Hold misses on
-  the paths from the scan inputs into the first flop of a chain, by up to
-  11.6 ps in func and 27.2 ps in shift, because the flow repairs hold at FF
-  only and gives the scan inputs no hold budget of their own.
-- Electrical: 86 pins exceed the 320 ps slew limit by up to 7% on
-  high-fanout repair nets, which repair judged with global-route
-  parasitics.
-- The block has 78,509 cells after synthesis against about 50,000
-  planned. The eight CORDIC lanes, the correlator and the estimator are
-  larger than the plan's estimates (runs/synth-1.rst).
-- Five mutants survive, and no test of the bench shows them yet: the
-  reset value of the tone hold cycle count (`rtl/tone_hold.sv`), the read
-  enable of a tone hold bank stuck at 1 (`rtl/regfile_128x64.sv`), the
-  phase accumulator's result event inverted (`rtl/phase_acc.sv`), the
-  reset value of the configuration phase and the clk_qtr term of the
-  delayed write (`rtl/config_regs.sv`). `signoff mutants` passes with them.
-- The setup ECO routes every signal net again even when repair only swaps
-  threshold voltages (19 minutes in route-5).
-- The hand-off views (abstract LEF, Liberty at SS and FF) are not built
-  yet. GDS, DEF, netlist, SPEF at SS and the SDC of both modes are.
+- The whole `make signoff` of one commit with `SIGNOFF PASS` is still to
+  be run: route-7 failed only the record check against the old
+  `runs/signoff.csv`, which now holds its figures.
+- Five mutants survive (10, 16, 94, 100 and 106): the reset value of the
+  tone hold cycle count, the read enable of a tone hold bank stuck at 1,
+  the phase accumulator's result event inverted, the reset value of the
+  configuration phase and the clk_qtr term of the delayed write. None
+  changes what the ports show within the limits that the specification
+  gives, as its Verification limits section explains, so no test can show
+  them. `signoff mutants` passes with them.
+- Two LOOP_RESTART writes within one symbol can fire the phase
+  accumulator's assertion against a restart while it settles. The
+  specification leaves the case unspecified and asks software to leave one
+  symbol between restarts.
+- The ECO routes every signal net again after a hold step (22 minutes).
+  Routing only the touched nets stops the router with broken nets and a
+  segmentation fault (route-6), so only the threshold step, which swaps
+  threshold voltages, leaves the wires in place.
+- The timing models have no arcs for the PHY inputs and no derates, and
+  the register files have typical views only, so figures through them are
+  estimates.
+- Release 1.0 is not declared.
