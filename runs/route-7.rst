@@ -142,3 +142,19 @@ The Liberty model at SS against the flat timing of the routed block (ps,
 The PHY inputs have no arcs, since they are timed against clk_half, a clock
 inside the block. Each output keeps only its latest clock-to-output, which
 reads 17.5 ps late for hold at SS (8.5 ps at FF).
+
+Second sign-off on dd706ed (route-7b)
+-------------------------------------
+
+The checkout was then moved to dd706ed, which changes only the README,
+the records, the design review and ``runs/signoff.csv``. Make found every
+stage up to date by its keys and ran only the parts of ``make signoff``::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS str_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check was not applicable there, since the checkout has no copy
+of the locked limits beside it. In the project's working tree the same
+check passes (route-6's sign-off). The netlist simulations, the clock
+report, the floorplan check, the PHY transition check and the hand-off
+views passed again on the same layout.

@@ -36,4 +36,4 @@ Records:
 * route-4 (the fixed outline, crossing skew missed at the tree)
 * route-5 (the tree built below its branch heads, ECOs, sign-off)
 * route-6 (the 1.6:1 die, offset copies, hold at both corners, ECO steps)
-* route-7 (the whole sign-off from a clean checkout)
+* route-7 (the whole sign-off from a clean checkout, and route-7b, SIGNOFF PASS on dd706ed)

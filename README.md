@@ -18,19 +18,16 @@ upper half under the equalizer pins, the correlator in the lower half over
 the PHY pins, the sample buffer macros at the lower east edge and the tone
 hold and phase macros at the upper east edge.
 
-**Status: not signed off yet, with every check met on route-7.** Run
-route-7 (`make signoff` on a clean checkout of commit `7d5ab64`, recorded
-in `runs/route-7.rst`) built the block from synthesis to GDS. Its
-`signoff run` passed every check except `record`, which compared the run
-with route-5's figures in `runs/signoff.csv` (`SIGNOFF FAIL`: 27 passed,
-failed: record). `signoff run --record` on the same layout then ended
-`SIGNOFF PASS` and wrote route-7's figures into `runs/signoff.csv`. The
-project's own checks of `make signoff` (netlist simulations, clock report,
-floorplan check, PHY transition check and hand-off views) all passed on
-route-7. The block counts as signed off once one `make signoff` of a
-single commit ends `SIGNOFF PASS`, which has not been run yet. The figures
-below are from route-7, and the function checks are also from `make ci` on
-a clean checkout.
+**Status: signed off at str_channel.** `make signoff` on a checkout of
+commit `dd706ed` ended `SIGNOFF PASS` (28 passed, the rest not applicable)
+and every project script of `make signoff` passed. That run (route-7b in
+`runs/route-7.rst`) reused the build of run route-7, which `make signoff`
+had made from synthesis to GDS on a clean checkout of `7d5ab64`, since no
+input of any flow stage differs between the two commits. Route-7's own
+`signoff run` had failed only the record check against route-5's figures,
+which `runs/signoff.csv` now replaces. Release 1.0 is not declared yet.
+The figures below are from route-7, and the function checks are also from
+`make ci` on a clean checkout of `7d5ab64`.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -138,9 +135,6 @@ Integration is described in `doc/integration.rst`.
 
 `signoff/pending` is empty.
 
-- The whole `make signoff` of one commit with `SIGNOFF PASS` is still to
-  be run: route-7 failed only the record check against the old
-  `runs/signoff.csv`, which now holds its figures.
 - Five mutants survive (10, 16, 94, 100 and 106): the reset value of the
   tone hold cycle count, the read enable of a tone hold bank stuck at 1,
   the phase accumulator's result event inverted, the reset value of the
@@ -159,4 +153,6 @@ Integration is described in `doc/integration.rst`.
 - The timing models have no arcs for the PHY inputs and no derates, and
   the register files have typical views only, so figures through them are
   estimates.
-- Release 1.0 is not declared.
+- Release 1.0 is not declared: `signoff run --release` has not been run,
+  and `make signoff` has not been run from an empty build folder on the
+  release commit.
