@@ -32,7 +32,7 @@ global route      548         no overflow, 539,387 um, setup -83.7 to -10.5
 route hold FF/SS  67 / 70     90 and 2 buffers
 detailed route    1,363       0 violations, setup +6.8 ps extracted at SS
 ECO, setup SS     67          nothing to repair, 0 slew misses
-ECO, hold FF      1,343       1,268 buffers, hold -3.5 to +8.3 ps, full reroute
+ECO, hold FF      1,343       457 buffers, hold -3.5 to +8.3 ps, full reroute
 ECO, hold SS      70          nothing to repair, hold +2.3 ps
 ECO, threshold    99          2 swaps, setup -5.2 to +7.1 ps, no reroute
 finish, GDS       113, 12
@@ -44,9 +44,32 @@ up, so the step routed every net again. The run was stopped there, and the
 step now calls ``repair_timing -sequence vt_swap``, which on the same
 database made two threshold swaps and left every wire in place.
 
-The FF hold step's margin of 12 ps left +8.3 ps at FF, since 1,268 buffers
-were what repair could place in one pass. The SS hold step found nothing
+The FF hold step's margin of 12 ps left +8.3 ps at FF after 457 hold
+buffers (1,268 cells new, resized or moved by legalization). The SS hold step found nothing
 to repair, so no reroute followed it, and the FF figure stood.
+
+Global route had no overflow on any layer::
+
+    M2              640718        269238           42.02%             0 /  0 /  0
+    M3              848827        224768           26.48%             0 /  0 /  0
+    M4              654586        143071           21.86%             0 /  0 /  0
+    M5              650546         30820            4.74%             0 /  0 /  0
+    M6              441385         51239           11.61%             0 /  0 /  0
+    M7              228712          1645            0.72%             0 /  0 /  0
+
+The worst setup path at SS on the final layout is the phase accumulator's
+read, add and write back through one register file, which rests on the
+macro's typical-only view and its 10% derate, so its slack is an
+estimate::
+
+    Startpoint: u_phase_acc.bank[0].u_regfile.u_macro
+      286.03 ^ u_phase_acc.bank[0].u_regfile.u_macro/rclk (fakeregfile_64x64)
+      525.83 ^ u_phase_acc.bank[0].u_regfile.u_macro/rdata_out[16] (fakeregfile_64x64)
+      668.31 ^ _074405_/Y (MAJx2_ASAP7_75t_R)
+      ... carry chain ...
+     1103.26 v u_phase_acc.bank[0].u_regfile.u_macro/wdata_in[31] (fakeregfile_64x64)
+     1110.37   data required time
+        7.11   slack (MET)
 
 Sign-off
 --------

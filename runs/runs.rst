@@ -23,6 +23,7 @@ route-4    9ffdae5   routed       -28.2 (worst of all clocks)     n/r         n/
 route-5    49efffd   finish       -5.0 (worst of all clocks)      -0.005      -27.2     0         0      84,343       11,407
 route-6    4415e59   finish       +10.9 (worst of all clocks)     0.000       -6.0      0         0      84,030       11,509
 route-7    7d5ab64   finish       +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
+route-7b   dd706ed   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 =========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
