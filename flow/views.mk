@@ -67,11 +67,14 @@ views:
 # the clock report fails on a missed limit, which is recorded here and
 # judged by sign-off; any other failure stops the target
 	@ln -sf $(abspath $(VIEW_DB)) $(VIEWS)/work/$(DESIGN).odb
-	@CLOCK_DB=$(VIEWS)/work/$(DESIGN).odb THREADS=$(VIEW_THREADS) \
-		$(RUN) view_clocks $(VIEW_LOGS) $(OPENROAD) scripts/clock_report.tcl || \
-		grep -q "clock limits missed" $(VIEW_LOGS)/view_clocks.log
-	@sed -n '/^clock /,$$p' $(VIEW_LOGS)/view_clocks.log > $(VIEWS)/reports/clock_skew.ss.txt
-	@test -s $(VIEWS)/reports/clock_skew.ss.txt || { echo "views: no skew table in view_clocks.log"; exit 1; }
+	@for corner in ss ff; do \
+		CLOCK_DB=$(VIEWS)/work/$(DESIGN).odb CLOCK_CORNER=$$corner THREADS=$(VIEW_THREADS) \
+			$(RUN) view_clocks_$$corner $(VIEW_LOGS) $(OPENROAD) scripts/clock_report.tcl || \
+			grep -q "clock limits missed" $(VIEW_LOGS)/view_clocks_$$corner.log || exit 1; \
+		sed -n '/^clock /,$$p' $(VIEW_LOGS)/view_clocks_$$corner.log > $(VIEWS)/reports/clock_skew.$$corner.txt; \
+		grep -q "^clk_core " $(VIEWS)/reports/clock_skew.$$corner.txt || \
+			{ echo "views: no skew table in view_clocks_$$corner.log"; exit 1; }; \
+	done
 
 	@ls -l $(VIEWS) | grep " $(DESIGN)\." | awk '{printf "%-28s %10d bytes\n", $$NF, $$5}'
 	@echo "views: written in $$(( $$(date +%s) - $$(cat $(VIEWS)/work/start) )) s"

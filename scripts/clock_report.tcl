@@ -11,8 +11,12 @@ set skew_limit 80
 set divided_clocks {clk_half clk_qtr}
 
 # with several corners loaded, a divided clock takes the slow latency up to
-# its divider at the fast corner too, so only the slow corner is read
-set corners [list $slow_corner [dict get $corners $slow_corner]]
+# its divider at the fast corner too, so only one corner is read
+set clock_corner $slow_corner
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+  set clock_corner $::env(CLOCK_CORNER)
+}
+set corners [list $clock_corner [dict get $corners $clock_corner]]
 read_libraries
 read_db $clock_db
 set ::clock_tree_built 1
@@ -29,9 +33,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 $slow_corner
+  define_process_corner -ext_model_index 0 $clock_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef [file rootname $clock_db].clock_report.spef
+  if {$clock_corner ne $slow_corner} {
+    set spef [file rootname $clock_db].clock_report.$clock_corner.spef
+  }
   write_spef $spef
   read_spef $spef
 } else {
@@ -51,7 +58,7 @@ foreach name $divider_buffers {
   lappend dividers [$inst getName]
 }
 
-# late latency of each sink at the slow corner
+# late latency of each sink
 sta::worst_slack_cmd max
 set latency {}
 set domain {}
@@ -130,6 +137,6 @@ foreach divided $divided_clocks {
 
 if {[llength $failures] > 0} {
   puts [join $failures "\n"]
-  error "[llength $failures] clock limits missed on [file tail $clock_db]"
+  error "[llength $failures] clock limits missed on [file tail $clock_db] at $clock_corner"
 }
-puts "clock limits met on [file tail $clock_db]"
+puts "clock limits met on [file tail $clock_db] at $clock_corner"
