@@ -25,7 +25,7 @@ the commit named in the README.
        ``phy_phase``, a core register at the south pins.
      - Every testbench run (pass): the PHY launches only on ``phy_phase`` and
        the bench checks its first rise and alternation after reset.
-       ``make clock-phase`` on the route-7 netlist (pass: clk_half and
+       ``make clock-phase`` on the release-1 netlist (pass: clk_half and
        clk_qtr rise together at the first edge after each of three resets).
    * - DR-02
      - serious
@@ -37,7 +37,7 @@ the commit named in the README.
        clk_qtr rising edge.
      - ``+test=block_reset`` (pass): a read in the first cycle after reset
        is answered and one a cycle earlier is ignored. ``make four-state``
-       on the synthesized netlist of d990783 and on the route-7 netlist
+       on the synthesized netlist of d990783 and on the release-1 netlist
        (pass: every control output
        known from the end of reset, a read in the first cycle answered).
    * - DR-03
@@ -102,7 +102,7 @@ the commit named in the README.
      - One latency target of about 320 ps at SS for every sink, divided
        trees built shorter by the divider, buffer and mux delay.
      - ``make clock-report`` after the tree and ``make signoff-clocks`` on
-       the routed block of route-7 (pass: insertion 320.3 / 353.6 /
+       the routed block of release-1 (pass: insertion 320.3 / 353.6 /
        353.8 ps, skew within the domains at most 53.6 ps, at the
        crossings at most 57.3 ps).
    * - DR-09
@@ -111,7 +111,7 @@ the commit named in the README.
      - No change. The block is one hardened level, and its 2.5% is measured
        from its own M7 pins. The top's drop to those pins is the top's
        budget.
-     - ``signoff`` ir on route-7, fed at the points where the top's M8
+     - ``signoff`` ir on release-1, fed at the points where the top's M8
        straps cross the M7 pins (pass: 1.10% on VDD and 1.06% on VSS).
    * - DR-10
      - minor
@@ -120,7 +120,7 @@ the commit named in the README.
      - Core sized from LEF outlines and hold buffers, and sized again at RTL
        freeze.
      - Floorplan check on each placed database and on the routed block
-       (pass: 54.0% in route-7). The core was fixed at RTL freeze from
+       (pass: 54.0% in release-1). The core was fixed at RTL freeze from
        the cell and macro area of route-3.
    * - DR-11
      - minor
@@ -128,7 +128,7 @@ the commit named in the README.
      - A common maximum chain length, chains per domain as needed (24 in
        all), balanced within a domain.
      - Scan item of the floorplan check (pass: 24 chains of 284 to 293).
-       ``make scan-shift`` on the route-7 netlist (pass: each chain returns
+       ``make scan-shift`` on the release-1 netlist (pass: each chain returns
        its pattern after exactly its length).
    * - DR-12
      - minor
@@ -146,7 +146,7 @@ the commit named in the README.
        the phase is always ``k * R_applied``. The first result after reset,
        lock or restart loads ``k * R``.
      - ``+test=block_reset`` (pass), and ``make four-state`` with the
-       macros starting unknown (pass). ``signoff`` gatesim on route-7
+       macros starting unknown (pass). ``signoff`` gatesim on release-1
        (pass).
    * - R2-2
      - serious
@@ -205,7 +205,7 @@ the commit named in the README.
      - The offset is held in four registers, each selecting one quarter of
        every rotate stage, with keep on the registers so that synthesis
        does not merge them.
-     - ``signoff`` equiv, bench and electrical on route-7 (pass, no pin
+     - ``signoff`` equiv, bench and electrical on release-1 (pass, no pin
        over the slew limit, setup +7.1 ps at SS).
    * - P-5
      - minor

@@ -17,7 +17,7 @@ The core is 203.904 x 127.44 um, set in by 2.16 um east and west and by
 
 Signal pins lie on the die edge, 0.024 um wide and 0.192 um deep, on M5 along
 the north and south edges and on M4 along the east and west edges. The
-positions are pin centres in route-6, from the south-west corner of the die.
+positions are pin centres in release-1, from the south-west corner of the die.
 
 =====  =====  ====  ==================================================  ===================
 Edge   Layer  Pins  Ports, from the west or south end                   Centres (um)
@@ -61,7 +61,7 @@ Counting from the first M7 track of the die (x = 0.016 um, pitch 0.064 um),
 tracks 16 to 31 of every 48 are kept clear of the block's wires from the south
 die edge to the north die edge. The period is 3.072 um and each opening is
 1.024 um wide, the first from x = 1.008 to 2.032 um. The 68 openings hold
-1,088 of the 3,254 tracks (33.4% in the floorplan check of route-6). The
+1,088 of the 3,254 tracks (33.4% in the floorplan check of release-1). The
 block's own M7 wires, its supply straps included, run only in the other 32
 tracks of each period.
 
@@ -108,8 +108,9 @@ the README for the run that it names.
 Consumption
 ~~~~~~~~~~~
 
-On the testbench's sustained workload, the sign-off power check of route-5
-gave 116.1 mW for one copy at 1.1 GHz, or about 464 mW for the four. The
+On the testbench's sustained workload, the sign-off power check of
+release-1 gave 116.2 mW for one copy at 1.1 GHz, or about 465 mW for the
+four. The
 figure is an estimate. The nine register files are counted at 3 mW for each
 128 x 64 macro and 2 mW for each 64 x 64 macro at 1.1 GHz (25 mW of the
 total), the same estimates that the IR analysis uses.
@@ -129,15 +130,16 @@ The table gives the late arrival of the rising edge at every register and
 macro clock pin, counted from the ``clk_core`` pin, with extracted parasitics
 and the 5% late derate of the functional constraints. Clock gates and the two
 divider registers are not counted. Both corners are from the final layout of
-route-6, at SS from ``make signoff-clocks`` and at FF from the same
-measurement with the FF libraries alone. The limits apply at SS.
+release-1, in ``reports/clock_skew.ss.txt`` and ``reports/clock_skew.ff.txt``
+of the hand-off views, each read with one corner's libraries alone. The
+limits apply at SS.
 
 =========  =====  =========================  =========================  ==========
 Clock      Sinks  SS min / mean / max (ps)   FF min / mean / max (ps)   Limit (ps)
 =========  =====  =========================  =========================  ==========
-clk_core   5,427  272.3 / 292.3 / 321.0      175.3 / 186.0 / 200.0      350
-clk_half   879    301.3 / 329.1 / 351.5      181.7 / 205.7 / 227.1      420
-clk_qtr    580    328.9 / 338.2 / 351.8      203.7 / 210.6 / 220.0      420
+clk_core   5,427  271.8 / 292.7 / 320.3      175.3 / 186.3 / 200.8      350
+clk_half   879    299.9 / 328.7 / 353.6      180.9 / 206.0 / 230.1      420
+clk_qtr    580    330.3 / 339.5 / 353.8      204.9 / 211.6 / 221.5      420
 =========  =====  =========================  =========================  ==========
 
 Balancing the channels
@@ -148,7 +150,7 @@ pins see one arrival. The port budgets count from the clock arrival at a
 reference register whose latency is nearest the mean of the block's
 registers, its late arrival for maximum delays and its early arrival for
 minimum delays. Without derates this is the mean arrival in the table below
-(route-6, the midpoint of early and late), and the top balances against it.
+(release-1, the midpoint of early and late), and the top balances against it.
 Each ``clk_core`` pin is taken as a sink with that insertion delay, and the
 registers of the FFT and the equalizer are balanced to the pin's arrival plus
 that delay. The hand-off constraints name the reference register and give its
@@ -157,12 +159,12 @@ early and late arrival in their header.
 =========  ===================  ===================
 Clock      Mean at SS (ps)      Mean at FF (ps)
 =========  ===================  ===================
-clk_core   272.3                174.0
-clk_half   306.7                192.4
+clk_core   272.6                174.2
+clk_half   307.0                192.7
 =========  ===================  ===================
 
 The PHY ports are timed against clk_half, which arrives 34.4 ps after
-clk_core at SS and 18.4 ps after it at FF (route-6).
+clk_core at SS and 18.5 ps after it at FF (release-1).
 
 Port budgets
 ------------
@@ -193,7 +195,7 @@ Ports                 Clock     Budget (ps)  Driver assumed         Load
 
 The 4 fF load stands for a mid-size input pin and a few microns of wire. The
 PHY's weak driver and about 12 um of its own wire give every PHY port a
-transition of at least 60 ps at SS (88.1 ps in route-6), which is the edge
+transition of at least 60 ps at SS (88.1 ps in release-1), which is the edge
 that the PHY interface states.
 
 Reset
@@ -245,7 +247,7 @@ Software must leave one symbol between two LOOP_RESTART writes.
 Scan
 ----
 
-Every register except the two dividers is a scan register (6,877 in route-6).
+Every register except the two dividers is a scan register (6,877 in release-1).
 They form 24 chains, each within one clock domain, with ``scan_in`` and
 ``scan_out`` on the west edge. ASAP7 scan registers have only an inverted
 output, so the chains invert at every register, and a chain of odd length
@@ -273,7 +275,7 @@ Chains               Domain    Length    Output
 ===================  ========  ========  ===================
 
 The chains are ordered by placement, so their order and lengths can change
-from run to run. The table is that of route-6.
+from run to run. The table is that of release-1.
 
 Hand-off views
 --------------
@@ -320,7 +322,7 @@ Known gaps
   clk_half, which is a clock inside the block. The top times them flat, with
   the netlist, the SPEF and the hand-off SDC, or against the budgets above.
 * Each output has one clock-to-output value, the latest. For hold at the top
-  it reads 9.0 to 9.5 ps late at FF and 17.5 to 17.7 ps late at SS (route-6).
+  it reads 8.5 to 9.4 ps late at FF and 17.5 to 17.8 ps late at SS (release-1).
 * ``eq_index[2:0]`` are constant 0 and have no arcs.
 * The models carry no derates, and the top applies its own.
 * Any arc through the register files rests on their typical-only views and is
@@ -337,13 +339,14 @@ every timing figure through them is an estimate. The power figures of the
 macros are estimates as well, in the consumption figure and in the IR
 analysis.
 
-Hold inside the block is closed to a few picoseconds and should keep some
-margin for flat timing at the top, which sees it with the top's own clock
-arrival and derates. In the sign-off of route-6, hold in shift mode at FF
-missed by up to 6.0 ps on 83 input paths, the worst from ``fft_rx_data[125]``.
-The flow now repairs hold to 12 ps above zero at FF and 4 ps at SS.
-
-The crossing pads of route-6 carry brackets in their names, which its SPEF
-does not keep, so the output nets of 147 of its 150 pads are read without
-parasitics, in its views and in the latency figures above. Its views are
-therefore a trial. Later runs name the pads without brackets.
+Hold is closed to a few picoseconds at the input ports, where the minimum
+budget is 0 ps. In the sign-off of release-1 the smallest hold slacks are
+1.8 ps from ``scan_in[8]`` in shift mode at SS and 4.3 ps from
+``phy_data[221]`` in func at FF. A neighbour that launches ahead of the
+reference arrival takes its lead out of these slacks, so the top must keep
+every input's earliest arrival at or after that arrival, as the minimum
+budgets state. Inside the block the ECO repairs hold to 12 ps above zero at
+FF and 4 ps at SS, since the reroute that follows moves it by a few
+picoseconds. Flat timing at the top, with the top's own clock arrival
+and derates, can read hold inside a block a few picoseconds worse than the
+block alone, so the top should time hold flat at FF at least once.

@@ -25,6 +25,7 @@ route-6      4415e59   finish       +10.9 (worst of all clocks)     0.000       
 route-7      7d5ab64   finish       +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 route-7b     dd706ed   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 eco-trial-1  cdf7f80   ECO hold SS  -17.5 (worst of all clocks)     --          +10.0     --        0      --           --
+release-1    3b6d523   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 ===========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -40,3 +41,4 @@ Records:
 * route-6 (the 1.6:1 die, offset copies, hold at both corners, ECO steps)
 * route-7 (the whole sign-off from a clean checkout, and route-7b, SIGNOFF PASS on dd706ed)
 * eco-trial-1 (design-rule repair in the ECO's SS hold step, on weakened drivers)
+* release-1 (release 1.0: make signoff from an empty build folder, and signoff run --release)

@@ -13,21 +13,20 @@ holds nine SRAMs.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run route-7: the CORDIC lanes in the
+The picture is the routed block of run release-1: the CORDIC lanes in the
 upper half under the equalizer pins, the correlator in the lower half over
 the PHY pins, the sample buffer macros at the lower east edge and the tone
 hold and phase macros at the upper east edge.
 
-**Status: signed off at str_channel.** `make signoff` on a checkout of
-commit `dd706ed` ended `SIGNOFF PASS` (28 passed, the rest not applicable)
-and every project script of `make signoff` passed. That run (route-7b in
-`runs/route-7.rst`) reused the build of run route-7, which `make signoff`
-had made from synthesis to GDS on a clean checkout of `7d5ab64`, since no
-input of any flow stage differs between the two commits. Route-7's own
-`signoff run` had failed only the record check against route-5's figures,
-which `runs/signoff.csv` now replaces. Release 1.0 is not declared yet.
-The figures below are from route-7, and the function checks are also from
-`make ci` on a clean checkout of `7d5ab64`.
+**Release 1.0, signed off at str_channel.** Run release-1 is `make
+signoff` from an empty build folder on a clean checkout of commit
+`3b6d523`. It built the block from synthesis to GDS, ended `SIGNOFF PASS`
+(28 passed, the rest not applicable), passed every project script of `make
+signoff` and built the hand-off views. `signoff run --release` on the same
+layout, with nothing pending and the locked limits compared, also ended
+`SIGNOFF PASS` (29 passed). Every figure below
+is from release-1. The commits after `3b6d523` change only documents and
+records.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -40,32 +39,32 @@ freeze, with its reason from route-5's report: the read offset of
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 34 core cycles per symbol | 34 | signoff bench, route-7 |
-| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, route-7 |
-| Coverage | 90% lines and branches | pass | signoff coverage, route-7 |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 5 survivors listed below | signoff mutants, route-7 |
-| Equivalence, RTL comparison, crossings | pass | pass | signoff, route-7 |
-| Setup at SS, extracted | 0 ps | +7.1 ps | signoff slack, route-7 |
-| Hold at SS and FF, func and shift | 0 ps | +1.8 ps worst | signoff slack, route-7 |
-| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, route-7 |
-| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, route-7 |
-| PHY port transition at SS | at least 60 ps | 88.1 ps | make signoff-phy, route-7 |
-| Skew within each domain | 80 ps | 48.4 / 53.6 / 23.5 ps | make signoff-clocks, route-7 |
-| Skew at core to divided crossings | 80 ps | 57.3 ps worst | make signoff-clocks, route-7 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 320.3 / 353.6 / 353.8 ps | make signoff-clocks, route-7 |
-| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, route-7 |
-| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, route-7 |
-| SLVT share | at most 35% of cells | 9.6% | make signoff-floorplan, route-7 |
-| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, route-7 |
-| Utilization | 54% | 54.0% | make signoff-floorplan, route-7 |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, route-7 |
-| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, route-7 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, route-7 |
-| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, route-7 |
-| Cells | about 50,000 (an estimate) | 78,821 after synthesis | signoff size, route-7 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, route-7 |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, route-7 |
-| No control output unknown after reset | four-state simulation | pass | make four-state, route-7 |
+| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1 |
+| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1 |
+| Coverage | 90% lines and branches | pass | signoff coverage, release-1 |
+| Mutants | 85% of 30, 70% of 20 in control | pass, 5 survivors listed below | signoff mutants, release-1 |
+| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1 |
+| Setup at SS, extracted | 0 ps | +7.1 ps | signoff slack, release-1 |
+| Hold at SS and FF, func and shift | 0 ps | +1.8 ps worst | signoff slack, release-1 |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1 |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1 |
+| PHY port transition at SS | at least 60 ps | 88.1 ps | make signoff-phy, release-1 |
+| Skew within each domain | 80 ps | 48.4 / 53.6 / 23.5 ps | make signoff-clocks, release-1 |
+| Skew at core to divided crossings | 80 ps | 57.3 ps worst | make signoff-clocks, release-1 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 320.3 / 353.6 / 353.8 ps | make signoff-clocks, release-1 |
+| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1 |
+| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1 |
+| SLVT share | at most 35% of cells | 9.6% | make signoff-floorplan, release-1 |
+| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1 |
+| Utilization | 54% | 54.0% | make signoff-floorplan, release-1 |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1 |
+| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1 |
+| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1 |
+| Cells | about 50,000 (an estimate) | 78,821 after synthesis | signoff size, release-1 |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1 |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1 |
+| No control output unknown after reset | four-state simulation | pass | make four-state, release-1 |
 
 The cell count is against the first estimate of about 50,000 cells. The
 block at full size with `CORR_WINDOW` at 128 maps to about 79,000, which
@@ -102,19 +101,41 @@ the hand-off views with their read-back checks). `tb/run.sh [test]` builds
 the testbench with Verilator and runs one or all of its runs. Flow runs use
 7 threads (`THREADS`). `build/` holds everything generated.
 
-## Hand-off views
+## Release 1.0
 
-`make views` writes into `build/str_channel/views/` from the final
-database: the GDS, the netlist and an LVS netlist with supplies and
-physical cells, the DEF, SPEF at SS and FF, a standalone SDC for each mode
-and corner with the port delays as numbers, Liberty models at SS and FF for
-func (one corner a session), the abstract LEF with the M7 spine openings,
-and timing and skew reports. Each SDC is read back and its port slacks
-must equal the source constraints' within 0.5 ps, and the abstract is read
-back and must fail when its M7 cover is left uncut. The models have no
-arcs for the PHY inputs, which are timed against the internal clk_half,
-carry no derates, and give each output its latest clock-to-output only.
-Integration is described in `doc/integration.rst`.
+Release 1.0 is the layout of run release-1 on commit `3b6d523`. The views
+are not committed. They are built again from a clean checkout of that
+commit:
+
+    git checkout 3b6d523
+    make signoff THREADS=7 SIGNOFF_THREADS=7
+
+`make signoff` builds the block to GDS (92 minutes at 7 threads in
+release-1), runs the sign-off and the project's own checks, and ends with
+`make views`, which writes into `build/str_channel/views/` (139 minutes in
+all). On a build that has reached GDS, `make views` alone rewrites them in
+about 13 minutes.
+
+| View | File |
+| --- | --- |
+| Layout with fill | `str_channel.gds` |
+| Netlist, and the same with supplies and physical cells for LVS | `str_channel.v`, `str_channel.lvs.v` |
+| Placed and routed layout | `str_channel.def` |
+| Parasitics at SS and FF | `str_channel.ss.spef`, `str_channel.ff.spef` |
+| Constraints for func and shift at SS and FF | `str_channel.MODE.CORNER.sdc` |
+| Abstract with the M7 spine openings | `str_channel.lef` |
+| Timing models of func at SS and FF | `str_channel.func.ss.lib`, `str_channel.func.ff.lib` |
+| Timing and skew reports | `reports/` |
+
+Each SDC stands alone, with the port delays as numbers, and is read back:
+its slacks by clock group and interface must equal the source constraints'
+within 0.5 ps. The models are written one corner a session from an SDC
+without driving cells, and their clk_core arcs are compared with flat
+timing. The abstract is read back, and must fail when its M7 cover is left
+uncut. The models have no arcs for the PHY inputs, which are timed against
+the internal clk_half, carry no derates, and give each output its latest
+clock-to-output only. Placement, clocks, power hookup and scan are described
+for the chip top in `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -133,7 +154,8 @@ Integration is described in `doc/integration.rst`.
 
 ## Open items
 
-`signoff/pending` is empty.
+`signoff/pending` is empty, and nothing keeps the block from release. These
+limits remain open:
 
 - Five mutants survive (10, 16, 94, 100 and 106): the reset value of the
   tone hold cycle count, the read enable of a tone hold bank stuck at 1,
@@ -150,9 +172,15 @@ Integration is described in `doc/integration.rst`.
   Routing only the touched nets stops the router with broken nets and a
   segmentation fault (route-6), so only the threshold step, which swaps
   threshold voltages, leaves the wires in place.
+- The SS hold step's design-rule repair found nothing to do in release-1.
+  It has run only on a trial input with weakened drivers (eco-trial-1),
+  where it cleared 31 slew violations and routed clean.
+- The sign-off DRC checks a sample of the die's 10 um windows, 59 of 294 in
+  each run. Five more draws on the release-1 layout passed, so 197 of the
+  294 windows have been checked, and 97 have not (`runs/release-1.rst`).
 - The timing models have no arcs for the PHY inputs and no derates, and
   the register files have typical views only, so figures through them are
   estimates.
-- Release 1.0 is not declared: `signoff run --release` has not been run,
-  and `make signoff` has not been run from an empty build folder on the
-  release commit.
+- Hold at the input ports is 1.8 ps at worst against the 0 ps minimum
+  budgets, so the top must hold its neighbours to those budgets
+  (`doc/integration.rst`).
