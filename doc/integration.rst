@@ -304,7 +304,7 @@ File                                   Contents
 ``reports/``                           setup and hold reports for each mode and corner,
                                        the checks of the constraints against the source
                                        and of the models against flat timing, clock
-                                       latency and skew at SS
+                                       latency and skew at SS and FF
 =====================================  ===================================================
 
 The target checks its own output and fails on a fault. Each hand-off SDC must
