@@ -62,19 +62,23 @@ from the project's working tree, where the lock is compared, ended::
 
 Its report gives ``release: true`` and no check left unrun.
 
-The sign-off's DRC runs the deck on a sample of the die's 10 um windows,
-59 of 294 in each run, and ``--seed`` draws another sample. Further draws on
-the release-1 layout (``signoff run --only drc --seed N``, N = 1 to 5) all
-passed. With the run's own draw, the deck has checked 197 distinct windows of
-294, counted from the extent of the cells in each window's GDS. The other 97
-windows have not been checked by the deck.
+The sign-off's DRC runs the deck on a sample of the die's windows, 59 of
+294 in each run, and ``--seed`` draws another sample. Twenty further draws on
+the release-1 layout (``signoff run --only drc --seed N``, N = 1 to 20) all
+passed with no marker outside the rules that stock blocks break. With the
+run's own draw, the deck has checked 261 distinct windows of the 21 x 14,
+counted from the position of the cells in each window's GDS. The other 33
+have not been checked by the deck. Seven of them lie in the westmost column
+and seven in the eastmost, the die's edge columns, which the draws seldom
+reached.
 
 The smallest slacks by mode and corner:
 
 ======================  ==========  =============================================
 Item                    Slack (ps)  Path
 ======================  ==========  =============================================
-setup, func, SS         +7.1        phase accumulator register file read to write
+setup, func, SS         +7.1        phase accumulator register file read to write,
+                                    an estimate on the typical-only view
 hold, shift, SS         +1.8        ``scan_in[8]`` to ``u_config_regs.training[13]/SI``
 hold, func, FF          +4.3        ``phy_data[221]`` to ``u_phy_capture.word_data[221]/D``
 hold, func, TT          +15.4       ``u_phase_acc.lane[1].step_times[2]`` to
@@ -153,4 +157,5 @@ Not run
 -------
 
 Every part of ``make signoff`` ran. The sign-off's DRC covers a sample of
-the die's windows in each run, so the DRC figure above is for 59 of 294.
+the die's windows in each run, and 33 of the 294 windows were in none of the
+21 draws above.

@@ -59,7 +59,7 @@ freeze, with its reason from route-5's report: the read offset of
 | Utilization | 54% | 54.0% | make signoff-floorplan, release-1 |
 | Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1 |
 | Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows, 261 over 21 draws) | signoff drc and lvs, release-1 |
 | Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1 |
 | Cells | about 50,000 (an estimate) | 78,821 after synthesis | signoff size, release-1 |
 | Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1 |
@@ -141,7 +141,7 @@ for the chip top in `doc/integration.rst`.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAM, clock gate, clock mux and clock buffer wrappers |
 | `model/` | bit-exact reference model and the generator of the test inputs |
 | `tests/` | model check and the generated test inputs (`tests/cases/`) |
@@ -175,9 +175,9 @@ limits remain open:
 - The SS hold step's design-rule repair found nothing to do in release-1.
   It has run only on a trial input with weakened drivers (eco-trial-1),
   where it cleared 31 slew violations and routed clean.
-- The sign-off DRC checks a sample of the die's 10 um windows, 59 of 294 in
-  each run. Five more draws on the release-1 layout passed, so 197 of the
-  294 windows have been checked, and 97 have not (`runs/release-1.rst`).
+- The sign-off DRC checks a sample of the die's windows, 59 of 294 in each
+  run. Twenty more draws on the release-1 layout passed, so 261 of the 294
+  windows have been checked, and 33 have not (`runs/release-1.rst`).
 - The timing models have no arcs for the PHY inputs and no derates, and
   the register files have typical views only, so figures through them are
   estimates.
