@@ -32,7 +32,7 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP) $(SDC_FUNC) flow/floorplan.tcl
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/place.tcl flow/checks.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/check_mode.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/detail_place.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/cts.tcl flow/hold.tcl flow/checks.tcl flow/scan_lib.tcl)
-ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/route.tcl flow/route_hold.tcl flow/detail_route.tcl flow/reports.tcl)
+ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/route.tcl flow/route_hold.tcl flow/detail_route.tcl flow/reports.tcl flow/nets.tcl)
 ECO_KEY := $(call key,$(ROUTE_KEY),$(SETUP) $(SDC_FLOW) $(SDC_FUNC) flow/eco.tcl flow/eco_swap.tcl flow/nets.tcl scripts/clock_report.tcl)
 FINISH_KEY := $(call key,$(ECO_KEY),$(SETUP) $(SDC_FLOW) flow/finish.tcl flow/nets.tcl)
 
@@ -229,7 +229,7 @@ include flow/views.mk
 # command and the project's own checks on the final layout; every part runs,
 # and the target fails if any part failed
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-floorplan signoff-phy signoff-views
+SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff: finish
 	@failed=""; for part in $(SIGNOFF_PARTS); do \
@@ -247,6 +247,18 @@ signoff-netsim:
 
 signoff-clocks:
 	@CLOCK_DB=$(FINAL)/$(DESIGN).odb $(MAKE) --no-print-directory clock-report
+
+# the clock report must stop on a copy whose nets bear their drivers' names
+signoff-parasitics:
+	@mkdir -p $(BUILD)/fault
+	@FAULT_SOURCE=$(FINAL)/$(DESIGN).odb FAULT_DB=$(BUILD)/fault/unrenamed.odb \
+		$(RUN) damage_names $(LOGS) $(OPENROAD) scripts/unrenamed_copy.tcl
+	@if CLOCK_DB=$(BUILD)/fault/unrenamed.odb $(OPENROAD) scripts/clock_report.tcl \
+		> $(LOGS)/clock_report_unrenamed.log 2>&1; then \
+		echo "clock_report passed a database with instance-named nets"; exit 1; fi
+	@grep -q "WARNING STA-1652" $(LOGS)/clock_report_unrenamed.log || \
+		{ echo "clock_report failed, but not on lost parasitics"; exit 1; }
+	@echo "clock_report failed on the instance-named nets, as it should"
 
 signoff-floorplan:
 	@CHECK_DB=$(FINAL)/$(DESIGN).odb $(RUN) check_final $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl

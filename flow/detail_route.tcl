@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] plan.tcl]
 source $flow_dir/views.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/nets.tcl
 
 read_libraries
 read_db $build_dir/global_routed_hold.odb
@@ -22,11 +23,12 @@ if {[file exists $report_dir/route_drc.rpt]} {
 puts "detailed route: $violations violations"
 
 # the database goes out before extraction, which drops the router's patches
+rename_instance_named_nets [ord::get_db_block]
 write_db $build_dir/routed.odb
 
 define_process_corner -ext_model_index 0 $slow_corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/routed.spef
-read_spef $build_dir/routed.spef
+read_parasitics $build_dir/routed.spef
 report_routed_timing route
 report_design_area

@@ -28,7 +28,7 @@ proc extract_and_read {name} {
   define_process_corner -ext_model_index 0 $eco_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  read_parasitics $build_dir/$name.spef
 }
 
 proc eco_figures {} {
@@ -81,11 +81,16 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 rename_instance_named_nets $block
 
+# a step with nothing to repair passes on its input with the nets renamed,
+# written before extraction drops the router's patches
+set renamed $build_dir/${eco_name}_renamed.odb
+write_db $renamed
+
 extract_and_read ${eco_name}_before
 set before [eco_figures]
 puts "$eco_name before: $before"
 if {![eco_needed]} {
-  file copy -force $eco_input $eco_output
+  file rename -force $renamed $eco_output
   puts "$eco_name: nothing to repair"
   exit
 }
@@ -191,10 +196,11 @@ if {[dict size $touched] == 0} {
     }
   }
   close $handle
-  set ::env(SWAP_INPUT) $eco_input
+  set ::env(SWAP_INPUT) $renamed
   set ::env(SWAP_OUTPUT) $eco_output
   set ::env(SWAP_FILE) $swap_file
   exec openroad -no_init -exit $flow_dir/eco_swap.tcl >@ stdout 2>@ stderr
+  file delete $renamed
   puts "$eco_name after: [eco_figures], before: $before, $swaps threshold swaps, no net routed again"
   exit
 }
@@ -232,6 +238,7 @@ if {$violations > 0} {
   error "$violations routing violations after $eco_name"
 }
 write_db $eco_output
+file delete $renamed
 
 extract_and_read ${eco_name}_after
 puts "$eco_name after: [eco_figures], before: $before"

@@ -36,7 +36,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/final.v
 define_process_corner -ext_model_index 0 $slow_corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/$design_name.spef
-read_spef $final_dir/$design_name.spef
+read_parasitics $final_dir/$design_name.spef
 set file $report_dir/final_timing.txt
 report_worst_slack -max > $file
 report_tns -max >> $file

@@ -34,6 +34,18 @@ proc read_constraints {sdc} {
   }
 }
 
+# A net that bears an instance's name reads back from SPEF as that
+# instance's pins and loses its parasitics (STA-1652), so any warning while
+# reading stops the stage rather than time the nets as unloaded.
+proc read_parasitics {spef} {
+  tee -quiet -variable messages [list read_spef $spef]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {[llength $warnings] > 0} {
+    puts [join [lrange $warnings 0 9] \n]
+    error "[llength $warnings] warnings reading [file tail $spef]"
+  }
+}
+
 proc setup_timing {} {
   global rc_script dont_use_place signal_layers clock_layers threads
   source $rc_script

@@ -40,7 +40,7 @@ if {$routed} {
     set spef [file rootname $clock_db].clock_report.$clock_corner.spef
   }
   write_spef $spef
-  read_spef $spef
+  read_parasitics $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
