@@ -172,7 +172,9 @@ Type 2 and 3 beats are register accesses (the Interface chapter).
 
 ``tone_hold`` writes tone beat ``b`` of a symbol with sequence ``q`` into row
 ``32q + b`` of its three banks (8 tones of 24 bits per row), so there are four
-symbol slots. It also captures the eight pilots. The pilot set (PILOT_TONES_0
+symbol slots. Each bank is read 32 times for every complete symbol, once in
+each cycle of the symbol's readout, and is not read in any other cycle.
+``tone_hold`` also captures the eight pilots. The pilot set (PILOT_TONES_0
 and PILOT_TONES_1) is latched at each type 1 beat. Pilot ``i`` with tone index
 ``k[i]`` is captured from beat ``k[i] >> 3``, tone ``k[i] mod 8``, together with
 its index. Captured pilots go into one of two pilot banks chosen by
@@ -536,9 +538,10 @@ which sign-off times in the shift mode.
 Verification limits
 -------------------
 
-The testbench judges the block at its ports against this document. Three
-kinds of internal fault change nothing that the ports show within the limits
-given here, so no run can catch them.
+The testbench judges the block at its ports against this document, and counts
+the reads at the pins of the tone hold banks. Two kinds of internal fault
+change nothing that the ports show within the limits given here, so no run can
+catch them.
 
 The exact edge of clk_half or clk_qtr at which a crossing is first used is not
 visible. This document bounds when a result arrives (40 core cycles after the
@@ -546,15 +549,12 @@ last tone beat, 44 after a loop restart) and says that settings act at once,
 but it does not fix the edge at which the estimator takes a pilot bank or
 latches LOOP_GAIN, or at which ACQ_ENABLE, ACQ_THRESHOLD and TRAINING reach
 the correlator. A phase count that is off by one in the configuration
-registers or beside the pilot ready flags moves such a crossing by one cycle of
+registers or beside the pilot ready flags, or a LOOP_GAIN write that is not
+held back from a rising edge of clk_qtr, moves such a crossing by one cycle of
 the divided clock in simulation. The ports then show a DRIFT value, a slip or
 a loop restart that meets a pilot bank one clk_qtr cycle earlier or later, or
 a setting that applies one PHY word earlier, and each of these is an allowed
-outcome.
-
-A read of the tone hold banks outside the 32 readout cycles of a symbol
-returns a row that no equalizer beat carries, because the equalizer bus is 0
-in idle cycles. Such reads show only as read power of the macros.
+outcome. The macro pins show nothing beyond these outcomes.
 
 The lane phases ``k * R`` of a result are formed within two core cycles of its
 arrival. A result arrives at least four core cycles before the readout of its

@@ -169,6 +169,12 @@ module str_channel_tb;
   int       eq_symbols_done = 0;
   int       equalizer_checked = 0;
 
+  // tone hold reads of the symbol being read out
+  Symbol    tone_readout;
+  int       tone_reads_seen [3];
+  int       tone_reads_counted [3];
+  int       tone_readouts_checked = 0;
+
   // register accesses
   typedef struct {
     bit          write;
@@ -1024,6 +1030,53 @@ module str_channel_tb;
     end
   endtask
 
+  task automatic close_tone_readout();
+    Symbol s;
+    s = tone_readout;
+    tone_readout = null;
+    if (s == null) return;
+    for (int b = 0; b < 3; b++) begin
+      if (tone_reads_counted[b] != 32)
+        fail($sformatf("tone hold bank %0d read %0d times for window %0d of lock %0d (last tone beat at cycle %0d), expected 32",
+                       b, tone_reads_counted[b], s.index, s.epoch, s.last_cycle));
+    end
+    tone_readouts_checked++;
+  endtask
+
+  // A readout owns every read from its first one to the next readout's first
+  // one. The look at a falling edge sees the rising edge before it, so the
+  // first read of a symbol shows 49 cycles after its last tone beat.
+  task automatic observe_tone_reads();
+    int reads [3];
+    Symbol starting;
+
+    for (int b = 0; b < 3; b++) begin
+      reads[b] = regfile_activity::tone_reads[b] - tone_reads_seen[b];
+      tone_reads_seen[b] = regfile_activity::tone_reads[b];
+    end
+
+    // a reset may cut a readout short, so nothing is judged until it has acted
+    if ((reset_request && rst_n) || cycle < quiet_from) begin
+      if (tone_readout != null && cycle > tone_readout.last_cycle + 80) close_tone_readout();
+      tone_readout = null;
+      return;
+    end
+
+    starting = null;
+    foreach (eq_pending[i]) if (eq_pending[i].last_cycle + 49 == cycle) starting = eq_pending[i];
+    if (starting != null) begin
+      close_tone_readout();
+      tone_readout = starting;
+      foreach (tone_reads_counted[b]) tone_reads_counted[b] = 0;
+    end
+
+    for (int b = 0; b < 3; b++) begin
+      if (reads[b] == 0) continue;
+      if (tone_readout == null) fail($sformatf("tone hold bank %0d read with no symbol being read out", b));
+      else tone_reads_counted[b] += reads[b];
+    end
+  endtask
+
   // drivers
 
   task automatic drive_reset();
@@ -1240,6 +1293,7 @@ module str_channel_tb;
       observe_phase();
       observe_windows();
       observe_equalizer();
+      observe_tone_reads();
       decide_reads();
       process_deferred(0);
       drive_reset();
@@ -1554,8 +1608,9 @@ module str_channel_tb;
     end
     process_deferred(1);
     era_checks();
-    $display("%0d: %0d equalizer symbols checked, %0d reads answered, %0d dropped, %0d ignored in reset",
-             cycle, equalizer_checked, reads_answered, reads_dropped, reads_ignored);
+    close_tone_readout();
+    $display("%0d: %0d equalizer symbols checked, %0d tone hold readouts counted, %0d reads answered, %0d dropped, %0d ignored in reset",
+             cycle, equalizer_checked, tone_readouts_checked, reads_answered, reads_dropped, reads_ignored);
     finished = 1;
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
