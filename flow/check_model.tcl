@@ -1,90 +1,152 @@
 source [file join [file dirname [info script]] view_setup.tcl]
 
 set corner $::env(VIEW_CORNER)
-set model $view_dir/$design_name.func.$corner.lib
+set late $view_dir/$design_name.func.$corner.late.lib
+set early $view_dir/$design_name.func.$corner.early.lib
+if {[info exists ::env(VIEW_MODEL_LATE)]} {
+  set late $::env(VIEW_MODEL_LATE)
+}
 set handle [open $work_dir/model.$corner.flat]
-lassign [read $handle] period derated plain
+lassign [read $handle] flat untimed
 close $handle
 
-# the model as the top's only cell
-read_liberty $model
+# a model may be as much as this off the block's own slack either way
+set bound 0.5
+
+# the two views as the top's only cell
+read_liberty -max $late
+read_liberty -min $early
 read_verilog $work_dir/model_top.v
 link_design ${design_name}_top
-create_clock -name clk_core -period $period [get_ports clk_core]
-set_propagated_clock [all_clocks]
-set_input_delay 0 -clock clk_core [lsearch -all -inline -not [all_inputs] [get_ports clk_core]]
-set_output_delay 0 -clock clk_core [all_outputs]
-foreach command [sdc_commands $work_dir/func.$corner.loads.sdc] {
-  eval $command
-}
 
-# arcs of each pin in the model
-set handle [open $model]
-set arcs {}
-set pin ""
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-    dict set arcs $pin {}
-  } elseif {$pin ne "" && [regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
-    dict lappend arcs $pin $type
+# constraints of the top
+# The clock, its uncertainty, the port delays and the loads of the hand-off
+# SDC. The PHY delays count from clk_half, which only exists inside the
+# block, so the top counts them from clk_core and gives the PHY paths the
+# two core cycles of a clk_half period.
+set sdc [view_sdc func $corner]
+set half_ports {}
+foreach command [sdc_commands $sdc] {
+  if {[regexp {^(create_clock|set_load)\M} $command]} {
+    eval $command
+  } elseif {[regexp {^set_clock_uncertainty\M.*\[get_clocks clk_core\]$} $command]} {
+    eval $command
+  } elseif {[regexp {^set_(input|output)_delay\M} $command]} {
+    if {[regexp {\-clock clk_half\M} $command]} {
+      regsub { -source_latency_included} $command {} command
+      regsub {\-clock clk_half\M} $command {-clock clk_core} command
+      if {![regexp {(\[get_ports .+\])\s*$} $command -> target]} {
+        error "no ports in '$command'"
+      }
+      lappend half_ports {*}[eval list $target]
+    } elseif {![regexp {\-clock clk_core\M} $command]} {
+      error "'$command' counts from a clock that the top does not have"
+    }
+    eval $command
   }
 }
-close $handle
+if {[llength $half_ports] > 0} {
+  set_multicycle_path -setup 2 -from $half_ports
+  set_multicycle_path -hold 1 -from $half_ports
+}
+
+# every port's slack through the model against the block's own
+proc timed {value} {
+  return [expr {$value ne "" && [string is double -strict $value] && abs($value) < 1e6}]
+}
 
 set faults {}
-set lines [list "model $design_name.func.$corner.lib, flat timing of [file tail $view_db] at $corner" ""]
-lappend lines [format "%-9s %-7s %-30s %-9s %8s %8s %8s %6s" interface timed port check \
-  flat_der flat model diff]
-# a check arc is a scalar and must match; an output arc is the driving cell's
-# table at the top's load, which may round a little
-set tolerance {setup 0.5 hold 0.5 clk_q_max 1.0}
-foreach {name pattern direction} $interfaces {
-  if {![dict exists $plain $name]} {
+set summary {}
+set clock_ports [lmap pin [[sta::find_clock clk_core] sources] {get_full_name $pin}]
+dict for {name row} $flat {
+  set port [get_ports $name]
+  if {$name in $clock_ports} {
     continue
   }
-  set ports [get_ports $pattern]
-  set wanted [expr {$direction eq "input" ? "setup_rising" : "rising_edge"}]
-  set timed 0
-  foreach port $ports {
-    set port_name [get_full_name $port]
-    if {[dict exists $arcs $port_name] && $wanted in [dict get $arcs $port_name]} {
-      incr timed
+
+  # no path in the block, so none may pass through the model
+  if {$name in $untimed} {
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      if {[timed [get_property $port $property]]} {
+        lappend faults "$name $property: timed through the model but not in the block"
+      }
+    }
+    continue
+  }
+  set interface other
+  foreach {label patterns direction} $interfaces {
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+        set interface $label
+      }
+    }
+    if {$interface ne "other"} {
+      break
     }
   }
-  lassign [dict get $plain $name] port - max_value max_clock min_value min_clock
-  lassign [dict get $derated $name] - - max_derated - min_derated -
-  if {$direction eq "input"} {
-    lassign [input_requirement $port max] model_max
-    lassign [input_requirement $port min] model_min
-    set checks [list setup $max_derated $max_value $model_max hold $min_derated $min_value $model_min]
-  } else {
-    lassign [clock_to_output $port max] model_max
-    lassign [clock_to_output $port min] model_min
-    set checks [list clk_q_max $max_derated $max_value $model_max clk_q_min $min_derated $min_value $model_min]
-  }
-  set label [format "%-9s %-7s" $name "$timed/[llength $ports]"]
-  foreach {check flat_derated flat_value model_value} $checks {
-    if {$model_value eq "-" || $flat_value eq "-"} {
-      set diff -
-    } else {
-      set diff [format %.1f [expr {$model_value - $flat_value}]]
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} flat_value $row {
+    set check [expr {[string match slack_max* $property] ? "setup" : "hold"}]
+    set model_value [get_property $port $property]
+    if {![timed $flat_value]} {
+      if {[timed $model_value]} {
+        lappend faults "$name $property: timed through the model ($model_value ps) but not in the block"
+      }
+      continue
     }
-    lappend lines [format "%-17s %-30s %-9s %8s %8s %8s %6s" $label "$port ($max_clock)" $check \
-      $flat_derated $flat_value $model_value $diff]
-    set label ""
-    # the model holds one clock to output, the latest, so the earliest
-    # differs by design
-    if {$max_clock eq "clk_core" && [dict exists $tolerance $check] \
-      && ($diff eq "-" || abs($diff) > [dict get $tolerance $check])} {
-      lappend faults "$name $check at $port: model $model_value ps, flat $flat_value ps"
+    if {![timed $model_value]} {
+      lappend faults "$name $property: no arc in the model, block slack $flat_value ps"
+      dict lappend summary [list $interface $check] [list $name missing]
+      continue
+    }
+    set diff [expr {$model_value - $flat_value}]
+    dict lappend summary [list $interface $check] [list $name $diff]
+    if {$diff > $bound} {
+      lappend faults [format "%s %s: the model is %.2f ps optimistic" $name $property $diff]
+    } elseif {$diff < -$bound} {
+      lappend faults [format "%s %s: the model is %.2f ps pessimistic" $name $property [expr {-$diff}]]
     }
   }
+}
+
+set lines [list "[file tail $late] and [file tail $early] against the block's own slack at $corner" \
+  "slack through the model less the block's, in ps; a model is allowed $bound ps either way" ""]
+lappend lines [format "%-10s %-6s %6s %8s %-20s %8s %-20s %7s" interface check arcs optimist port pessimist port missing]
+foreach key [lsort [dict keys $summary]] {
+  lassign $key interface check
+  set high ""
+  set low ""
+  set missing 0
+  set count 0
+  foreach entry [dict get $summary $key] {
+    lassign $entry name diff
+    if {$diff eq "missing"} {
+      incr missing
+      continue
+    }
+    incr count
+    if {$high eq "" || $diff > [lindex $high 1]} {
+      set high [list $name $diff]
+    }
+    if {$low eq "" || $diff < [lindex $low 1]} {
+      set low [list $name $diff]
+    }
+  }
+  if {$count == 0} {
+    set high {- 0}
+    set low {- 0}
+  }
+  lappend lines [format "%-10s %-6s %6d %8.2f %-20s %8.2f %-20s %7d" $interface $check $count \
+    [lindex $high 1] [lindex $high 0] [lindex $low 1] [lindex $low 0] $missing]
+}
+lappend lines "" "untimed in the functional mode: [join $untimed]"
+if {[llength $half_ports] > 0} {
+  lappend lines "PHY inputs timed over two core cycles from clk_core"
 }
 write_lines $view_reports/model.$corner.txt $lines
 puts [join $lines \n]
 
 if {[llength $faults]} {
-  puts [join $faults \n]
-  error "[llength $faults] arcs of [file tail $model] missing or off flat timing"
+  puts [join [lrange $faults 0 19] \n]
+  error "[llength $faults] arcs of the $corner models missing or off the block's slack by more than $bound ps"
 }
-puts "[file tail $model]: the clk_core arcs compared agree with flat timing without derates"
+puts "models at $corner: every timed port within $bound ps of the block's own slack"

@@ -81,6 +81,17 @@ set header [list \
 set target [view_sdc $mode $corner]
 write_lines $target [concat $header $lines]
 write_lines $work_dir/$mode.$corner.arrivals [list $arrivals]
+
+# transition that each input's driving cell gives at its pin, for the models
+set slews {}
+foreach port [all_inputs] {
+  set row {}
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    lappend row [format %.2f [get_property $port $property]]
+  }
+  dict set slews [get_full_name $port] $row
+}
+write_lines $work_dir/$mode.$corner.slews [list $slews]
 puts "$mode $corner: [file tail $target], clock arrival [join $notes {; }] ps"
 
 # timing of the source constraints

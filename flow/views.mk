@@ -52,8 +52,15 @@ views:
 			$(RUN) view_model_$$corner $(VIEW_LOGS) $(OPENROAD) flow/timing_model.tcl || exit 1; \
 		VIEW_CORNER=$$corner VIEW_PARASITICS=$(call view_parasitics,$$corner) $(VIEW_ENV) \
 			$(RUN) view_model_check_$$corner $(VIEW_LOGS) $(STA) flow/check_model.tcl || exit 1; \
-		sed -n '/^interface/,/^$$/p' $(VIEWS)/reports/model.$$corner.txt; \
+		cat $(VIEWS)/reports/model.$$corner.txt; \
 	done
+	@python3 scripts/move_arc.py $(VIEWS)/$(DESIGN).func.ss.late.lib $(VIEWS)/work/moved.ss.late.lib
+	@if VIEW_CORNER=ss VIEW_MODEL_LATE=$(VIEWS)/work/moved.ss.late.lib VIEW_PARASITICS=$(call view_parasitics,ss) \
+		$(VIEW_ENV) $(STA) flow/check_model.tcl > $(VIEW_LOGS)/view_model_fault.log 2>&1; then \
+		echo "check_model passed a model with a moved arc"; exit 1; fi
+	@grep -q "no arc in the model" $(VIEW_LOGS)/view_model_fault.log || \
+		{ echo "check_model failed, but not on the moved arc"; exit 1; }
+	@echo "check_model failed on the model with a moved arc, as it should"
 
 	@$(VIEW_ENV) $(RUN) view_abstract $(VIEW_LOGS) $(OPENROAD) flow/abstract.tcl
 	@VIEW_LEF=$(VIEWS)/$(DESIGN).lef $(VIEW_ENV) $(RUN) view_abstract_check $(VIEW_LOGS) $(OPENROAD) flow/check_abstract.tcl
