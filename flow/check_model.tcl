@@ -3,8 +3,12 @@ source [file join [file dirname [info script]] view_setup.tcl]
 set corner $::env(VIEW_CORNER)
 set late $view_dir/$design_name.func.$corner.late.lib
 set early $view_dir/$design_name.func.$corner.early.lib
+set report $view_reports/model.$corner.txt
+
+# a damaged copy reports beside it, never over the hand-off report
 if {[info exists ::env(VIEW_MODEL_LATE)]} {
   set late $::env(VIEW_MODEL_LATE)
+  set report [file rootname $late].txt
 }
 set handle [open $work_dir/model.$corner.flat]
 lassign [read $handle] flat untimed
@@ -142,7 +146,7 @@ lappend lines "" "untimed in the functional mode: [join $untimed]"
 if {[llength $half_ports] > 0} {
   lappend lines "PHY inputs timed over two core cycles from clk_core"
 }
-write_lines $view_reports/model.$corner.txt $lines
+write_lines $report $lines
 puts [join $lines \n]
 
 if {[llength $faults]} {
