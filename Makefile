@@ -224,6 +224,7 @@ clean:
 
 include tests/netsim.mk
 include flow/views.mk
+include eco/eco.mk
 
 # the whole sign-off: the block from a clean checkout to GDS, then the
 # command and the project's own checks on the final layout; every part runs,
