@@ -299,8 +299,8 @@ File                                   Contents
 ``str_channel.MODE.CORNER.sdc``        constraints for func and shift at SS and FF, with
                                        every port delay written as a number
 ``str_channel.lef``                    abstract with the spine openings
-``str_channel.func.ss.lib``,           timing models of the functional mode at SS and FF
-``str_channel.func.ff.lib``
+``str_channel.func.CORNER.late.lib``,  timing models of the functional mode at SS and FF,
+``str_channel.func.CORNER.early.lib``  for the latest and the earliest clock to output
 ``reports/``                           setup and hold reports for each mode and corner,
                                        the checks of the constraints against the source
                                        and of the models against flat timing, clock
@@ -309,22 +309,97 @@ File                                   Contents
 
 The target checks its own output and fails on a fault. Each hand-off SDC must
 stand alone and give every path group and interface the slack of the source
-constraints within 0.5 ps. The clk_core arcs of each model are compared with
-flat timing without derates. The abstract is checked for outline, pins,
-supply pins, cover and spine, and an abstract with M7 left whole must fail
-that check. The kit's extraction rules hold one process corner, so the SS and
-FF SPEF carry the same parasitics.
+constraints within 0.5 ps. The abstract is checked for outline, pins, supply
+pins, cover and spine, and an abstract with M7 left whole must fail that
+check. The kit's extraction rules hold one process corner, so the SS and FF
+SPEF carry the same parasitics.
 
-Known gaps
-~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-* The PHY inputs have no arcs in the models, because they are timed against
-  clk_half, which is a clock inside the block. The top times them flat, with
-  the netlist, the SPEF and the hand-off SDC, or against the budgets above.
-* Each output has one clock-to-output value, the latest. For hold at the top
-  it reads 8.5 to 9.4 ps late at FF and 17.5 to 17.8 ps late at SS (release-1).
-* ``eq_index[2:0]`` are constant 0 and have no arcs.
-* The models carry no derates, and the top applies its own.
+Each corner has a late and an early view of the block as one cell. The late
+view gives every output its latest clock to output, and the early view its
+earliest. Both give every input the same setup and hold constraints. In
+OpenSTA the top reads them as the block's maximum and minimum library, so that
+setup checks use the late view and hold checks the early one::
+
+    read_liberty -corner ss -max str_channel.func.ss.late.lib
+    read_liberty -corner ss -min str_channel.func.ss.early.lib
+
+Every arc is taken from the block's flat timing with extracted parasitics and
+the hand-off constraints of its corner, so the 5% OCV derates, the 10% on the
+register files and the clock uncertainties are already in it. The top must not
+derate the model's arcs again, and it times the block's pins with clk_core's
+own uncertainty (27.27 ps for setup, 8 ps for hold). The arcs count from the
+block's pins. Each driving cell of the port budgets above is replaced by the
+transition that it gives at its pin, and the top adds the delay of its own
+drivers. Clock to output is tabled against the load on the pin from 1 to
+64 fF. An input pin's capacitance is its wire and gates inside the block.
+
+All arcs are against the rising edge of the ``clk_core`` pin. An input's
+setup and hold constraints are the ones that give the block's own slack when
+the neighbour launches on a core edge, so a capture clock's larger setup
+uncertainty and the block's clock reconvergence credit are part of them. The
+PHY inputs, which the block captures on clk_half, are referred to the core
+edge that coincides with the clk_half capture edge. The PHY launches each
+word on the core edge at which clk_half rises, which is the edge at the end of
+a core cycle in which ``phy_phase`` is 0, and the block captures it at the
+next rising edge of clk_half. The top therefore gives these paths two core
+cycles, with the hold check left on the launch edge::
+
+    set_multicycle_path -setup 2 -from [get_ports {phy_data[*] phy_valid}]
+    set_multicycle_path -hold 1 -from [get_ports {phy_data[*] phy_valid}]
+
+Their setup constraints hold the 27.28 ps by which clk_half's setup
+uncertainty exceeds clk_core's. The multicycle rests on the PHY following
+``phy_phase``: a word launched on the other core edge would have one core
+cycle only.
+
+``make views`` reads both views of each corner into a top with the port
+delays, loads and clock of the hand-off SDC and the multicycle above, and
+compares the setup and hold slack of every timed port, rising and falling,
+with the block's own under the same constraints. It fails on a missing arc
+and on a difference of more than 0.5 ps either way, so a model is never more
+than 0.5 ps optimistic or pessimistic at the load and transition of the
+budgets. It also fails, as it must, on a copy of the late view with one arc
+moved to another pin. The comparison of release-1 (``reports/model.ss.txt``
+and ``reports/model.ff.txt``), in ps of slack through the model less the
+block's, is the worst per interface over both checks and edges:
+
+==========  =====  ==========  ==================  ==================
+Interface   Pins   Slacks      SS (ps)             FF (ps)
+                   compared    largest / least     largest / least
+==========  =====  ==========  ==================  ==================
+phy         257    1,028       0.00 / -0.01        0.00 / -0.01
+fft_rx      199    796         +0.01 / 0.00        +0.01 / -0.01
+fft_tx      133    532         0.00 / 0.00         0.00 / 0.00
+eq          199    796         +0.01 / 0.00        0.00 / 0.00
+rst_n       1      4           0.00 / 0.00         0.00 / 0.00
+phy_phase   1      4           0.00 / 0.00         0.00 / 0.00
+scan_in     24     96          0.00 / 0.00         0.00 / -0.01
+scan_out    24     96          0.00 / 0.00         0.00 / 0.00
+==========  =====  ==========  ==================  ==================
+
+Each pin is compared for setup and hold, rising and falling, and no arc is
+missing at either corner. The figures are the largest and the least
+difference, and a positive one is optimistic.
+
+What the views cannot hold:
+
+* An input's constraints are single values at the transition that the
+  assumed driver gives (102.7 to 276.1 ps at the PHY pins and 13.8 to 31.9 ps
+  at the FFT return pins at SS in release-1, with the block's own wire on
+  each pin). A slower edge at the top makes the
+  block's first gates slower than the arc assumes.
+* The arcs assume the transition of the assumed driver at the ``clk_core``
+  pin (13.7 to 15.2 ps at SS). The clock tree inside the block is in the arcs but
+  has no clock tree path arcs of its own; its insertion delay is in the clock
+  tables above.
+* Loads outside 1 to 64 fF are extrapolated from the table.
+* ``eq_index[2:0]`` are constant 0, and ``scan_en``, ``scan_mode`` and
+  ``scan_clk`` are held in the functional mode, so these pins have no arcs.
+* The views describe the functional mode only. Shift is timed with the
+  netlist, the SPEF and the shift SDC.
 * Any arc through the register files rests on their typical-only views and is
   an estimate.
 * The views hold no scan chain description, and the DEF has no scan chain

@@ -121,22 +121,36 @@ Hand-off views
 
 ``make views`` wrote every view in 793 s. The four hand-off SDC files
 reproduced the source constraints' slacks within 0.5 ps, the abstract check
-passed and failed on the uncut cover, as it should, and the models were
-compared with flat timing at both corners. Each output's single
-clock-to-output value reads 17.5 to 17.8 ps late for hold at SS and 8.5 to
-9.4 ps late at FF (ps, ``flat_der`` with the 5% derates, ``flat`` and the
-model without)::
+passed and failed on the uncut cover, as it should.
 
-    interface timed   port                           check     flat_der     flat    model   diff
-    fft_rx    199/199 fft_rx_data[105] (clk_core)    setup        -75.3    -86.7    -86.7    0.0
-                      fft_rx_data[105] (clk_core)    hold         123.1    111.4    111.4    0.0
-    fft_tx    133/133 fft_tx_data[121] (clk_core)    clk_q_max    276.8    263.6    263.8    0.2
-                      fft_tx_data[121] (clk_core)    clk_q_min    242.5    255.3    263.8    8.5
-    eq        199/202 eq_data[146] (clk_core)        clk_q_max    283.8    270.3    270.4    0.1
-                      eq_data[146] (clk_core)        clk_q_min    247.6    260.7    270.1    9.4
+The models of release 1.0 have been replaced. ``make views`` of commit
+2d40e49 on a build of 3b6d523 made again from an empty folder (DEF and
+netlist identical to this run's) wrote the early and late models and compared
+every timed port's setup and hold slack through them with the block's own, at
+both corners. Every figure was within 0.01 ps and no arc was missing, and the
+check failed on a late view with one arc moved, as it should. The SS report::
 
-The table is the FF comparison. At SS the diff column reads 0.0, 0.0, 0.3,
-17.5, 0.2 and 17.8 ps.
+    interface  check    arcs optimist port                 pessimist port                 missing
+    eq         hold      398     0.00 eq_data[18]             -0.00 eq_data[188]               0
+    eq         setup     398     0.01 eq_data[80]             -0.00 eq_data[28]                0
+    fft_rx     hold      398     0.00 fft_rx_data[21]         -0.00 fft_rx_data[73]            0
+    fft_rx     setup     398     0.01 fft_rx_data[36]         -0.00 fft_rx_data[81]            0
+    fft_tx     hold      266     0.00 fft_tx_data[23]         -0.00 fft_tx_data[66]            0
+    fft_tx     setup     266     0.00 fft_tx_data[112]        -0.00 fft_tx_data[56]            0
+    phy        hold      514     0.00 phy_data[125]           -0.00 phy_data[202]              0
+    phy        setup     514     0.00 phy_data[35]            -0.01 phy_data[113]              0
+    phy_phase  hold        2    -0.00 phy_phase               -0.00 phy_phase                  0
+    phy_phase  setup       2     0.00 phy_phase                0.00 phy_phase                  0
+    rst_n      hold        2     0.00 rst_n                    0.00 rst_n                      0
+    rst_n      setup       2     0.00 rst_n                   -0.00 rst_n                      0
+    scan_in    hold       48     0.00 scan_in[7]              -0.00 scan_in[16]                0
+    scan_in    setup      48     0.00 scan_in[18]             -0.00 scan_in[9]                 0
+    scan_out   hold       48     0.00 scan_out[18]            -0.00 scan_out[1]                0
+    scan_out   setup      48     0.00 scan_out[23]            -0.00 scan_out[7]                0
+
+The 1.0 models of this run, compared with flat timing by the older check, were
+8.5 to 22.5 ps optimistic for hold at the outputs and 11.4 to 11.7 ps for the
+FFT return inputs at FF, and had no PHY arcs (``runs/release-1.0.1.rst``).
 
 ============================  ============  ===================================
 File                          Size (bytes)  Written from
@@ -149,8 +163,8 @@ File                          Size (bytes)  Written from
 ``str_channel.lvs.v``         37,808,502    the same with supplies and
                                             physical cells
 ``str_channel.lef``           147,876       the abstract
-``str_channel.func.ss.lib``   538,573       the model at SS
-``str_channel.func.ff.lib``   536,958       the model at FF
+``str_channel.func.ss.lib``   538,573       the 1.0 model at SS
+``str_channel.func.ff.lib``   536,958       the 1.0 model at FF
 ============================  ============  ===================================
 
 Not run

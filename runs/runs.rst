@@ -10,23 +10,25 @@ Area is the standard cell area of the netlist at that stage, macros
 excluded. A dash marks a figure that the stage does not produce, and n/r
 one that was not recorded before the run's build was given up.
 
-===========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
-Run          Commit    Stage        WNS core / half / qtr (ps)      TNS (ns)    Hold      Overflow  DRC    Cells        Area um2
-===========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
-synth-1      8e90ab3   synthesis    --                              --          --        --        --     79,166       10,209
-place-1      09a6990   detailed     -826 / -387 / +78               -474.8      -8.6      --        --     90,703       11,661
-place-2      0a99e44   detailed     -18.8 / -1.7 / -42.5            -0.211      -7.2      --        --     79,674       10,900
-route-1      d25d818   finish       -2.6 / +37.9 / +57.8            -0.003      -65.1     0         0      86,211       11,511
-route-2      d25d818   finish       -4.5 (worst of all clocks)      -0.009      -70.2     0         --     85,851       11,470
-route-3      9ffdae5   routed       +0.5 (worst of all clocks)      0.000       n/r       0         0      n/r          11,571
-route-4      9ffdae5   routed       -28.2 (worst of all clocks)     n/r         n/r       0         0      n/r          n/r
-route-5      49efffd   finish       -5.0 (worst of all clocks)      -0.005      -27.2     0         0      84,343       11,407
-route-6      4415e59   finish       +10.9 (worst of all clocks)     0.000       -6.0      0         0      84,030       11,509
-route-7      7d5ab64   finish       +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
-route-7b     dd706ed   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
-eco-trial-1  cdf7f80   ECO hold SS  -17.5 (worst of all clocks)     --          +10.0     --        0      --           --
-release-1    3b6d523   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
-===========  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
+=============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
+Run            Commit    Stage        WNS core / half / qtr (ps)      TNS (ns)    Hold      Overflow  DRC    Cells        Area um2
+=============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
+synth-1        8e90ab3   synthesis    --                              --          --        --        --     79,166       10,209
+place-1        09a6990   detailed     -826 / -387 / +78               -474.8      -8.6      --        --     90,703       11,661
+place-2        0a99e44   detailed     -18.8 / -1.7 / -42.5            -0.211      -7.2      --        --     79,674       10,900
+route-1        d25d818   finish       -2.6 / +37.9 / +57.8            -0.003      -65.1     0         0      86,211       11,511
+route-2        d25d818   finish       -4.5 (worst of all clocks)      -0.009      -70.2     0         --     85,851       11,470
+route-3        9ffdae5   routed       +0.5 (worst of all clocks)      0.000       n/r       0         0      n/r          11,571
+route-4        9ffdae5   routed       -28.2 (worst of all clocks)     n/r         n/r       0         0      n/r          n/r
+route-5        49efffd   finish       -5.0 (worst of all clocks)      -0.005      -27.2     0         0      84,343       11,407
+route-6        4415e59   finish       +10.9 (worst of all clocks)     0.000       -6.0      0         0      84,030       11,509
+route-7        7d5ab64   finish       +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
+route-7b       dd706ed   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
+eco-trial-1    cdf7f80   ECO hold SS  -17.5 (worst of all clocks)     --          +10.0     --        0      --           --
+release-1      3b6d523   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
+release-1.0.1  2d40e49   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
+eco-bench-1    4b8d7c5   bench        --                              --          --        --        --     --           --
+=============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
 
@@ -42,3 +44,5 @@ Records:
 * route-7 (the whole sign-off from a clean checkout, and route-7b, SIGNOFF PASS on dd706ed)
 * eco-trial-1 (design-rule repair in the ECO's SS hold step, on weakened drivers)
 * release-1 (release 1.0: make signoff from an empty build folder, and signoff run --release)
+* release-1.0.1 (new timing models, renamed nets before every extraction, tone hold read counts)
+* eco-bench-1 (the LOOP_RESTART patch: bench on the patched and the released RTL)

@@ -18,15 +18,19 @@ upper half under the equalizer pins, the correlator in the lower half over
 the PHY pins, the sample buffer macros at the lower east edge and the tone
 hold and phase macros at the upper east edge.
 
-**Release 1.0, signed off at str_channel.** Run release-1 is `make
-signoff` from an empty build folder on a clean checkout of commit
-`3b6d523`. It built the block from synthesis to GDS, ended `SIGNOFF PASS`
-(28 passed, the rest not applicable), passed every project script of `make
-signoff` and built the hand-off views. `signoff run --release` on the same
+**Release 1.0.1, signed off at str_channel.** Release 1.0.1 keeps the
+layout of release 1.0 and changes the timing models, the testbench and the
+renaming of nets before extraction. Run release-1.0.1 is `make signoff`
+on a clean checkout of commit `2d40e49`. Its stages to GDS were built from
+an empty build folder by commit `a757ed9`, which differs from `2d40e49` in no
+stage input, and gave a DEF and netlist identical to release-1's. The run
+ended `SIGNOFF PASS` (28 passed, the rest not applicable), passed every
+project script of `make signoff` and built the hand-off views. `signoff run --release` on the same
 layout, with nothing pending and the locked limits compared, also ended
-`SIGNOFF PASS` (29 passed). Every figure below
-is from release-1. The commits after `3b6d523` change only documents and
-records.
+`SIGNOFF PASS` (29 passed). Every figure below is from
+release-1.0.1, and equals release-1's unless the table says otherwise. The
+commits after `2d40e49` change only documents, records and the ECO patch in
+`eco/`, which `make signoff` does not use.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -39,32 +43,33 @@ freeze, with its reason from route-5's report: the read offset of
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1 |
-| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1 |
-| Coverage | 90% lines and branches | pass | signoff coverage, release-1 |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 5 survivors listed below | signoff mutants, release-1 |
-| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1 |
-| Setup at SS, extracted | 0 ps | +7.1 ps | signoff slack, release-1 |
-| Hold at SS and FF, func and shift | 0 ps | +1.8 ps worst | signoff slack, release-1 |
-| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1 |
-| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1 |
-| PHY port transition at SS | at least 60 ps | 88.1 ps | make signoff-phy, release-1 |
-| Skew within each domain | 80 ps | 48.4 / 53.6 / 23.5 ps | make signoff-clocks, release-1 |
-| Skew at core to divided crossings | 80 ps | 57.3 ps worst | make signoff-clocks, release-1 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 320.3 / 353.6 / 353.8 ps | make signoff-clocks, release-1 |
-| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1 |
-| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1 |
-| SLVT share | at most 35% of cells | 9.6% | make signoff-floorplan, release-1 |
-| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1 |
-| Utilization | 54% | 54.0% | make signoff-floorplan, release-1 |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1 |
-| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows, 261 over 21 draws) | signoff drc and lvs, release-1 |
-| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1 |
-| Cells | about 50,000 (an estimate) | 78,821 after synthesis | signoff size, release-1 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1 |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1 |
-| No control output unknown after reset | four-state simulation | pass | make four-state, release-1 |
+| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.0.1 |
+| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.0.1 |
+| Coverage | 90% lines and branches | pass | signoff coverage, release-1.0.1 |
+| Mutants | 85% of 30, 70% of 20 in control | pass, 4 survivors listed below | signoff mutants, release-1.0.1 |
+| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.0.1 |
+| Setup at SS, extracted | 0 ps | +7.1 ps | signoff slack, release-1.0.1 |
+| Hold at SS and FF, func and shift | 0 ps | +1.8 ps worst | signoff slack, release-1.0.1 |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.0.1 |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.0.1 |
+| PHY port transition at SS | at least 60 ps | 88.1 ps | make signoff-phy, release-1.0.1 |
+| Skew within each domain | 80 ps | 48.4 / 53.6 / 23.5 ps | make signoff-clocks, release-1.0.1 |
+| Skew at core to divided crossings | 80 ps | 57.3 ps worst | make signoff-clocks, release-1.0.1 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 320.3 / 353.6 / 353.8 ps | make signoff-clocks, release-1.0.1 |
+| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.0.1 |
+| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.0.1 |
+| SLVT share | at most 35% of cells | 9.6% | make signoff-floorplan, release-1.0.1 |
+| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1.0.1 |
+| Utilization | 54% | 54.0% | make signoff-floorplan, release-1.0.1 |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.0.1 |
+| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.0.1 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows, 261 over 21 draws) | signoff drc and lvs, release-1.0.1 |
+| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1.0.1 |
+| Cells | about 50,000 (an estimate) | 78,821 after synthesis | signoff size, release-1.0.1 |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.0.1 |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.0.1 |
+| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.0.1 |
+| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.0.1 |
 
 The cell count is against the first estimate of about 50,000 cells. The
 block at full size with `CORR_WINDOW` at 128 maps to about 79,000, which
@@ -97,24 +102,25 @@ Other targets: `make synth`, `make floorplan`, `make global-place`,
 block from a clean checkout to GDS and runs `signoff run` and the project's
 own checks (scan shift, four-state and clock-phase simulations on the final
 netlist, the clock report, the floorplan check, the PHY transition check and
-the hand-off views with their read-back checks). `tb/run.sh [test]` builds
+the hand-off views with their read-back checks). `make eco-bench` applies the ECO patch to a copy under `build/eco` and
+runs the model check and the bench there. `tb/run.sh [test]` builds
 the testbench with Verilator and runs one or all of its runs. Flow runs use
 7 threads (`THREADS`). `build/` holds everything generated.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the layout of run release-1 on commit `3b6d523`. The views
-are not committed. They are built again from a clean checkout of that
-commit:
+Release 1.0.1 is the layout of release 1.0 with new timing models. The views
+are not committed. They are built again from a clean checkout of commit
+`2d40e49`:
 
-    git checkout 3b6d523
+    git checkout 2d40e49
     make signoff THREADS=7 SIGNOFF_THREADS=7
 
 `make signoff` builds the block to GDS (92 minutes at 7 threads in
 release-1), runs the sign-off and the project's own checks, and ends with
-`make views`, which writes into `build/str_channel/views/` (139 minutes in
-all). On a build that has reached GDS, `make views` alone rewrites them in
-about 13 minutes.
+`make views`, which writes into `build/str_channel/views/`. On a build that
+has reached GDS, `make views` alone rewrites them in about 20
+minutes (1,167 s in release-1.0.1).
 
 | View | File |
 | --- | --- |
@@ -124,18 +130,37 @@ about 13 minutes.
 | Parasitics at SS and FF | `str_channel.ss.spef`, `str_channel.ff.spef` |
 | Constraints for func and shift at SS and FF | `str_channel.MODE.CORNER.sdc` |
 | Abstract with the M7 spine openings | `str_channel.lef` |
-| Timing models of func at SS and FF | `str_channel.func.ss.lib`, `str_channel.func.ff.lib` |
+| Timing models of func at SS and FF, late and early | `str_channel.func.CORNER.late.lib`, `str_channel.func.CORNER.early.lib` |
 | Timing and skew reports | `reports/` |
 
 Each SDC stands alone, with the port delays as numbers, and is read back:
 its slacks by clock group and interface must equal the source constraints'
-within 0.5 ps. The models are written one corner a session from an SDC
-without driving cells, and their clk_core arcs are compared with flat
-timing. The abstract is read back, and must fail when its M7 cover is left
-uncut. The models have no arcs for the PHY inputs, which are timed against
-the internal clk_half, carry no derates, and give each output its latest
-clock-to-output only. Placement, clocks, power hookup and scan are described
-for the chip top in `doc/integration.rst`.
+within 0.5 ps. The abstract is read back, and must fail when its M7 cover is
+left uncut. Placement, clocks, power hookup and scan are described for the
+chip top in `doc/integration.rst`.
+
+Changes from 1.0:
+
+- The timing models are written from the block's derated flat timing at each
+  corner. The late view gives the latest clock to output and the early view
+  the earliest, every input has setup and hold against `clk_core`, the PHY
+  inputs included (over two core cycles, as the integration notes give), and
+  the derates and uncertainties are inside the arcs. The 1.0 models had no
+  PHY arcs and no derates, and gave one clock to output, which was 8.5 to
+  22.5 ps optimistic for hold at the top. `make views` now reads both views
+  at a top and compares the setup and hold slack of every timed port with
+  the block's own. It fails on a missing arc or a difference over 0.5 ps
+  either way, and fails, as it must, on a view with one arc moved.
+- The route stage and an ECO step with nothing to repair renamed the nets
+  that bear an instance's name only after extraction, so two logs of 1.0 read
+  SPEF without the parasitics of the macro clock buffer and scan enable
+  isolation nets (1,001 STA-1652 warnings each). Every SPEF read of the flow
+  and of the clock report now stops on any warning, and `make signoff` shows
+  the clock report failing on a copy with the old names. The layout did not
+  change: DEF and netlist are identical to release-1's, and so are the
+  routed slack (+6.8 ps) and the clock figures after each ECO step.
+- The testbench counts the reads of each tone hold bank at its pins, 32 in
+  each symbol's readout and none outside, which catches mutant 16.
 
 ## Layout of the repository
 
@@ -151,23 +176,32 @@ for the chip top in `doc/integration.rst`.
 | `scripts/` | floorplan and scan check, PHY transition check, picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each |
+| `eco/` | functional ECO for two LOOP_RESTART writes: the patch to the RTL, model, testbench and documents, and its make targets |
 
 ## Open items
 
 `signoff/pending` is empty, and nothing keeps the block from release. These
 limits remain open:
 
-- Five mutants survive (10, 16, 94, 100 and 106): the reset value of the
-  tone hold cycle count, the read enable of a tone hold bank stuck at 1,
-  the phase accumulator's result event inverted, the reset value of the
-  configuration phase and the clk_qtr term of the delayed write. None
-  changes what the ports show within the limits that the specification
-  gives, as its Verification limits section explains, so no test can show
-  them. `signoff mutants` passes with them.
+- Four mutants survive (10, 94, 100 and 106): the reset value of the tone
+  hold cycle count, the phase accumulator's result event inverted, the reset
+  value of the configuration phase and the clk_qtr term of the delayed
+  write. None changes what the ports or the macro pins show within the
+  limits that the specification gives, as its Verification limits section
+  explains, so no test can show them. `signoff mutants` passes with them.
 - Two LOOP_RESTART writes within one symbol can fire the phase
-  accumulator's assertion against a restart while it settles. The
-  specification leaves the case unspecified and asks software to leave one
-  symbol between restarts.
+  accumulator's assertion against a restart while it settles, and the
+  released specification leaves the case open. The fix is prepared as a
+  functional ECO in `eco/loop_restart.patch`, which `make eco-copy` applies
+  to a copy of the repository: a LOOP_RESTART waits (RESTART_WAIT) until the
+  first result after an earlier one and while the restart after a lock is
+  pending, stated in the patched Interface chapter, model and design review
+  (P-5 to P-9). `make eco-bench` passes the bench with the new
+  `+test=double_restart` on the patched RTL, and `make eco-bench-release`
+  shows that run failing on the released RTL (runs/eco-bench-1.rst). The
+  ECO on the routed database (cone copy, placement and routing of the
+  touched nets, its own sign-off configuration) and release 1.1 are not
+  done.
 - The ECO routes every signal net again after a hold step (22 minutes).
   Routing only the touched nets stops the router with broken nets and a
   segmentation fault (route-6), so only the threshold step, which swaps
@@ -178,9 +212,11 @@ limits remain open:
 - The sign-off DRC checks a sample of the die's windows, 59 of 294 in each
   run. Twenty more draws on the release-1 layout passed, so 261 of the 294
   windows have been checked, and 33 have not (`runs/release-1.rst`).
-- The timing models have no arcs for the PHY inputs and no derates, and
-  the register files have typical views only, so figures through them are
-  estimates.
+- The timing models hold single input constraints at the transitions of
+  the assumed drivers (102.7 to 276.1 ps at the PHY pins at SS), assume the
+  assumed driver's edge at `clk_core`, cover the functional mode only, and
+  rest on the register files' typical-only views where a path passes them
+  (`doc/integration.rst`).
 - Hold at the input ports is 1.8 ps at worst against the 0 ps minimum
   budgets, so the top must hold its neighbours to those budgets
   (`doc/integration.rst`).
