@@ -242,7 +242,14 @@ clk_qtr         LOOP_RESTART          No port stops. The restart waits while a s
                                       becomes the new phase reference.
 ==============  ====================  ==================================================
 
-Software must leave one symbol between two LOOP_RESTART writes.
+Two LOOP_RESTART writes up to 39 core cycles apart can hold a pilot bank
+past its readout, so that the new phase reference is lost and the phase
+accumulator's assertion fires in simulation. A LOOP_RESTART written 2 to 29
+core cycles after the last tone beat of a lock's first symbol leaves the
+restart after that lock pending, and no slip is taken until the next lock.
+Software must avoid both: it leaves at least 40 core cycles between two
+LOOP_RESTART writes and writes none until the lock's first symbol has left
+on the equalizer bus.
 
 Scan
 ----

@@ -189,9 +189,11 @@ limits remain open:
   write. None changes what the ports or the macro pins show within the
   limits that the specification gives, as its Verification limits section
   explains, so no test can show them. `signoff mutants` passes with them.
-- Two LOOP_RESTART writes within one symbol can fire the phase
-  accumulator's assertion against a restart while it settles, and the
-  released specification leaves the case open. The fix is prepared as a
+- Two LOOP_RESTART writes up to 39 core cycles apart can fire the phase
+  accumulator's assertion and lose the new reference, and one written soon
+  after a lock's first symbol stops the slips until the next lock. The
+  released specification leaves the first case open, and the integration
+  notes tell software to avoid both. The fix is prepared as a
   functional ECO in `eco/loop_restart.patch`, which `make eco-copy` applies
   to a copy of the repository: a LOOP_RESTART waits (RESTART_WAIT) until the
   first result after an earlier one and while the restart after a lock is
