@@ -227,10 +227,12 @@ include flow/views.mk
 include eco/eco.mk
 
 # the whole sign-off: the block from a clean checkout to GDS, then the
-# command and the project's own checks on the final layout; every part runs,
-# and the target fails if any part failed
+# command and the project's own checks on the final layout, and then the same
+# for the ECO on that layout; every part runs, and the target fails if any
+# part failed
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views
+SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views \
+	eco-signoff
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff: finish
 	@failed=""; for part in $(SIGNOFF_PARTS); do \
