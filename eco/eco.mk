@@ -86,16 +86,20 @@ $(ECO_LOGIC_STAMP): | $(FINISH_STAMP) $(ECO_SYNTH_STAMP)
 	@grep -E '^(eco|eco_logic)[: ]' $(ECO_LOGS)/eco_logic.log | cut -c1-400
 	@touch $@
 
-# hold at FF, hold at SS, then setup and design rules at SS; a step with
-# nothing to repair passes its input on
+# hold at FF, hold at SS, setup and design rules at SS, and hold at FF once
+# more, since hold repair sizes its buffers before the new wires exist and
+# one FF endpoint was left 0.6 ps short after routing; a step with nothing to
+# repair passes its input on
 eco_repair_step = $(ECO_ENV) ECO_STEP=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
-	$(RUN) eco_$(1)_$(2) $(ECO_LOGS) $(OPENROAD) eco/repair.tcl && \
-	grep -E '^eco_$(1)_$(2)' $(ECO_LOGS)/eco_$(1)_$(2).log | cut -c1-400
+	$(RUN) eco_$(1)_$(2)$(5) $(ECO_LOGS) $(OPENROAD) eco/repair.tcl && \
+	grep -E '^eco_$(1)_$(2)' $(ECO_LOGS)/eco_$(1)_$(2)$(5).log | cut -c1-400
 $(ECO_REPAIR_STAMP): | $(ECO_LOGIC_STAMP)
 	@rm -f $(ECO_STAMPS)/eco_repair-*
 	@$(call eco_repair_step,hold,ff,eco_logic.odb,eco_hold_ff.odb)
 	@$(call eco_repair_step,hold,ss,eco_hold_ff.odb,eco_hold_ss.odb)
-	@$(call eco_repair_step,setup,ss,eco_hold_ss.odb,eco_routed.odb)
+	@$(call eco_repair_step,setup,ss,eco_hold_ss.odb,eco_setup_ss.odb)
+	@cp $(ECO_BUILD)/reports/eco_hold_ff_timing.txt $(ECO_BUILD)/reports/eco_hold_ff_first_timing.txt
+	@$(call eco_repair_step,hold,ff,eco_setup_ss.odb,eco_routed.odb,_last)
 	@touch $@
 
 $(ECO_FINISH_STAMP): | $(ECO_REPAIR_STAMP)
@@ -111,7 +115,7 @@ $(ECO_FINISH_STAMP): | $(ECO_REPAIR_STAMP)
 	@touch $@
 
 eco-times:
-	@for stage in eco_synth eco_logic eco_hold_ff eco_hold_ss eco_setup_ss eco_finish eco_gds; do \
+	@for stage in eco_synth eco_logic eco_hold_ff eco_hold_ss eco_setup_ss eco_hold_ff_last eco_finish eco_gds; do \
 		test -f $(ECO_LOGS)/$$stage.seconds && echo "$$stage $$(cat $(ECO_LOGS)/$$stage.seconds) s"; \
 	done; true
 

@@ -17,8 +17,32 @@ gds = "$build/final/str_channel.gds"
 [frozen]
 start = "build/str_channel/final/str_channel.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "cells of the release's restart cones that the new cones leave without loads are swept, and fillers give way where the new cells are placed; the new restart_due register is a new sink of its clock leaf"
+# the release's restart cones that the new cones leave without loads, and
+# the new register on its clock leaf
+except = [
+  "_120686_",
+  "_120687_",
+  "_120689_",
+  "_120690_",
+  "_120691_",
+  "_120692_",
+  "_120693_",
+  "_120694_",
+  "_120696_",
+  "_136074_",
+  "_136075_",
+  "_136076_",
+  "_136077_",
+  "_136078_",
+  "_136079_",
+  "_146168_",
+  "_146169_",
+  "_146170_",
+  "_146171_",
+  "_146172_",
+  "u_clock_reset.restart_due",
+]
+reason = "the twenty gates of the release's restart cones that the new cones leave without loads are swept, and the new restart_due register is a new sink of its clock leaf"
 
 [[mode]]
 name = "func"
@@ -82,3 +106,24 @@ driver = "INVxp33_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# the ECO's own bounds on the frozen figures
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
