@@ -12,3 +12,16 @@ str_channel,setup_slack_ns,0.007114
 str_channel,synth_cells,78821
 str_channel,timed_endpoints,36553
 str_channel,wire_length_um,428370
+str_channel_eco,bench_cycles_per_symbol,34
+str_channel_eco,cell_area_um2,11473.9
+str_channel_eco,core_area_um2,25985.5
+str_channel_eco,die_area_um2,27098.3
+str_channel_eco,excepted_endpoints,0
+str_channel_eco,exceptions,5
+str_channel_eco,hold_slack_ns,0.001852
+str_channel_eco,period_ns,0.90909
+str_channel_eco,power_mw,116.151
+str_channel_eco,setup_slack_ns,0.001798
+str_channel_eco,synth_cells,78713
+str_channel_eco,timed_endpoints,36558
+str_channel_eco,wire_length_um,428590
