@@ -242,19 +242,25 @@ clk_qtr         LOOP_RESTART          No port stops. The restart waits while a s
                                       becomes the new phase reference.
 ==============  ====================  ==================================================
 
-Two LOOP_RESTART writes up to 39 core cycles apart can hold a pilot bank
-past its readout, so that the new phase reference is lost and the phase
-accumulator's assertion fires in simulation. A LOOP_RESTART written 2 to 29
-core cycles after the last tone beat of a lock's first symbol leaves the
-restart after that lock pending, and no slip is taken until the next lock.
-Software must avoid both: it leaves at least 40 core cycles between two
-LOOP_RESTART writes and writes none until the lock's first symbol has left
-on the equalizer bus.
+In release 1.1 software can write LOOP_RESTART at any time. A restart that
+meets an earlier one, the restart after a lock or a slip in flight waits
+(RESTART_WAIT) and then acts, and a write during the wait joins it, as the
+patched Interface chapter states.
+
+Release 1.0.1 and earlier take only some spacings. Two LOOP_RESTART writes
+up to 39 core cycles apart can hold a pilot bank past its readout, so that
+the new phase reference is lost and the phase accumulator's assertion fires
+in simulation. A LOOP_RESTART written 2 to 29 core cycles after the last tone
+beat of a lock's first symbol leaves the restart after that lock pending, and
+no slip is taken until the next lock. With those releases software must
+leave at least 40 core cycles between two LOOP_RESTART writes and write none
+until the lock's first symbol has left on the equalizer bus.
 
 Scan
 ----
 
-Every register except the two dividers is a scan register (6,877 in release-1).
+Every register except the two dividers is a scan register (6,877 in
+release-1, and 6,878 in release 1.1, whose new register joins chain 11).
 They form 24 chains, each within one clock domain, with ``scan_in`` and
 ``scan_out`` on the west edge. ASAP7 scan registers have only an inverted
 output, so the chains invert at every register, and a chain of odd length

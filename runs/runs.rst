@@ -28,6 +28,7 @@ eco-trial-1    cdf7f80   ECO hold SS  -17.5 (worst of all clocks)     --        
 release-1      3b6d523   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 release-1.0.1  2d40e49   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 eco-bench-1    4b8d7c5   bench        --                              --          --        --        --     --           --
+release-1.1    34c9607   sign-off     +1.8 (worst of all clocks)      0.000       +1.9      0         0      85,250       11,474
 =============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -46,3 +47,4 @@ Records:
 * release-1 (release 1.0: make signoff from an empty build folder, and signoff run --release)
 * release-1.0.1 (new timing models, renamed nets before every extraction, tone hold read counts)
 * eco-bench-1 (the LOOP_RESTART patch: bench on the patched and the released RTL)
+* release-1.1 (the LOOP_RESTART ECO on the release database: cone copy, routing of the touched nets, sign-off)
