@@ -18,19 +18,26 @@ upper half under the equalizer pins, the correlator in the lower half over
 the PHY pins, the sample buffer macros at the lower east edge and the tone
 hold and phase macros at the upper east edge.
 
-**Release 1.0.1, signed off at str_channel.** Release 1.0.1 keeps the
-layout of release 1.0 and changes the timing models, the testbench and the
-renaming of nets before extraction. Run release-1.0.1 is `make signoff`
-on a clean checkout of commit `2d40e49`. Its stages to GDS were built from
-an empty build folder by commit `a757ed9`, which differs from `2d40e49` in no
-stage input, and gave a DEF and netlist identical to release-1's. The run
-ended `SIGNOFF PASS` (28 passed, the rest not applicable), passed every
-project script of `make signoff` and built the hand-off views. `signoff run --release` on the same
-layout, with nothing pending and the locked limits compared, also ended
-`SIGNOFF PASS` (29 passed). Every figure below is from
-release-1.0.1, and equals release-1's unless the table says otherwise. The
-commits after `2d40e49` change only documents, records and the ECO patch in
-`eco/`, which `make signoff` does not use.
+**Release 1.1, signed off at str_channel and str_channel_eco.** Release 1.1
+is the layout of release 1.0.1 with a functional ECO: a LOOP_RESTART that
+meets an earlier one, the restart after a lock or a slip in flight now waits
+and then acts, so that software can write it at any time (`doc/eco.rst`).
+The release's RTL and scripts are unchanged, and `make` still builds the
+release 1.0.1 database from them. The ECO's RTL, model, testbench and
+document changes are the patch `eco/loop_restart.patch`, and the ECO stages
+copy the changed cones into the release's final database. Run release-1.1
+is `make eco-signoff` on commit `34c9607`, the part of `make signoff` that
+follows the release's own parts, on the build of release-1.0.1. It ended
+`SIGNOFF PASS` for the ECO configuration (29 passed, the rest not
+applicable), and every project script passed on the ECO layout. `signoff run
+--release` on the ECO configuration, with the locked limits compared, ended
+`SIGNOFF PASS` (30 passed) on commit `a0d589a`, which adds only the recorded
+figures. The release configuration and every input of the release's
+stages are those of release-1.0.1, which ended `SIGNOFF PASS`, and its parts
+of `make signoff` were not run again. Every figure below is from
+release-1.1 unless the table names release-1.0.1. The picture is of
+release-1. The ECO moves no cell of it. The commits after `a0d589a` change
+only documents and records.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -43,33 +50,37 @@ freeze, with its reason from route-5's report: the read offset of
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.0.1 |
-| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.0.1 |
-| Coverage | 90% lines and branches | pass | signoff coverage, release-1.0.1 |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 4 survivors listed below | signoff mutants, release-1.0.1 |
-| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.0.1 |
-| Setup at SS, extracted | 0 ps | +7.1 ps | signoff slack, release-1.0.1 |
-| Hold at SS and FF, func and shift | 0 ps | +1.8 ps worst | signoff slack, release-1.0.1 |
-| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.0.1 |
-| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.0.1 |
-| PHY port transition at SS | at least 60 ps | 88.1 ps | make signoff-phy, release-1.0.1 |
-| Skew within each domain | 80 ps | 48.4 / 53.6 / 23.5 ps | make signoff-clocks, release-1.0.1 |
-| Skew at core to divided crossings | 80 ps | 57.3 ps worst | make signoff-clocks, release-1.0.1 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 320.3 / 353.6 / 353.8 ps | make signoff-clocks, release-1.0.1 |
-| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.0.1 |
-| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.0.1 |
-| SLVT share | at most 35% of cells | 9.6% | make signoff-floorplan, release-1.0.1 |
-| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1.0.1 |
-| Utilization | 54% | 54.0% | make signoff-floorplan, release-1.0.1 |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.0.1 |
-| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.0.1 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows, 261 over 21 draws) | signoff drc and lvs, release-1.0.1 |
-| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1.0.1 |
-| Cells | about 50,000 (an estimate) | 78,821 after synthesis | signoff size, release-1.0.1 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.0.1 |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.0.1 |
-| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.0.1 |
-| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.0.1 |
+| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.1 |
+| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.1 |
+| Coverage | 90% lines and branches | 98.8% lines, 98.3% branches | signoff coverage, release-1.1 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85%, 4 survivors listed below | signoff mutants, release-1.1 |
+| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.1 |
+| Setup at SS, extracted | 0 ps | +1.8 ps (+7.1 ps in release-1.0.1) | signoff slack, release-1.1 |
+| Hold at SS and FF, func and shift | 0 ps | +1.9 ps worst | signoff slack, release-1.1 |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.1 |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.1 |
+| PHY port transition at SS | at least 60 ps | 88.1 ps | make eco-signoff-phy, release-1.1 |
+| Skew within each domain | 80 ps | 48.8 / 53.3 / 22.9 ps | make eco-signoff-clocks, release-1.1 |
+| Skew at core to divided crossings | 80 ps | 56.8 ps worst | make eco-signoff-clocks, release-1.1 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 320.7 / 353.3 / 352.8 ps | make eco-signoff-clocks, release-1.1 |
+| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.1 |
+| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.1 |
+| SLVT share | at most 35% of cells | 9.7% | make eco-signoff-floorplan, release-1.1 |
+| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make eco-signoff-floorplan, release-1.1 |
+| Utilization | 54% | 54.0% | make eco-signoff-floorplan, release-1.1 |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make eco-signoff-floorplan, release-1.1 |
+| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1 |
+| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1.1 |
+| Cells | about 50,000 (an estimate) | 78,713 after synthesis | signoff size, release-1.1 |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.1 |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.1 |
+| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.1 |
+| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.1 |
+| ECO: release layout kept | ports, pins, pin order, outline, placement and clock tree unchanged but for 20 swept gates and the new register | pass | signoff frozen, release-1.1 |
+| ECO: cells added, removed, resized, moved | at most 90, 20, 40, 0 | 48, 20, 0, 0 | signoff goals, release-1.1 |
+| ECO: nets routed again | at most 2,000 | 1,083 | signoff goals, release-1.1 |
+| ECO: abstract | the release's LEF, byte for byte | identical | make eco-signoff-views, release-1.1 |
 
 The cell count is against the first estimate of about 50,000 cells. The
 block at full size with `CORR_WINDOW` at 128 maps to about 79,000, which
@@ -102,10 +113,63 @@ Other targets: `make synth`, `make floorplan`, `make global-place`,
 block from a clean checkout to GDS and runs `signoff run` and the project's
 own checks (scan shift, four-state and clock-phase simulations on the final
 netlist, the clock report, the floorplan check, the PHY transition check and
-the hand-off views with their read-back checks). `make eco-bench` applies the ECO patch to a copy under `build/eco` and
-runs the model check and the bench there. `tb/run.sh [test]` builds
+the hand-off views with their read-back checks), and then the same for the
+ECO (`make eco-signoff`, with the stages listed under Release 1.1).
+`make eco-bench` runs the model check and the bench on the patched copy, and
+`make eco-bench-release` shows the patched bench failing on the released
+RTL. `tb/run.sh [test]` builds
 the testbench with Verilator and runs one or all of its runs. Flow runs use
 7 threads (`THREADS`). `build/` holds everything generated.
+
+## Release 1.1
+
+Release 1.1 is built from a clean checkout by `make signoff`, which builds
+release 1.0.1 to GDS from its own files and signs it off, then applies the
+ECO and signs that off:
+
+    make signoff THREADS=7 SIGNOFF_THREADS=7
+
+The ECO's part alone, on a build that has reached the release's GDS, is
+`make eco-signoff`. Its stages write into `build/eco/`:
+
+| Stage | Target | Result |
+| --- | --- | --- |
+| Patched copy | `make eco-copy` | `build/eco/src`, and `build/eco/design.json` naming its files |
+| Synthesis of the patched RTL | `make eco-synth` | `build/eco/synth/synth.v`, with the release's script |
+| Logic | `make eco-logic` | the changed cones in the release's final database, placed and routed |
+| Repair | `make eco-repair` | hold at FF and SS, setup at SS, hold at FF again |
+| Finish | `make eco-finish` | fill, `build/eco/str_channel/final/str_channel.{odb,def,gds,spef}`, `final.v` |
+| Sign-off | `make eco-signoff` | `signoff/str_channel_eco.toml`, the project's checks, and the views in `build/eco/str_channel/views/` |
+
+The ECO changes the next state of eight registers and adds one
+(`restart_due`): 42 gates and the register are copied in, 20 gates of the
+old cones are swept, and 5 hold buffers are added. No release cell moves,
+1,083 nets are routed again, and the ECO stages took 2 hours 6 minutes at 7
+threads. The method and its bounds are in `doc/eco.rst`, and the record in
+`runs/release-1.1.rst`.
+
+The views are those of release 1.0.1 (below), written from the ECO layout.
+The abstract is byte for byte the release's, so the four placements at the
+chip top need no change. The Liberty models are written again and their
+differences from release 1.0.1 are listed in
+`build/eco/str_channel/views/reports/liberty_differences.txt`. Of the 3,352
+tables in each view, 2,367 to 2,455 moved by more than 0.005 ps, by 4.7 ps
+at most at SS and 3.7 ps at FF (the setup and hold constraints of
+`phy_data[6]`), and none was added or lost. The cause of the largest shifts
+was not traced, and a top must read the new views.
+
+Changes from 1.0.1:
+
+- A LOOP_RESTART that meets an earlier one, the restart after a lock or a
+  slip in flight waits (RESTART_WAIT) and then acts, and a write during the
+  wait joins it (the patched Interface chapter and design review, P-5 to
+  P-9). Software no longer has to space restarts.
+- The testbench adds `+test=double_restart` in place of `qtr_reset`, which it
+  runs first. It passes on the patched RTL and fails on the released RTL
+  (`make eco-bench-release`, runs/eco-bench-1.rst).
+- Setup at SS is +1.8 ps, against +7.1 ps in release 1.0.1, on a path with
+  no ECO cell that the rerouted neighbours of the new cells are the likely
+  cause of (runs/release-1.1.rst).
 
 ## Release 1.0.1
 
@@ -166,7 +230,7 @@ Changes from 1.0:
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), the release 1.1 ECO (`eco.rst`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAM, clock gate, clock mux and clock buffer wrappers |
 | `model/` | bit-exact reference model and the generator of the test inputs |
 | `tests/` | model check and the generated test inputs (`tests/cases/`) |
@@ -174,9 +238,9 @@ Changes from 1.0:
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Tcl flow library and stage scripts |
 | `scripts/` | floorplan and scan check, PHY transition check, picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of the release and of the ECO, and the locked limits |
 | `runs/` | table of runs and a record of each |
-| `eco/` | functional ECO for two LOOP_RESTART writes: the patch to the RTL, model, testbench and documents, and its make targets |
+| `eco/` | release 1.1 ECO: the patch to the RTL, model, testbench and documents, the cone comparison, the ECO stages and their make targets |
 
 ## Open items
 
@@ -189,31 +253,38 @@ limits remain open:
   write. None changes what the ports or the macro pins show within the
   limits that the specification gives, as its Verification limits section
   explains, so no test can show them. `signoff mutants` passes with them.
-- Two LOOP_RESTART writes up to 39 core cycles apart can fire the phase
-  accumulator's assertion and lose the new reference, and one written soon
-  after a lock's first symbol stops the slips until the next lock. The
-  released specification leaves the first case open, and the integration
-  notes tell software to avoid both. The fix is prepared as a
-  functional ECO in `eco/loop_restart.patch`, which `make eco-copy` applies
-  to a copy of the repository: a LOOP_RESTART waits (RESTART_WAIT) until the
-  first result after an earlier one and while the restart after a lock is
-  pending, stated in the patched Interface chapter, model and design review
-  (P-5 to P-9). `make eco-bench` passes the bench with the new
-  `+test=double_restart` on the patched RTL, and `make eco-bench-release`
-  shows that run failing on the released RTL (runs/eco-bench-1.rst). The
-  ECO on the routed database (cone copy, placement and routing of the
-  touched nets, its own sign-off configuration) and release 1.1 are not
-  done.
-- The ECO routes every signal net again after a hold step (22 minutes).
-  Routing only the touched nets stops the router with broken nets and a
-  segmentation fault (route-6), so only the threshold step, which swaps
-  threshold voltages, leaves the wires in place.
+- `make signoff` was not run end to end for release 1.1. The release's
+  stage inputs and configuration are those of release-1.0.1, which passed,
+  and its parts were not run again. The ECO's part ran as `make
+  eco-signoff` on the build of release-1.0.1. Of the ECO stages, the logic
+  stage and the last two repair steps were run with the commands that their
+  make targets give, and their stamps were written by hand, because the
+  targets were rewritten while the stages ran (runs/release-1.1.rst).
+- Setup at SS fell from +7.1 ps to +1.8 ps, on a path with no ECO cell. The
+  rerouted neighbours of the new cells are the likely cause, and the path's
+  nets were not traced to them.
+- The ECO routes again, with the touched nets, every untouched net that has
+  a guide within 1 um of a changed cell (1,198 in the logic step). Routing
+  only the touched nets left five shorts to untouched wires that the router
+  could not move.
+- The release's own ECO steps (`flow/eco.tcl`) still route every signal net
+  again after a hold step. The guides that the routed database keeps on
+  every net were the cause of the route-6 failure, and the release 1.1 ECO
+  routes only the nets it touches by clearing the others' guides. The
+  release's scripts are kept as they are.
+- The bench of release 1.1 does not yet run a LOOP_RESTART written in the
+  cycle in which a waiting restart acts, REACQUIRE and LOOP_RESTART in one
+  write, pairs while a slip is in flight, third writes within one symbol, or
+  a restart in the first cycles after the block reset. The patched design
+  review says so for P-6 and P-7.
 - The SS hold step's design-rule repair found nothing to do in release-1.
   It has run only on a trial input with weakened drivers (eco-trial-1),
   where it cleared 31 slew violations and routed clean.
 - The sign-off DRC checks a sample of the die's windows, 59 of 294 in each
   run. Twenty more draws on the release-1 layout passed, so 261 of the 294
-  windows have been checked, and 33 have not (`runs/release-1.rst`).
+  windows have been checked, and 33 have not (`runs/release-1.rst`). On the
+  ECO layout only the run's own sample of 59 windows was checked, and
+  whether it held the windows of the new cells was not established.
 - The timing models hold single input constraints at the transitions of
   the assumed drivers (102.7 to 276.1 ps at the PHY pins at SS), assume the
   assumed driver's edge at `clk_core`, cover the functional mode only, and
