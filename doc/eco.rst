@@ -19,7 +19,7 @@ The ECO stages read the release's final database and write their own under
 Logic change
 ------------
 
-The patched RTL changes the next state of eight registers and adds one.
+The patched RTL changes the next state of seven registers and adds one.
 
 ==================================  ==================================================
 Register                            Change
@@ -46,7 +46,8 @@ netlists cannot be compared by structure. ``eco/cones.py`` gives the register
 outputs, macro outputs and input ports of both netlists the same random
 values by name, and counts an endpoint as changed where the two netlists give
 it other values in any of 4,096 patterns. Of 5,291 endpoints whose cones
-were restructured, the nine listed above differ. The equivalence check at
+were restructured, seven differ, the inputs of the seven registers above.
+With the new register's data and clock pins, nine endpoints get new cones. The equivalence check at
 sign-off then proves the final netlist against the patched synthesis.
 
 ``eco/loop_restart.tcl`` works on the release's final database:

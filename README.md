@@ -141,7 +141,7 @@ The ECO's part alone, on a build that has reached the release's GDS, is
 | Finish | `make eco-finish` | fill, `build/eco/str_channel/final/str_channel.{odb,def,gds,spef}`, `final.v` |
 | Sign-off | `make eco-signoff` | `signoff/str_channel_eco.toml`, the project's checks, and the views in `build/eco/str_channel/views/` |
 
-The ECO changes the next state of eight registers and adds one
+The ECO changes the next state of seven registers and adds one
 (`restart_due`): 42 gates and the register are copied in, 20 gates of the
 old cones are swept, and 5 hold buffers are added. No release cell moves,
 1,083 nets are routed again, and the ECO stages took 2 hours 6 minutes at 7
