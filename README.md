@@ -276,7 +276,18 @@ limits remain open:
   cycle in which a waiting restart acts, REACQUIRE and LOOP_RESTART in one
   write, pairs while a slip is in flight, third writes within one symbol, or
   a restart in the first cycles after the block reset. The patched design
-  review says so for P-6 and P-7.
+  review says so for P-6 and P-7. Checks for all five have been written
+  and pass on the patched RTL, but are not yet in the patch.
+- The patched Interface chapter does not state when the lock drops after a
+  REACQUIRE, which ends the wait of a LOOP_RESTART in the same write (3 to 4
+  cycles after the REACQUIRE beat in simulation). It also does not say
+  whether a LOOP_RESTART written 1 to 5 cycles after a REACQUIRE, before the
+  lock drops, still waits for the old lock's restart or slip. The reference
+  model has no REACQUIRE, and the plan does not describe the slip wait
+  inside `pilot_est`.
+- In extra mutant draws on the patched RTL, a block reset that leaves
+  `divider_phase` unreset survives, because every register starts at a
+  random value and only some starts misalign the dividers.
 - The SS hold step's design-rule repair found nothing to do in release-1.
   It has run only on a trial input with weakened drivers (eco-trial-1),
   where it cleared 31 slew violations and routed clean.
