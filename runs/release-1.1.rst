@@ -85,6 +85,12 @@ to ``u_config_regs.queue_entry[0][1]``, 5.3 ps less than the release's
 +7.1 ps. That path has no ECO cell. The rerouted neighbours of the new cells
 are the likely cause, but the path's nets were not traced to them.
 
+Worst setup path in the ECO's final report at SS (``eco/finish.tcl``)::
+
+    worst slack max 1.80
+    Startpoint: u_fft_rx.tone_data[39]
+    Endpoint: u_config_regs.queue_entry[0][1]
+
 Sign-off
 --------
 
