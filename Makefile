@@ -230,14 +230,21 @@ include eco/eco.mk
 # command and the project's own checks on the final layout, and then the same
 # for the ECO on that layout; every part runs, and the target fails if any
 # part failed
+# The ECO stages read only the release's final database, so they run beside
+# the release's checks, one flow and one sign-off run at THREADS each.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views \
-	eco-signoff
+SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff: finish
-	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	@mkdir -p build/eco; rm -f build/eco/stages.rc
+	@( $(MAKE) --no-print-directory eco-finish > build/eco/stages.log 2>&1; echo $$? > build/eco/stages.rc ) & \
+	failed=""; for part in $(SIGNOFF_PARTS); do \
 		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
+	wait; cat build/eco/stages.log; \
+	if [ "$$(cat build/eco/stages.rc 2>/dev/null)" = 0 ]; then \
+		$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	else failed="$$failed eco-finish"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 

@@ -141,7 +141,7 @@ eco-bench-release: eco-copy
 
 # sign-off of the ECO: the command on its own configuration, then the
 # project's checks on the ECO layout
-ECO_SIGNOFF_PARTS := eco-signoff-run eco-signoff-netsim eco-signoff-clocks eco-signoff-parasitics \
+ECO_SIGNOFF_PARTS := eco-bench-release eco-signoff-run eco-signoff-netsim eco-signoff-clocks eco-signoff-parasitics \
 	eco-signoff-floorplan eco-signoff-phy eco-signoff-views
 .PHONY: eco-signoff $(ECO_SIGNOFF_PARTS)
 eco-signoff: eco-finish
