@@ -29,6 +29,7 @@ release-1      3b6d523   sign-off     +7.1 (worst of all clocks)      0.000     
 release-1.0.1  2d40e49   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 eco-bench-1    4b8d7c5   bench        --                              --          --        --        --     --           --
 release-1.1    34c9607   sign-off     +1.8 (worst of all clocks)      0.000       +1.9      0         0      85,250       11,474
+eco-bench-2    1dec278   bench        --                              --          --        --        --     --           --
 =============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -48,3 +49,4 @@ Records:
 * release-1.0.1 (new timing models, renamed nets before every extraction, tone hold read counts)
 * eco-bench-1 (the LOOP_RESTART patch: bench on the patched and the released RTL)
 * release-1.1 (the LOOP_RESTART ECO on the release database: cone copy, routing of the touched nets, sign-off)
+* eco-bench-2 (the remaining LOOP_RESTART cases in double_restart, the lock drop after REACQUIRE)
