@@ -40,7 +40,7 @@ ECO_LOGIC_STAMP := $(ECO_STAMPS)/eco_logic-$(ECO_LOGIC_KEY)
 ECO_REPAIR_STAMP := $(ECO_STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
 ECO_FINISH_STAMP := $(ECO_STAMPS)/eco_finish-$(ECO_FINISH_KEY)
 
-.PHONY: eco-copy eco-bench eco-bench-release eco-synth eco-logic eco-repair eco-finish eco-times
+.PHONY: eco-copy eco-bench eco-bench-release eco-synth eco-logic eco-repair eco-finish eco-times eco-trace
 eco-copy: $(ECO_COPY_STAMP)
 eco-synth: $(ECO_SYNTH_STAMP)
 eco-logic: $(ECO_LOGIC_STAMP)
@@ -119,6 +119,22 @@ eco-times:
 		test -f $(ECO_LOGS)/$$stage.seconds && echo "$$stage $$(cat $(ECO_LOGS)/$$stage.seconds) s"; \
 	done; true
 
+# one path traced through the release's layout and the ECO's, each with its
+# own extraction at SS, to find what moved its delay
+ECO_TRACE_FROM ?= u_fft_rx.tone_data\[39\]/CLK
+ECO_TRACE_TO ?= u_config_regs.queue_entry\[0\]\[1\]/D
+ECO_TRACE_NAME ?= setup
+eco-trace:
+	@mkdir -p $(ECO_BUILD)/reports
+	@for side in release eco; do \
+		if [ $$side = release ]; then final=$(FINAL); else final=$(ECO_FINAL); fi; \
+		TRACE_DB=$$final/$(DESIGN).odb TRACE_SPEF=$$final/$(DESIGN).spef TRACE_FROM='$(ECO_TRACE_FROM)' \
+			TRACE_TO='$(ECO_TRACE_TO)' $(RUN) trace_$(ECO_TRACE_NAME)_$$side $(ECO_LOGS) $(OPENROAD) eco/trace_path.tcl || exit 1; \
+		sed -n '/^Startpoint/,$$p' $(ECO_LOGS)/trace_$(ECO_TRACE_NAME)_$$side.log \
+			> $(ECO_BUILD)/reports/trace_$(ECO_TRACE_NAME)_$$side.txt; \
+	done
+	@diff $(ECO_BUILD)/reports/trace_$(ECO_TRACE_NAME)_release.txt $(ECO_BUILD)/reports/trace_$(ECO_TRACE_NAME)_eco.txt || true
+
 # the model check and the bench on the patched copy
 eco-bench: eco-copy
 	cd $(ECO_COPY) && python3 tests/model_check.py
@@ -141,13 +157,19 @@ eco-bench-release: eco-copy
 
 # sign-off of the ECO: the command on its own configuration, then the
 # project's checks on the ECO layout
-ECO_SIGNOFF_PARTS := eco-bench-release eco-signoff-run eco-signoff-netsim eco-signoff-clocks eco-signoff-parasitics \
+# The command's run goes beside the project's checks, which only read the
+# layout, so that the ECO's part takes about as long as the run itself.
+ECO_SIGNOFF_PARTS := eco-bench-release eco-signoff-netsim eco-signoff-clocks eco-signoff-parasitics \
 	eco-signoff-floorplan eco-signoff-phy eco-signoff-views
-.PHONY: eco-signoff $(ECO_SIGNOFF_PARTS)
+.PHONY: eco-signoff eco-signoff-run $(ECO_SIGNOFF_PARTS)
 eco-signoff: eco-finish
-	@failed=""; for part in $(ECO_SIGNOFF_PARTS); do \
+	@mkdir -p build/eco; rm -f build/eco/signoff_run.rc
+	@( $(MAKE) --no-print-directory eco-signoff-run > build/eco/signoff_run.log 2>&1; echo $$? > build/eco/signoff_run.rc ) & \
+	failed=""; for part in $(ECO_SIGNOFF_PARTS); do \
 		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
+	wait; cat build/eco/signoff_run.log; \
+	[ "$$(cat build/eco/signoff_run.rc 2>/dev/null)" = 0 ] || failed="$$failed eco-signoff-run"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco-signoff: every part passed"
 
