@@ -25,18 +25,28 @@ ECO_RTL_PATCH := $(shell awk '/^diff --git/ { keep = ($$3 ~ /^a\/rtl\//) } keep'
 ECO_SYNTH_KEY := $(call key,$(SYNTH_KEY) $(ECO_RTL_PATCH),flow/setup.tcl flow/synth.tcl $(RTL_FILES))
 ECO_LOGIC_KEY := $(call key,$(FINISH_KEY) $(ECO_SYNTH_KEY),$(SETUP) $(SDC_FLOW) eco/cones.py eco/loop_restart.tcl \
 	eco/eco_lib.tcl flow/scan_lib.tcl flow/nets.tcl)
-ECO_REPAIR_KEY := $(call key,$(ECO_LOGIC_KEY),$(SETUP) $(SDC_FLOW) eco/repair.tcl eco/eco_lib.tcl flow/nets.tcl)
+ECO_REPAIR_FILES := $(SETUP) $(SDC_FLOW) eco/repair.tcl eco/eco_lib.tcl flow/nets.tcl
+ECO_HOLD_FF_KEY := $(call key,$(ECO_LOGIC_KEY),$(ECO_REPAIR_FILES))
+ECO_HOLD_SS_KEY := $(call key,$(ECO_HOLD_FF_KEY),$(ECO_REPAIR_FILES))
+ECO_SETUP_SS_KEY := $(call key,$(ECO_HOLD_SS_KEY),$(ECO_REPAIR_FILES))
+ECO_REPAIR_KEY := $(call key,$(ECO_SETUP_SS_KEY),$(ECO_REPAIR_FILES))
 ECO_FINISH_KEY := $(call key,$(ECO_REPAIR_KEY),$(SETUP) $(SDC_FLOW) eco/finish.tcl flow/nets.tcl)
 
 $(call forget,build/eco/design.json,eco_copy)
 $(call forget,$(ECO_SYNTH),eco_synth)
 $(call forget,$(ECO_BUILD)/eco_logic.odb,eco_logic)
+$(call forget,$(ECO_BUILD)/eco_hold_ff.odb,eco_hold_ff)
+$(call forget,$(ECO_BUILD)/eco_hold_ss.odb,eco_hold_ss)
+$(call forget,$(ECO_BUILD)/eco_setup_ss.odb,eco_setup_ss)
 $(call forget,$(ECO_BUILD)/eco_routed.odb,eco_repair)
 $(call forget,$(ECO_FINAL)/$(DESIGN).gds,eco_finish)
 
 ECO_COPY_STAMP := $(ECO_STAMPS)/eco_copy-$(ECO_COPY_KEY)
 ECO_SYNTH_STAMP := $(ECO_STAMPS)/eco_synth-$(ECO_SYNTH_KEY)
 ECO_LOGIC_STAMP := $(ECO_STAMPS)/eco_logic-$(ECO_LOGIC_KEY)
+ECO_HOLD_FF_STAMP := $(ECO_STAMPS)/eco_hold_ff-$(ECO_HOLD_FF_KEY)
+ECO_HOLD_SS_STAMP := $(ECO_STAMPS)/eco_hold_ss-$(ECO_HOLD_SS_KEY)
+ECO_SETUP_SS_STAMP := $(ECO_STAMPS)/eco_setup_ss-$(ECO_SETUP_SS_KEY)
 ECO_REPAIR_STAMP := $(ECO_STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
 ECO_FINISH_STAMP := $(ECO_STAMPS)/eco_finish-$(ECO_FINISH_KEY)
 
@@ -93,12 +103,27 @@ $(ECO_LOGIC_STAMP): | $(FINISH_STAMP) $(ECO_SYNTH_STAMP)
 eco_repair_step = $(ECO_ENV) ECO_STEP=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
 	$(RUN) eco_$(1)_$(2)$(5) $(ECO_LOGS) $(OPENROAD) eco/repair.tcl && \
 	grep -E '^eco_$(1)_$(2)' $(ECO_LOGS)/eco_$(1)_$(2)$(5).log | cut -c1-400
-$(ECO_REPAIR_STAMP): | $(ECO_LOGIC_STAMP)
-	@rm -f $(ECO_STAMPS)/eco_repair-*
+
+# each step keeps its own stamp, so that a stopped run starts again from the
+# last step that ended
+$(ECO_HOLD_FF_STAMP): | $(ECO_LOGIC_STAMP)
+	@rm -f $(ECO_STAMPS)/eco_hold_ff-*
 	@$(call eco_repair_step,hold,ff,eco_logic.odb,eco_hold_ff.odb)
-	@$(call eco_repair_step,hold,ss,eco_hold_ff.odb,eco_hold_ss.odb)
-	@$(call eco_repair_step,setup,ss,eco_hold_ss.odb,eco_setup_ss.odb)
 	@cp $(ECO_BUILD)/reports/eco_hold_ff_timing.txt $(ECO_BUILD)/reports/eco_hold_ff_first_timing.txt
+	@touch $@
+
+$(ECO_HOLD_SS_STAMP): | $(ECO_HOLD_FF_STAMP)
+	@rm -f $(ECO_STAMPS)/eco_hold_ss-*
+	@$(call eco_repair_step,hold,ss,eco_hold_ff.odb,eco_hold_ss.odb)
+	@touch $@
+
+$(ECO_SETUP_SS_STAMP): | $(ECO_HOLD_SS_STAMP)
+	@rm -f $(ECO_STAMPS)/eco_setup_ss-*
+	@$(call eco_repair_step,setup,ss,eco_hold_ss.odb,eco_setup_ss.odb)
+	@touch $@
+
+$(ECO_REPAIR_STAMP): | $(ECO_SETUP_SS_STAMP)
+	@rm -f $(ECO_STAMPS)/eco_repair-*
 	@$(call eco_repair_step,hold,ff,eco_setup_ss.odb,eco_routed.odb,_last)
 	@touch $@
 
