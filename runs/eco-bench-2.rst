@@ -61,6 +61,19 @@ values. The eco-bench-1 bench passed it at a start value of 1. The new bench
 fails it at all four: in ``double_restart`` at every start value, and in
 ``half_reset`` too at 0 and 2 (P-12).
 
+``signoff run signoff/str_channel_eco.toml --only
+design,bench,coverage,mutants`` on commit 15d8c7e, whose patch differs from
+1dec278 only in the plan, in a clean clone at 4 threads::
+
+    PASS  design       14 of 14 items passed, 21 s
+    PASS  bench        16 of 16 items passed, 258 s
+    PASS  coverage     3 of 3 items passed, 277 s
+    PASS  mutants      2 of 2 items passed, 694 s
+
+Lines and branches are covered at 98.8% and 98.3%, as in release-1.1.
+Mutants are caught at 96.7% of 30 and 85% of 20 in control logic, and the
+four survivors are the release's (10, 94, 100 and 106).
+
 Not checked
 -----------
 
@@ -68,6 +81,6 @@ A third write in the cycle after the acting cycle hides that cycle from the
 reads, so 6 of the 124 triples and 6 of the 27 slip pairs take it from an
 earlier case of the same spacing and phase. The write 3 cycles after a
 restart 28 cycles after a lock's first symbol falls inside an acting range
-that the reads leave open, and either outcome is accepted there. The bench
-ran on RTL only here. Coverage, mutants and the gate-level runs are those of
-the ECO's sign-off run.
+that the reads leave open, and either outcome is accepted there. The new bench
+ran on RTL only. The gate-level runs need the ECO's final netlist and were
+not made with it.
