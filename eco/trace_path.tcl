@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow plan.tcl]
+source $flow_dir/views.tcl
 
 read_libraries
 read_db $::env(TRACE_DB)
@@ -20,8 +21,7 @@ if {[info exists ::env(TRACE_TO)] && $::env(TRACE_TO) ne ""} {
 report_checks -path_delay max -scenes $slow_corner {*}$ends -digits 2 \
   -fields {slew capacitance fanout input_pin net} -format full_clock_expanded
 
-# each net on the data path, with its wire and its total load at SS
-set block [ord::get_db_block]
+# each net on the data path, with its load at SS
 foreach path [find_timing_paths -path_delay max -scenes $slow_corner {*}$ends] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -29,10 +29,7 @@ foreach path [find_timing_paths -path_delay max -scenes $slow_corner {*}$ends] {
       continue
     }
     set net [get_net -of_objects $pin]
-    set db_net [$block findNet [get_full_name $net]]
-    set wire [$db_net getWire]
-    set length [expr {$wire eq "NULL" ? 0 : [ord::dbu_to_microns [$wire getLength]]}]
-    puts [format "trace net %-40s wire %8.3f um" [get_full_name $net] $length]
+    puts "trace net [get_full_name $net]"
     report_net -digits 3 [get_full_name $net]
   }
 }
