@@ -36,8 +36,17 @@ figures. The release configuration and every input of the release's
 stages are those of release-1.0.1, which ended `SIGNOFF PASS`, and its parts
 of `make signoff` were not run again. Every figure below is from
 release-1.1 unless the table names release-1.0.1. The picture is of
-release-1. The ECO moves no cell of it. The commits after `a0d589a` change
-only documents and records.
+release-1. The ECO moves no cell of it.
+
+Since release-1.1 the patch has gained the bench cases of run eco-bench-2,
+the lock drop after a REACQUIRE in the Interface chapter and the estimator's
+own slip wait in the plan. Its RTL hunks are unchanged, so the ECO's
+synthesis and layout keys, and the layout that release-1.1 signed off, stay
+as they were. With the new bench the ECO configuration's design, bench,
+coverage and mutants checks pass (runs/eco-bench-2.rst), but its gate-level
+runs have not yet been made with it. Run release-1.1b is `make signoff`
+from an empty build folder on the commits named in its record, and had not
+ended when this README was written (below, under Open items).
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -117,7 +126,8 @@ the hand-off views with their read-back checks), and then the same for the
 ECO (`make eco-signoff`, with the stages listed under Release 1.1).
 `make eco-bench` runs the model check and the bench on the patched copy, and
 `make eco-bench-release` shows the patched bench failing on the released
-RTL. `tb/run.sh [test]` builds
+RTL. `make eco-trace` reports one path through the release's layout and the
+ECO's, each with its own extraction, with the load of every net on it. `tb/run.sh [test]` builds
 the testbench with Verilator and runs one or all of its runs. Flow runs use
 7 threads (`THREADS`). `build/` holds everything generated.
 
@@ -128,6 +138,12 @@ release 1.0.1 to GDS from its own files and signs it off, then applies the
 ECO and signs that off:
 
     make signoff THREADS=7 SIGNOFF_THREADS=7
+
+The ECO stages read only the release's final database, so they run beside
+the release's sign-off parts, and the ECO's own `signoff run` goes beside the
+project's checks of the ECO layout. Each stage, and each ECO repair step,
+keeps a stamp named by the hash of its inputs, so a stopped run starts again
+from the last step that ended.
 
 The ECO's part alone, on a build that has reached the release's GDS, is
 `make eco-signoff`. Its stages write into `build/eco/`:
@@ -166,7 +182,14 @@ Changes from 1.0.1:
   P-9). Software no longer has to space restarts.
 - The testbench adds `+test=double_restart` in place of `qtr_reset`, which it
   runs first. It passes on the patched RTL and fails on the released RTL
-  (`make eco-bench-release`, runs/eco-bench-1.rst).
+  (`make eco-bench-release`, runs/eco-bench-1.rst). It also runs a write in
+  and beside the cycle a waiting restart acts, REACQUIRE and LOOP_RESTART in
+  one write, pairs with a slip in flight, third writes and writes around
+  the block reset (runs/eco-bench-2.rst, design review P-6, P-7 and P-10 to
+  P-12).
+- The Interface chapter bounds the lock drop after a REACQUIRE at four
+  cycles, and says when a LOOP_RESTART written with or after it acts. The
+  plan describes the estimator's own slip wait.
 - Setup at SS is +1.8 ps, against +7.1 ps in release 1.0.1, on a path with
   no ECO cell that the rerouted neighbours of the new cells are the likely
   cause of (runs/release-1.1.rst).
@@ -253,16 +276,24 @@ limits remain open:
   write. None changes what the ports or the macro pins show within the
   limits that the specification gives, as its Verification limits section
   explains, so no test can show them. `signoff mutants` passes with them.
-- `make signoff` was not run end to end for release 1.1. The release's
-  stage inputs and configuration are those of release-1.0.1, which passed,
-  and its parts were not run again. The ECO's part ran as `make
-  eco-signoff` on the build of release-1.0.1. Of the ECO stages, the logic
-  stage and the last two repair steps were run with the commands that their
-  make targets give, and their stamps were written by hand, because the
-  targets were rewritten while the stages ran (runs/release-1.1.rst).
-- Setup at SS fell from +7.1 ps to +1.8 ps, on a path with no ECO cell. The
-  rerouted neighbours of the new cells are the likely cause, and the path's
-  nets were not traced to them.
+- `make signoff` has not yet ended for release 1.1 (run release-1.1b,
+  started from an empty build folder). There the release's stages and every
+  release part passed with release-1.0.1's figures, and the ECO's logic
+  and first three repair steps equalled release-1.1's. The last repair
+  step, the ECO's finish and its sign-off had not ended when this README
+  was written (runs/release-1.1b.rst). Until it does, the ECO's figures are those of
+  release-1.1, which ran `make eco-signoff` on the build of release-1.0.1.
+  Of its ECO stages, the logic stage and the last two repair steps were run
+  with the commands that their make targets give, and their stamps were
+  written by hand, because the targets were rewritten while the stages ran
+  (runs/release-1.1.rst).
+- Setup at SS fell from +7.1 ps to +1.8 ps, on a path with no ECO cell
+  (`u_fft_rx.tone_data[39]` to `u_config_regs.queue_entry[0][1]`). On the
+  rebuilt release layout `eco/trace_path.tcl` gives that path +17.3 ps, so it
+  lost 15.5 ps. Two of its gates stand at (136 to 141, 52) um, beside the
+  new cells, where release-1.1's first routing attempt left its shorts, so
+  its nets are likely among the neighbours routed again. The ECO side of
+  the trace needs the ECO layout, which release-1.1b has not yet rebuilt.
 - The ECO routes again, with the touched nets, every untouched net that has
   a guide within 1 um of a changed cell (1,198 in the logic step). Routing
   only the touched nets left five shorts to untouched wires that the router
@@ -272,22 +303,14 @@ limits remain open:
   every net were the cause of the route-6 failure, and the release 1.1 ECO
   routes only the nets it touches by clearing the others' guides. The
   release's scripts are kept as they are.
-- The bench of release 1.1 does not yet run a LOOP_RESTART written in the
-  cycle in which a waiting restart acts, REACQUIRE and LOOP_RESTART in one
-  write, pairs while a slip is in flight, third writes within one symbol, or
-  a restart in the first cycles after the block reset. The patched design
-  review says so for P-6 and P-7. Checks for all five have been written
-  and pass on the patched RTL, but are not yet in the patch.
-- The patched Interface chapter does not state when the lock drops after a
-  REACQUIRE, which ends the wait of a LOOP_RESTART in the same write (3 to 4
-  cycles after the REACQUIRE beat in simulation). It also does not say
-  whether a LOOP_RESTART written 1 to 5 cycles after a REACQUIRE, before the
-  lock drops, still waits for the old lock's restart or slip. The reference
-  model has no REACQUIRE, and the plan does not describe the slip wait
-  inside `pilot_est`.
-- In extra mutant draws on the patched RTL, a block reset that leaves
-  `divider_phase` unreset survives, because every register starts at a
-  random value and only some starts misalign the dividers.
+- The new restart cases of release 1.1 have run on RTL only. The ECO's
+  gate-level runs with them come with release-1.1b's ECO sign-off run.
+  A write in the cycle after a waiting restart acts hides that cycle from
+  the reads, so 6 of the 124 triples and 6 of the 27 slip pairs take it from
+  an earlier case of the same spacing and phase, and one restart case
+  accepts either outcome (runs/eco-bench-2.rst).
+- The reference model's chain has no REACQUIRE. Only its rule for the
+  acting cycle of a LOOP_RESTART takes the lock drops.
 - The SS hold step's design-rule repair found nothing to do in release-1.
   It has run only on a trial input with weakened drivers (eco-trial-1),
   where it cleared 31 slew violations and routed clean.
