@@ -79,6 +79,7 @@ logic          1,865           1,997       setup +1.8, hold -31.2, 1,280 nets, c
 hold, FF       1,932           1,445       hold -33.9 to -0.6, 144 nets, clean in pass 1
 hold, SS       1,757           1,156       hold -2.9 to +3.3, 2 nets
 setup, SS      86              100         nothing to repair
+hold, FF, last 1,494           1,178       hold -0.6 to +8.2, 2 nets, clean in pass 1
 =============  ==============  ==========  =================================================
 
 The cone comparison gave the same figures as release-1.1::
@@ -88,8 +89,8 @@ The cone comparison gave the same figures as release-1.1::
 
 The logic step added 43 cells, swept the same 20 gates and joined
 ``restart_due`` to chain 11 after ``u_window_ctrl.slips_earlier[10]``. Every
-figure of the logic and the first three repair steps equals release-1.1's.
-The last FF hold step was running.
+figure of the logic and the four repair steps equals release-1.1's. The
+finish step was running.
 
 The setup path
 --------------
@@ -111,7 +112,7 @@ both layouts once the ECO's final layout is rebuilt.
 Not run
 -------
 
-The ECO's last FF hold step, its finish and its sign-off had not ended when
+The ECO's finish and its sign-off had not ended when
 this record was written, so the ECO's gate-level runs with the bench of
 eco-bench-2, its layout checks on this build and ``signoff run --release``
 on its configuration are not part of this record.

@@ -279,9 +279,9 @@ limits remain open:
 - `make signoff` has not yet ended for release 1.1 (run release-1.1b,
   started from an empty build folder). There the release's stages and every
   release part passed with release-1.0.1's figures, and the ECO's logic
-  and first three repair steps equalled release-1.1's. The last repair
-  step, the ECO's finish and its sign-off had not ended when this README
-  was written (runs/release-1.1b.rst). Until it does, the ECO's figures are those of
+  and all four repair steps equalled release-1.1's. The ECO's finish and
+  its sign-off had not ended when this README was written
+  (runs/release-1.1b.rst). Until it does, the ECO's figures are those of
   release-1.1, which ran `make eco-signoff` on the build of release-1.0.1.
   Of its ECO stages, the logic stage and the last two repair steps were run
   with the commands that their make targets give, and their stamps were
