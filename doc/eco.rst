@@ -91,6 +91,13 @@ therefore routed again with the touched ones (1,198 nets in the logic step).
 A step that still ends with violations routes the nets named in the DRC
 report again, for up to three passes.
 
+A neighbour that is routed again takes a new path and changes the wire and
+coupling of the nets beside it, so paths with no ECO cell can lose slack. In
+release-1.1b the worst setup path lost 15.5 ps on two such nets, and the
+``phy_data[6]`` constraints moved 4.7 ps because a rerouted neighbour no
+longer runs beside their last net. The bounds below count these nets, and
+sign-off judges their timing.
+
 Bounds
 ------
 

@@ -6,8 +6,12 @@ release-1.0.1. This run starts from an empty build folder. The release's
 stages ran first as ``make finish`` on commit e175d26, and ``make signoff``
 followed on commit 1bce286 on the same build. The release's stage keys are
 the same on both commits, so ``make signoff`` started at the release's sign-off
-parts and the ECO stages, which ran side by side. It was still running when
-this record was written, and the state below is the state at that time.
+parts and the ECO stages, which ran side by side. The session ended while
+the ECO's finish step ran. On the same build, ``make eco-signoff
+ECO_SIGNOFF_ARGS=--record`` on commit 270c4ef (records and the trace script
+changed since 1bce286) then resumed from the last repair step's stamp, ran
+the finish step and the ECO's sign-off, and ``signoff run
+signoff/str_channel_eco.toml --release`` followed on the same commit.
 
 The release's stages took 2.2 to 2.7 times as long as in release-1 and
 route-7. They ran beside bench, mutant and CI runs of up to 15 more threads
@@ -71,16 +75,16 @@ release-1.0.1's::
 ECO stages
 ----------
 
-=============  ==============  ==========  =================================================
-Step           release-1.1 s   this run s  Result
-=============  ==============  ==========  =================================================
-synthesis      --              360         same cone figures as release-1.1
-logic          1,865           1,997       setup +1.8, hold -31.2, 1,280 nets, clean in pass 1
-hold, FF       1,932           1,445       hold -33.9 to -0.6, 144 nets, clean in pass 1
-hold, SS       1,757           1,156       hold -2.9 to +3.3, 2 nets
-setup, SS      86              100         nothing to repair
-hold, FF, last 1,494           1,178       hold -0.6 to +8.2, 2 nets, clean in pass 1
-=============  ==============  ==========  =================================================
+==============  ==============  ==========  =================================================
+Step            release-1.1 s   this run s  Result
+==============  ==============  ==========  =================================================
+synthesis       --              360         same cone figures as release-1.1
+logic           1,865           1,997       setup +1.8, hold -31.2, 1,280 nets, clean in pass 1
+hold, FF        1,932           1,445       hold -33.9 to -0.6, 144 nets, clean in pass 1
+hold, SS        1,757           1,156       hold -2.9 to +3.3, 2 nets
+setup, SS       86              100         nothing to repair
+hold, FF, last  1,494           1,178       hold -0.6 to +8.2, 2 nets, clean in pass 1
+==============  ==============  ==========  =================================================
 
 The cone comparison gave the same figures as release-1.1::
 
@@ -92,27 +96,140 @@ The logic step added 43 cells, swept the same 20 gates and joined
 figure of the logic and the four repair steps equals release-1.1's. The
 finish step was running.
 
-The setup path
---------------
+ECO finish and sign-off
+-----------------------
 
-``eco/trace_path.tcl`` on this run's release layout, with its own SS
-extraction, gives the ECO's worst setup path (``u_fft_rx.tone_data[39]`` to
-``u_config_regs.queue_entry[0][1]``) +17.3 ps, so the path lost 15.5 ps in
-release-1.1. Its AND3 drives an 80 um wire (14.5 fF) to two gates at (141,
-52) and (136, 52) um::
+The finish step took 307 s and the GDS 32 s, so the ECO stages took 1 hour
+50 minutes in all. The finish restored 397,964 of the release's fillers and
+dropped the 164 that new cells overlap, as in release-1.1.
 
-    _122564_/Y (AND3x1_ASAP7_75t_R)   15.58 fF   245.88 ps slew   141.92 ps
-    _122565_/Y (AND2x2_ASAP7_75t_R)    3.63 fF    40.07 ps slew    82.96 ps
+``signoff run signoff/str_channel_eco.toml --record`` ran beside the ECO's
+project scripts::
 
-Those gates stand beside the new cells, where release-1.1's first routing
-attempt left its shorts at (137.9, 51.4) um, so the path's nets are likely
-among the neighbours that the ECO routes again. ``make eco-trace`` compares
-both layouts once the ECO's final layout is rebuilt.
+    PASS  gatesim      24 of 24 items passed, 1445 s
+    PASS  drc          3 of 3 items passed, 1813 s
+            note: the deck ran on 59 of the die's 294 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 2532 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS str_channel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The gate-level runs are the 12 runs of the eco-bench-2 bench on the ECO's
+final netlist, SS and FF. Every recorded figure equals release-1.1's, so
+``runs/signoff.csv`` did not change:
+
+=====================  ===========  ==========
+Figure                 release-1.1  this run
+=====================  ===========  ==========
+setup, SS              +1.798 ps    +1.798 ps
+hold, worst            +1.852 ps    +1.852 ps
+cells added            48           48
+cells removed          20           20
+cells resized, moved   0, 0         0, 0
+nets rerouted          1,083        1,083
+cell area              11,474 um2   11,474 um2
+power                  116.15 mW    116.15 mW
+=====================  ===========  ==========
+
+Every project script passed on the ECO layout, each with its fault case: the
+scan shift through all 24 chains, the four-state and clock-phase
+simulations, the clock report, the floorplan and scan check, the PHY
+transition check (88.1 ps at ``phy_data[255]``) and the views (1,582 s). The
+abstract is the release's byte for byte, and the Liberty differences are
+those of release-1.1 (4.68 ps at most at SS, 3.66 ps at FF, both on
+``phy_data[6]``)::
+
+    clock      sinks   min_ps  mean_ps   max_ps  skew_ps
+    clk_core    5428    271.9    292.6    320.7     48.8
+    clk_half     879    299.9    328.6    353.3     53.3
+    clk_qtr      580    330.0    338.9    352.8     22.9
+    clk_core -> clk_qtr    2439 pairs, worst skew   56.8 ps
+    PASS slvt         8230 of 85250 cells SLVT (9.7%)
+
+``signoff run signoff/str_channel_eco.toml --release`` then ran on the same
+build and commit, with the locked limits compared, in 2,703 s::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1886 s
+    PASS  rtl          7 of 7 items passed, 2703 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS str_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report gives ``release: true`` and no check left unrun, and its figures
+equal the recorded ones.
+
+Paths without an ECO cell
+-------------------------
+
+``make eco-trace`` reports the ECO's worst setup path
+(``u_fft_rx.tone_data[39]`` to ``u_config_regs.queue_entry[0][1]``) on both
+final layouts, each with its own SS extraction. It has no ECO cell, and it
+lost 15.5 ps, from +17.3 to +1.8 ps. The loss lies on two nets that the logic
+step routed again as neighbours of the new cells:
+
+====================================  =========  ========  ========  =========
+Point                                 release    ECO       change    wire um
+====================================  =========  ========  ========  =========
+``_122564_/Y``, net ``_054727_``      141.9 ps   148.0 ps  +6.0 ps   80.7/82.0
+wire to ``_122565_/B``                17.2 ps    19.6 ps   +2.4 ps
+``_122565_/Y`` (input slew)           83.0 ps    85.2 ps   +2.2 ps
+wire of ``net2237`` to ``_135726_``   44.8 ps    49.6 ps   +4.8 ps   127.6/129.4
+``_135726_/Y`` (input slew)           51.7 ps    53.7 ps   +2.0 ps
+====================================  =========  ========  ========  =========
+
+The launch clock arrives 1.4 ps earlier and the rest of the path moves by
+less than 1 ps. The wires were compared point by point in the two
+databases: both nets have new routes, 1.3 and 1.8 um longer and in more segments,
+so the extra delay is wire and not a changed cell.
+
+The 4.7 ps shift of the ``phy_data[6]`` constraints has another cause. The
+trace from ``phy_data[6]`` gives a path 4.2 ps shorter at SS and a setup time
+0.8 ps shorter, both on the last net, ``net4658`` (22.36 fF before, 20.71
+fF after, slew at the flop 139 ps and 127 ps). That wire is identical in both
+databases. Of its 78 neighbours within 0.12 um on the same layer, only
+``net1874`` and ``net5509`` have new routes, and ``net1874``, routed again as
+a neighbour of the new cells, ran beside ``net4658`` for 33.5 um on the
+release layout and runs beside it for 6.3 um now. The shift is therefore
+coupling to a rerouted neighbour. The bounds of the ECO plan count such nets
+as rerouted, but the plan does not bound their timing, which sign-off
+judges.
+
+DRC windows
+-----------
+
+The sign-off DRC checks 59 of the die's 21 x 14 windows. The window of each
+GDS clip was found from the position of its cells. The ECO's own run drew
+the same 59 windows as the release's run, so a draw depends on the seed and
+the die, not on the layout. The 48 added and changed cells lie in 12
+windows, and the ECO's run checked 4 of them: (12, 6), (13, 3), (14, 5) and
+(16, 4), counted as (column, row) from the south-west corner.
+
+Further draws were run as ``signoff run signoff/str_channel_eco.toml --only
+drc --seed N``, each with its own output folder. A draw that held none of
+the remaining cell windows was stopped once its windows were cut, and is
+not counted (seeds 2, 4, 6, 10, 11 and 12). The seven draws kept all passed,
+with no marker outside the rules that stock blocks break:
+
+=====  ================================  =========
+Seed   New cell windows                  Time (s)
+=====  ================================  =========
+1      (12, 5), (15, 5)                  1,487
+3      (14, 4)                           1,662
+5      (15, 6)                           1,774
+7      (13, 5)                           1,648
+8      (16, 5)                           1,610
+9      (14, 3)                           1,722
+13     (15, 4)                           1,304
+=====  ================================  =========
+
+With the run's own draw, the deck has checked all 12 windows of the new
+cells and 217 distinct windows of the ECO layout. The rerouted nets reach
+beyond these windows, and their wires in the other windows were checked
+only where a draw held them.
 
 Not run
 -------
 
-The ECO's finish and its sign-off had not ended when
-this record was written, so the ECO's gate-level runs with the bench of
-eco-bench-2, its layout checks on this build and ``signoff run --release``
-on its configuration are not part of this record.
+``make eco-bench`` was not run again after the model change of commit
+fc41137, which follows this run. That commit changes only the patch's model
+and model check, whose 55 checks passed on the patched copy.

@@ -31,6 +31,7 @@ eco-bench-1    4b8d7c5   bench        --                              --        
 release-1.1    34c9607   sign-off     +1.8 (worst of all clocks)      0.000       +1.9      0         0      85,250       11,474
 eco-bench-2    1dec278   bench        --                              --          --        --        --     --           --
 release-1.1b   1bce286   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
+release-1.1b   270c4ef   sign-off     +1.8 (worst of all clocks)      0.000       +1.9      0         0      85,250       11,474
 =============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -51,4 +52,4 @@ Records:
 * eco-bench-1 (the LOOP_RESTART patch: bench on the patched and the released RTL)
 * release-1.1 (the LOOP_RESTART ECO on the release database: cone copy, routing of the touched nets, sign-off)
 * eco-bench-2 (the remaining LOOP_RESTART cases in double_restart, the lock drop after REACQUIRE)
-* release-1.1b (make signoff from an empty build folder: the release's stages and sign-off run, the ECO stages beside them; not ended when recorded)
+* release-1.1b (make signoff from an empty build folder: the release and its sign-off, the ECO and its sign-off, signoff run --release on the ECO, paths without an ECO cell, DRC windows of the new cells)

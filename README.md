@@ -25,28 +25,27 @@ and then acts, so that software can write it at any time (`doc/eco.rst`).
 The release's RTL and scripts are unchanged, and `make` still builds the
 release 1.0.1 database from them. The ECO's RTL, model, testbench and
 document changes are the patch `eco/loop_restart.patch`, and the ECO stages
-copy the changed cones into the release's final database. Run release-1.1
-is `make eco-signoff` on commit `34c9607`, the part of `make signoff` that
-follows the release's own parts, on the build of release-1.0.1. It ended
-`SIGNOFF PASS` for the ECO configuration (29 passed, the rest not
-applicable), and every project script passed on the ECO layout. `signoff run
---release` on the ECO configuration, with the locked limits compared, ended
-`SIGNOFF PASS` (30 passed) on commit `a0d589a`, which adds only the recorded
-figures. The release configuration and every input of the release's
-stages are those of release-1.0.1, which ended `SIGNOFF PASS`, and its parts
-of `make signoff` were not run again. Every figure below is from
-release-1.1 unless the table names release-1.0.1. The picture is of
-release-1. The ECO moves no cell of it.
+copy the changed cones into the release's final database.
 
-Since release-1.1 the patch has gained the bench cases of run eco-bench-2,
-the lock drop after a REACQUIRE in the Interface chapter and the estimator's
-own slip wait in the plan. Its RTL hunks are unchanged, so the ECO's
-synthesis and layout keys, and the layout that release-1.1 signed off, stay
-as they were. With the new bench the ECO configuration's design, bench,
-coverage and mutants checks pass (runs/eco-bench-2.rst), but its gate-level
-runs have not yet been made with it. Run release-1.1b is `make signoff`
-from an empty build folder on the commits named in its record, and had not
-ended when this README was written (below, under Open items).
+Run release-1.1b is `make signoff` from an empty build folder. The release's
+stages and sign-off parts ran on commit `1bce286` and ended `SIGNOFF PASS`
+for str_channel (28 passed) with every project script passing and every
+figure equal to release-1.0.1's. The ECO's stages ran beside them, and the
+ECO's part (`make eco-signoff`) was resumed from its last repair step on
+commit `270c4ef`, which changes only records and the trace script. It ended
+`SIGNOFF PASS` for str_channel_eco (29 passed, the rest not applicable), and
+every project script passed on the ECO layout. `signoff run
+signoff/str_channel_eco.toml --release` on the same build and commit, with
+the locked limits compared, ended `SIGNOFF PASS` (30 passed). Every figure below is from
+release-1.1b, and each equals release-1.1's. The picture is of release-1.
+The ECO moves no cell of it.
+
+After release-1.1b the patch gained a REACQUIRE in the reference model's
+chain, with seven model checks (commit `fc41137`). Only the model and its
+check changed, and the patch's RTL hunks are unchanged, so no stage key and
+no signed-off figure depends on it. Its model check (55 checks) passed on
+the patched copy, and the bench and gate-level runs were not repeated,
+because neither reads the model.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -59,37 +58,37 @@ freeze, with its reason from route-5's report: the read offset of
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.1 |
-| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.1 |
-| Coverage | 90% lines and branches | 98.8% lines, 98.3% branches | signoff coverage, release-1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85%, 4 survivors listed below | signoff mutants, release-1.1 |
-| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.1 |
-| Setup at SS, extracted | 0 ps | +1.8 ps (+7.1 ps in release-1.0.1) | signoff slack, release-1.1 |
-| Hold at SS and FF, func and shift | 0 ps | +1.9 ps worst | signoff slack, release-1.1 |
-| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.1 |
-| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.1 |
-| PHY port transition at SS | at least 60 ps | 88.1 ps | make eco-signoff-phy, release-1.1 |
-| Skew within each domain | 80 ps | 48.8 / 53.3 / 22.9 ps | make eco-signoff-clocks, release-1.1 |
-| Skew at core to divided crossings | 80 ps | 56.8 ps worst | make eco-signoff-clocks, release-1.1 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 320.7 / 353.3 / 352.8 ps | make eco-signoff-clocks, release-1.1 |
-| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.1 |
-| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.1 |
-| SLVT share | at most 35% of cells | 9.7% | make eco-signoff-floorplan, release-1.1 |
-| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make eco-signoff-floorplan, release-1.1 |
-| Utilization | 54% | 54.0% | make eco-signoff-floorplan, release-1.1 |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make eco-signoff-floorplan, release-1.1 |
-| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1 |
-| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1.1 |
-| Cells | about 50,000 (an estimate) | 78,713 after synthesis | signoff size, release-1.1 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.1 |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.1 |
-| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.1 |
-| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.1 |
-| ECO: release layout kept | ports, pins, pin order, outline, placement and clock tree unchanged but for 20 swept gates and the new register | pass | signoff frozen, release-1.1 |
-| ECO: cells added, removed, resized, moved | at most 90, 20, 40, 0 | 48, 20, 0, 0 | signoff goals, release-1.1 |
-| ECO: nets routed again | at most 2,000 | 1,083 | signoff goals, release-1.1 |
-| ECO: abstract | the release's LEF, byte for byte | identical | make eco-signoff-views, release-1.1 |
+| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.1b |
+| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.1b |
+| Coverage | 90% lines and branches | 98.8% lines, 98.3% branches | signoff coverage, release-1.1b |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85%, 4 survivors listed below | signoff mutants, release-1.1b |
+| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.1b |
+| Setup at SS, extracted | 0 ps | +1.8 ps (+7.1 ps in release-1.0.1) | signoff slack, release-1.1b |
+| Hold at SS and FF, func and shift | 0 ps | +1.9 ps worst | signoff slack, release-1.1b |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.1b |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.1b |
+| PHY port transition at SS | at least 60 ps | 88.1 ps | make eco-signoff-phy, release-1.1b |
+| Skew within each domain | 80 ps | 48.8 / 53.3 / 22.9 ps | make eco-signoff-clocks, release-1.1b |
+| Skew at core to divided crossings | 80 ps | 56.8 ps worst | make eco-signoff-clocks, release-1.1b |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 320.7 / 353.3 / 352.8 ps | make eco-signoff-clocks, release-1.1b |
+| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.1b |
+| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.1b |
+| SLVT share | at most 35% of cells | 9.7% | make eco-signoff-floorplan, release-1.1b |
+| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make eco-signoff-floorplan, release-1.1b |
+| Utilization | 54% | 54.0% | make eco-signoff-floorplan, release-1.1b |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make eco-signoff-floorplan, release-1.1b |
+| Static IR drop | 2.5% per rail | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1b |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1b |
+| Power on the workload | none | 116.2 mW (macros estimated) | signoff power, release-1.1b |
+| Cells | about 50,000 (an estimate) | 78,713 after synthesis | signoff size, release-1.1b |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.1b |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.1b |
+| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.1b |
+| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.1b |
+| ECO: release layout kept | ports, pins, pin order, outline, placement and clock tree unchanged but for 20 swept gates and the new register | pass | signoff frozen, release-1.1b |
+| ECO: cells added, removed, resized, moved | at most 90, 20, 40, 0 | 48, 20, 0, 0 | signoff goals, release-1.1b |
+| ECO: nets routed again | at most 2,000 | 1,083 | signoff goals, release-1.1b |
+| ECO: abstract | the release's LEF, byte for byte | identical | make eco-signoff-views, release-1.1b |
 
 The cell count is against the first estimate of about 50,000 cells. The
 block at full size with `CORR_WINDOW` at 128 maps to about 79,000, which
@@ -160,9 +159,9 @@ The ECO's part alone, on a build that has reached the release's GDS, is
 The ECO changes the next state of seven registers and adds one
 (`restart_due`): 42 gates and the register are copied in, 20 gates of the
 old cones are swept, and 5 hold buffers are added. No release cell moves,
-1,083 nets are routed again, and the ECO stages took 2 hours 6 minutes at 7
-threads. The method and its bounds are in `doc/eco.rst`, and the record in
-`runs/release-1.1.rst`.
+1,083 nets are routed again, and the ECO stages took 1 hour 50 minutes at 7
+threads in release-1.1b. The method and its bounds are in `doc/eco.rst`, and
+the records in `runs/release-1.1.rst` and `runs/release-1.1b.rst`.
 
 The views are those of release 1.0.1 (below), written from the ECO layout.
 The abstract is byte for byte the release's, so the four placements at the
@@ -171,8 +170,10 @@ differences from release 1.0.1 are listed in
 `build/eco/str_channel/views/reports/liberty_differences.txt`. Of the 3,352
 tables in each view, 2,367 to 2,455 moved by more than 0.005 ps, by 4.7 ps
 at most at SS and 3.7 ps at FF (the setup and hold constraints of
-`phy_data[6]`), and none was added or lost. The cause of the largest shifts
-was not traced, and a top must read the new views.
+`phy_data[6]`), and none was added or lost. The largest shifts come from
+coupling: a neighbour of the new cells that was routed again no longer runs
+beside the last net of `phy_data[6]` for 27 um (runs/release-1.1b.rst). A
+top must read the new views.
 
 Changes from 1.0.1:
 
@@ -191,8 +192,11 @@ Changes from 1.0.1:
   cycles, and says when a LOOP_RESTART written with or after it acts. The
   plan describes the estimator's own slip wait.
 - Setup at SS is +1.8 ps, against +7.1 ps in release 1.0.1, on a path with
-  no ECO cell that the rerouted neighbours of the new cells are the likely
-  cause of (runs/release-1.1.rst).
+  no ECO cell. Two of its nets were routed again as neighbours of the new
+  cells, and their longer wires cost it 15.5 ps (runs/release-1.1b.rst).
+- The reference model's chain takes a REACQUIRE: the old lock's windows end,
+  a new search starts at the fifth PHY word after the REACQUIRE, and the new lock
+  starts a new estimator with no slip pending.
 
 ## Release 1.0.1
 
@@ -276,24 +280,12 @@ limits remain open:
   write. None changes what the ports or the macro pins show within the
   limits that the specification gives, as its Verification limits section
   explains, so no test can show them. `signoff mutants` passes with them.
-- `make signoff` has not yet ended for release 1.1 (run release-1.1b,
-  started from an empty build folder). There the release's stages and every
-  release part passed with release-1.0.1's figures, and the ECO's logic
-  and all four repair steps equalled release-1.1's. The ECO's finish and
-  its sign-off had not ended when this README was written
-  (runs/release-1.1b.rst). Until it does, the ECO's figures are those of
-  release-1.1, which ran `make eco-signoff` on the build of release-1.0.1.
-  Of its ECO stages, the logic stage and the last two repair steps were run
-  with the commands that their make targets give, and their stamps were
-  written by hand, because the targets were rewritten while the stages ran
-  (runs/release-1.1.rst).
-- Setup at SS fell from +7.1 ps to +1.8 ps, on a path with no ECO cell
-  (`u_fft_rx.tone_data[39]` to `u_config_regs.queue_entry[0][1]`). On the
-  rebuilt release layout `eco/trace_path.tcl` gives that path +17.3 ps, so it
-  lost 15.5 ps. Two of its gates stand at (136 to 141, 52) um, beside the
-  new cells, where release-1.1's first routing attempt left its shorts, so
-  its nets are likely among the neighbours routed again. The ECO side of
-  the trace needs the ECO layout, which release-1.1b has not yet rebuilt.
+- Paths without an ECO cell change where the ECO routes their nets again
+  as neighbours of the new cells. Setup at SS fell from +7.1 ps to +1.8 ps
+  on such a path, which lost 15.5 ps on two rerouted nets, and the
+  `phy_data[6]` constraints moved 4.7 ps through a rerouted neighbour's
+  coupling (runs/release-1.1b.rst). The ECO plan bounds how many nets are
+  routed again but not their timing, which sign-off judges.
 - The ECO routes again, with the touched nets, every untouched net that has
   a guide within 1 um of a changed cell (1,198 in the logic step). Routing
   only the touched nets left five shorts to untouched wires that the router
@@ -303,22 +295,26 @@ limits remain open:
   every net were the cause of the route-6 failure, and the release 1.1 ECO
   routes only the nets it touches by clearing the others' guides. The
   release's scripts are kept as they are.
-- The new restart cases of release 1.1 have run on RTL only. The ECO's
-  gate-level runs with them come with release-1.1b's ECO sign-off run.
-  A write in the cycle after a waiting restart acts hides that cycle from
-  the reads, so 6 of the 124 triples and 6 of the 27 slip pairs take it from
-  an earlier case of the same spacing and phase, and one restart case
-  accepts either outcome (runs/eco-bench-2.rst).
-- The reference model's chain has no REACQUIRE. Only its rule for the
-  acting cycle of a LOOP_RESTART takes the lock drops.
+- A write in the cycle after a waiting restart acts hides that cycle from
+  the reads, so 6 of the 124 triples and 6 of the 27 slip pairs of the
+  bench take it from an earlier case of the same spacing and phase, and one
+  restart case accepts either outcome (runs/eco-bench-2.rst).
+- The reference model's REACQUIRE takes from its caller how many windows
+  the old lock had started when the lock dropped, since that follows the
+  core cycle schedule. It leaves the stale beats of a started window, and an
+  old symbol that completes beside the new lock's first window, to the
+  testbench. No model check combines a REACQUIRE with a first search word
+  other than 0.
 - The SS hold step's design-rule repair found nothing to do in release-1.
   It has run only on a trial input with weakened drivers (eco-trial-1),
   where it cleared 31 slew violations and routed clean.
 - The sign-off DRC checks a sample of the die's windows, 59 of 294 in each
   run. Twenty more draws on the release-1 layout passed, so 261 of the 294
-  windows have been checked, and 33 have not (`runs/release-1.rst`). On the
-  ECO layout only the run's own sample of 59 windows was checked, and
-  whether it held the windows of the new cells was not established.
+  windows have been checked, and 33 have not (`runs/release-1.rst`).
+  On the ECO layout the run's own draw and seven more drew 217 windows,
+  all 12 windows of the new cells among them, and all passed
+  (runs/release-1.1b.rst). Rerouted wires outside those windows were
+  checked only where a draw held them.
 - The timing models hold single input constraints at the transitions of
   the assumed drivers (102.7 to 276.1 ps at the PHY pins at SS), assume the
   assumed driver's edge at `clk_core`, cover the functional mode only, and
