@@ -28,7 +28,8 @@ document changes are the patch `eco/loop_restart.patch`, and the ECO stages
 copy the changed cones into the release's final database.
 
 Run release-1.1b is `make signoff` from an empty build folder. The release's
-stages and sign-off parts ran on commit `1bce286` and ended `SIGNOFF PASS`
+stages ran on commit `e175d26` and its sign-off parts on commit `1bce286`,
+whose stage keys are the same, and they ended `SIGNOFF PASS`
 for str_channel (28 passed) with every project script passing and every
 figure equal to release-1.0.1's. The ECO's stages ran beside them, and the
 ECO's part (`make eco-signoff`) was resumed from its last repair step on
@@ -36,8 +37,8 @@ commit `270c4ef`, which changes only records and the trace script. It ended
 `SIGNOFF PASS` for str_channel_eco (29 passed, the rest not applicable), and
 every project script passed on the ECO layout. `signoff run
 signoff/str_channel_eco.toml --release` on the same build and commit, with
-the locked limits compared, ended `SIGNOFF PASS` (30 passed). Every figure below is from
-release-1.1b, and each equals release-1.1's. The picture is of release-1.
+the locked limits compared, ended `SIGNOFF PASS` (30 passed). Every figure
+below is from release-1.1b, and each equals release-1.1's. The picture is of release-1.
 The ECO moves no cell of it.
 
 After release-1.1b the patch gained a REACQUIRE in the reference model's
