@@ -232,4 +232,5 @@ Not run
 
 ``make eco-bench`` was not run again after the model change of commit
 fc41137, which follows this run. That commit changes only the patch's model
-and model check, whose 55 checks passed on the patched copy.
+and model check, whose 55 checks passed on the patched copy. The patched
+model writes the bench's cases in ``tests/cases/`` again byte for byte.

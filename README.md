@@ -45,8 +45,9 @@ After release-1.1b the patch gained a REACQUIRE in the reference model's
 chain, with seven model checks (commit `fc41137`). Only the model and its
 check changed, and the patch's RTL hunks are unchanged, so no stage key and
 no signed-off figure depends on it. Its model check (55 checks) passed on
-the patched copy, and the bench and gate-level runs were not repeated,
-because neither reads the model.
+the patched copy, and the bench and gate-level runs were not repeated. They
+read the committed cases in `tests/cases/`, which the patched model's
+`model/make_cases.py` writes again byte for byte.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
