@@ -1,5 +1,12 @@
 DESIGN := str_channel
-BUILD := build/$(DESIGN)
+# GRADE names a speed grade, such as 1200 for str_channel_1200: the patched
+# RTL of release 1.1 through the shared flow, with the grade's settings
+# (flow/grade_GRADE.tcl) and constraints, in a build folder of its own.
+# Without it, make builds the release, whose stage keys and inputs stay as
+# they are.
+GRADE ?=
+PRODUCT := $(DESIGN)$(if $(GRADE),_$(GRADE))
+BUILD := build/$(PRODUCT)
 FINAL := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -7,10 +14,9 @@ THREADS ?= 7
 
 RTL_FILES ?= $(shell python3 scripts/design_files.py files)
 RTL_INCLUDE ?= $(shell python3 scripts/design_files.py inc)
-SDC_FUNC ?= constraints/$(DESIGN).func.sdc
-SDC_SHIFT ?= constraints/$(DESIGN).shift.sdc
-SDC_FLOW := constraints/$(DESIGN).flow.sdc
-export THREADS RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT
+SDC_FUNC ?= constraints/$(PRODUCT).func.sdc
+SDC_SHIFT ?= constraints/$(PRODUCT).shift.sdc
+SDC_FLOW := constraints/$(PRODUCT).flow.sdc
 # abc stalls with a long TMPDIR
 export TMPDIR := /tmp
 
@@ -18,16 +24,39 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 RUN = scripts/run_stage.sh
 
+# a grade reads the RTL of the copy that make eco-copy patches, and runs
+# every flow script through scripts/grade_run.sh
+GRADE_COPY := build/eco/src
+GRADE_FILES :=
+ifneq ($(GRADE),)
+GRADE_FILES := flow/grade.tcl flow/grade_$(GRADE).tcl scripts/grade_run.sh $(SDC_SHIFT) constraints/$(DESIGN).shift.sdc
+RELEASE_RTL_FILES := $(RTL_FILES)
+RTL_FILES := $(addprefix $(abspath $(GRADE_COPY))/,$(RTL_FILES))
+YOSYS := scripts/grade_run.sh yosys
+OPENROAD := scripts/grade_run.sh openroad -no_init -exit
+STA := scripts/grade_run.sh sta -no_init -exit
+BUILD_DIR := $(abspath $(BUILD))
+export GRADE BUILD_DIR
+endif
+export THREADS RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT
+
 # a stage's key hashes its inputs and the key of the stage before, and names
 # its stamp, so a stage runs again only when the content of its inputs changes
 # and file dates never matter
 key = $(shell (echo '$(1)'; cat $(2)) 2>&1 | sha256sum | cut -c1-16)
 forget = $(if $(wildcard $(1)),,$(shell rm -f $(STAMPS)/$(2)-*))
 
-SETUP := flow/setup.tcl flow/plan.tcl flow/views.tcl
+SETUP := flow/setup.tcl flow/plan.tcl flow/views.tcl $(GRADE_FILES)
 # design.json gives synthesis only its file lists, which the key names, so
 # its bench settings start no new build
-SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell $(YOSYS) -V) $(shell openroad -version),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(RTL_FILES))
+# a grade's RTL is the release's with the patch's RTL hunks, which its key
+# names in place of the copy's files
+ifeq ($(GRADE),)
+SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell yosys -V) $(shell openroad -version),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(RTL_FILES))
+else
+GRADE_RTL_PATCH := $(shell awk '/^diff --git/ { keep = ($$3 ~ /^a\/rtl\//) } keep' eco/loop_restart.patch | sha256sum)
+SYNTH_KEY := $(call key,$(RELEASE_RTL_FILES) $(RTL_INCLUDE) $(shell yosys -V) $(shell openroad -version) $(GRADE_RTL_PATCH),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(GRADE_FILES) $(RELEASE_RTL_FILES))
+endif
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/spine.tcl flow/pdn.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/place.tcl flow/checks.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/check_mode.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/detail_place.tcl)
@@ -226,15 +255,23 @@ include tests/netsim.mk
 include flow/views.mk
 include eco/eco.mk
 
+# a grade's synthesis reads the patched copy
+ifneq ($(GRADE),)
+$(SYNTH_STAMP): | $(ECO_COPY_STAMP)
+endif
+
 # the whole sign-off: the block from a clean checkout to GDS, then the
 # command and the project's own checks on the final layout, and then the same
 # for the ECO on that layout; every part runs, and the target fails if any
 # part failed
 # The ECO stages read only the release's final database, so they run beside
 # the release's checks, one flow and one sign-off run at THREADS each.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_OUT := build/signoff/$(PRODUCT)
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
+SIGNOFF_THREADS ?= 7
 SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views
-.PHONY: signoff $(SIGNOFF_PARTS)
+.PHONY: signoff signoff-1200 grade-json signoff-abstract $(SIGNOFF_PARTS)
+ifeq ($(GRADE),)
 signoff: finish
 	@mkdir -p build/eco; rm -f build/eco/stages.rc
 	@( $(MAKE) --no-print-directory eco-finish > build/eco/stages.log 2>&1; echo $$? > build/eco/stages.rc ) & \
@@ -247,13 +284,41 @@ signoff: finish
 	else failed="$$failed eco-finish"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
+else
+# a grade has no ECO: the command runs beside the project's checks, which
+# only read the layout
+GRADE_PARTS := $(filter-out signoff-run,$(SIGNOFF_PARTS)) signoff-abstract
+signoff: finish grade-json
+	@rm -f $(BUILD)/signoff_run.rc
+	@( $(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff_run.log 2>&1; echo $$? > $(BUILD)/signoff_run.rc ) & \
+	failed=""; for part in $(GRADE_PARTS); do \
+		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	wait; cat $(BUILD)/signoff_run.log; \
+	[ "$$(cat $(BUILD)/signoff_run.rc 2>/dev/null)" = 0 ] || failed="$$failed signoff-run"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part of $(PRODUCT) passed"
+endif
+
+# the 1.2 GHz speed grade
+signoff-1200:
+	@$(MAKE) --no-print-directory GRADE=1200 signoff
+
+# the grade's design JSON names the patched copy, with clk_core at the
+# grade's period, which the bench and gate-level runs then use
+grade-json: eco-copy
+	@test -n "$(GRADE)" || { echo "grade-json: GRADE is not set"; exit 1; }
+	@mkdir -p $(BUILD)
+	@python3 eco/design_json.py $(GRADE_COPY) $(BUILD)/design.json \
+		$$(python3 scripts/clock_period.py signoff/$(PRODUCT).limits.toml clk_core) $(SDC_FUNC) flow/grade_$(GRADE).tcl
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from this run
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-netsim:
-	@$(MAKE) --no-print-directory netsim NETSIM_NETLIST=$(FINAL)/final.v
+	@$(MAKE) --no-print-directory netsim NETSIM_NETLIST=$(FINAL)/final.v NETSIM_CHAINS=$(BUILD)/scan_chains.txt \
+		$(if $(GRADE),NETSIM_WORK=$(BUILD)/netsim)
 
 signoff-clocks:
 	@CLOCK_DB=$(FINAL)/$(DESIGN).odb $(MAKE) --no-print-directory clock-report
@@ -274,15 +339,30 @@ signoff-floorplan:
 	@CHECK_DB=$(FINAL)/$(DESIGN).odb $(RUN) check_final $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
 	@cat $(LOGS)/check_final.log | grep -E "^(PASS|FAIL) "
 
+# the release's abstract is committed, so that a grade is held to its
+# outline and pins without building the release
+RELEASE_ABSTRACT := handoff/$(DESIGN).lef
 signoff-views:
 	@$(MAKE) --no-print-directory views
+	@test -n "$(GRADE)" || cmp $(RELEASE_ABSTRACT) $(VIEWS)/$(DESIGN).lef || \
+		{ echo "views: the abstract differs from $(RELEASE_ABSTRACT)"; exit 1; }
+
+# a grade's abstract must keep the release's outline and every pin shape,
+# and the comparison must fail on a copy with one pin moved
+signoff-abstract:
+	@mkdir -p $(BUILD)/fault
+	python3 scripts/compare_abstract.py $(RELEASE_ABSTRACT) $(VIEWS)/$(DESIGN).lef
+	@python3 scripts/move_pin.py $(VIEWS)/$(DESIGN).lef $(BUILD)/fault/moved_pin.lef
+	@if python3 scripts/compare_abstract.py $(RELEASE_ABSTRACT) $(BUILD)/fault/moved_pin.lef \
+		> $(LOGS)/compare_abstract_fault.log 2>&1; then \
+		echo "compare_abstract passed a moved pin"; exit 1; fi
+	@grep "^FAIL" $(LOGS)/compare_abstract_fault.log | head -n 3
+	@echo "compare_abstract failed on the moved pin, as it should"
 
 signoff-phy:
 	PHY_DB=$(FINAL)/$(DESIGN).odb PHY_SDC=$(SDC_FUNC) $(OPENROAD) scripts/phy_port_transition.tcl
 
 # continuous integration
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_THREADS ?= 7
 
 ci: ci-function ci-model ci-flow ci-early ci-phy
 	@echo "ci passed"

@@ -60,10 +60,6 @@ model = ["$copy/tb/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["$copy/tb/models/fakeregfile_64x64.sv"]
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
 [[allow]]
 what = "constant_output"
 names = ["eq_index[0]", "eq_index[1]", "eq_index[2]"]
