@@ -36,13 +36,14 @@ proc flavour {pin} {
   return macro
 }
 
-# the unit is the first part of an instance name
+# a unit is the first part of an instance name, with lanes counted as one
 proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^(u_[a-z_]+)} $name -> unit]} {
-    return $unit
+  if {[get_property $pin is_port]} {
+    return port
   }
-  return port
+  set unit [lindex [split [get_full_name $pin] ./] 0]
+  regsub {\[\d+\]$} $unit {} unit
+  return $unit
 }
 
 puts "period_paths: [file tail $::env(PATHS_DB)] under [file tail $::env(PATHS_SDC)]"
