@@ -84,7 +84,7 @@ ECO_STAMP := $(STAMPS)/eco-$(ECO_KEY)
 FINISH_STAMP := $(STAMPS)/finish-$(FINISH_KEY)
 
 .PHONY: all synth floorplan global-place place cts route eco finish ci ci-function ci-early \
-	ci-model ci-phy ci-flow \
+	ci-model ci-phy ci-flow ci-grade \
 	check-floorplan check-floorplan-fault check-gate-faults clock-report power-sources picture picture-final times clean
 
 all: place
@@ -147,12 +147,21 @@ eco_step = ECO_STEP=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
 	{ CLOCK_DB=$(BUILD)/$(4) $(RUN) clock_eco_$(1)_$(2) $(LOGS) $(OPENROAD) scripts/clock_report.tcl || \
 	echo "clock limits missed after eco_$(1)_$(2)"; } && \
 	sed -n '/^clock /,$$p' $(LOGS)/clock_eco_$(1)_$(2).log
+# a grade's threshold swaps can speed up hold buffers on the paths they
+# mend, so FF hold is timed once more after them; the step passes its input
+# on when nothing misses
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	@rm -f $(STAMPS)/eco-*
 	@$(call eco_step,setup,ss,routed.odb,routed_setup.odb)
 	@$(call eco_step,hold,ff,routed_setup.odb,routed_hold_ff.odb)
 	@$(call eco_step,hold,ss,routed_hold_ff.odb,routed_hold_ss.odb)
+ifeq ($(GRADE),)
 	@$(call eco_step,threshold,ss,routed_hold_ss.odb,routed_eco.odb)
+else
+	@$(call eco_step,threshold,ss,routed_hold_ss.odb,routed_threshold.odb)
+	@cp $(LOGS)/eco_hold_ff.log $(LOGS)/eco_hold_ff_first.log
+	@$(call eco_step,hold,ff,routed_threshold.odb,routed_eco.odb)
+endif
 	@touch $@
 
 # the layout's LEF paths count from the DEF's folder, or the GDS loses its
@@ -337,7 +346,7 @@ signoff-parasitics:
 
 signoff-floorplan:
 	@CHECK_DB=$(FINAL)/$(DESIGN).odb $(RUN) check_final $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
-	@cat $(LOGS)/check_final.log | grep -E "^(PASS|FAIL) "
+	@cat $(LOGS)/check_final.log | grep -E "^(PASS|FAIL|INFO) "
 
 # the release's abstract is committed, so that a grade is held to its
 # outline and pins without building the release
@@ -364,7 +373,7 @@ signoff-phy:
 
 # continuous integration
 
-ci: ci-function ci-model ci-flow ci-early ci-phy
+ci: ci-function ci-model ci-flow ci-early ci-phy ci-grade
 	@echo "ci passed"
 
 ci-function:
@@ -372,6 +381,13 @@ ci-function:
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
+
+# the grade's own synthesis, then its lock and constraints held to its
+# limits on that netlist; it runs beside the release's flow
+ci-grade:
+	@$(MAKE) --no-print-directory GRADE=1200 synth grade-json
+	signoff run signoff/$(DESIGN)_1200.toml -j $(SIGNOFF_THREADS) --early build/$(DESIGN)_1200/synth.v \
+		--out build/signoff/ci-grade-early
 
 # the model check must pass, and fail on a perturbed case
 ci-model:

@@ -1,6 +1,115 @@
 Design review
 =============
 
+Speed grade str_channel_1200
+----------------------------
+
+The grade's section of the specification (``doc/speed_grade.rst``) was
+reviewed against the requirements by a reviewer who had no part in it,
+looking for faults across budgets, modes and corners. Each finding below
+names its failing case and the run or check that covers it, with its result
+on the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 28 30
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - G-1
+     - serious
+     - The grade's shift constraints read the release's file with
+       ``source``, which the hand-off SDC writer refused, so ``make views``
+       stopped at the shift mode and wrote no models, abstract or FF clock
+       report.
+     - The view scripts read a constraint file that sources a neighbour in
+       its own folder as that neighbour's commands.
+     - ``make GRADE=1200 views`` trial on the grade's placed database
+       (``view_sdc_shift_ss`` and ``view_sdc_shift_ff`` pass) and
+       ``make signoff-1200`` views.
+   * - G-2
+     - serious
+     - The routed block's last step swaps thresholds for setup at SS only,
+       and a hold buffer swapped to a faster flavour can lose the 12 ps of
+       FF hold margin with no step after it to see it.
+     - The grade times FF hold once more after the threshold step and
+       repairs what misses.
+     - The grade's ``eco_hold_ff`` step after ``eco_threshold_ss`` and
+       signoff slack at FF in both modes.
+   * - G-3
+     - serious
+     - The phase accumulator's read, add and write back carries the hold
+       buffer of the register file's write pin, and each picosecond of FF
+       padding costs about 1.9 ps of SS setup on it.
+     - No change to the flow. The path's slack is followed at every stage
+       of the grade's runs.
+     - signoff slack at SS and FF on the grade's final layout.
+   * - G-4
+     - serious
+     - The floorplan check held a finished layout to 53 to 55% utilization,
+       which leaves the grade about 260 um2 of growth over the release.
+     - A grade keeps the release's outline, so the check reports its
+       utilization against that core and does not judge it. Outline, ports,
+       spine, layers, taps, supply and SLVT share are judged as for the
+       release.
+     - ``make signoff-1200`` floorplan check.
+   * - G-5
+     - minor
+     - In shift mode the divided trees arrive earlier than the core tree,
+       and the divided-to-core paths pay 34 ps of later launch in
+       functional mode, which the plan did not mention.
+     - The hold section names both. The flow repairs hold in both modes.
+     - signoff slack in shift mode at SS and FF, and the clock report's
+       crossing skew.
+   * - G-6
+     - minor
+     - The plan left the CORDIC stages' 58 ps to "mapping and repair"
+       without figures.
+     - The Thresholds section gives the launching register's sizes and
+       their delays.
+     - The grade's run records.
+   * - G-7
+     - minor
+     - The sample buffer's seven failing endpoints had no remedy.
+     - Named with the register file paths.
+     - signoff slack on the grade's final layout.
+   * - G-8
+     - minor
+     - Six figures in the plan were wrong: the register files' minimum
+       period, the clock tree flavour, the two speed ratios, the release's
+       RVT share and the crossing loss.
+     - Corrected from the Liberty files and the release's reports.
+     - ``doc/speed_grade.rst``.
+   * - G-9
+     - minor
+     - The IR estimate left out VSS and mixed the macros' budgets with
+       their own power.
+     - Both rails are estimated by scaling the release's total power.
+     - signoff ir and power on the grade's final layout.
+   * - G-10
+     - minor
+     - A chip top that places the grade needs its budgets, uncertainty and
+       clock arrivals, which only the release's integration notes gave.
+     - The grade's section gives them.
+     - The grade's views (``clock_skew.ss.txt``, the hand-off SDC).
+   * - G-11
+     - minor
+     - CI judged the grade's constraints only on the release's netlist, so
+       the grade's own synthesis and its SLVT check never ran there.
+     - CI synthesizes the grade and runs its early check on that netlist.
+     - ``make ci-grade``.
+   * - G-12
+     - minor
+     - The table of release paths at 833 ps had no run record.
+     - Recorded.
+     - ``runs/grade-plan.rst``.
+
+Release
+-------
+
 The plan was reviewed before design work against the requirements, by
 reviewers who had no part in it. Each finding below was shown with a failing
 case. A second reading of the plan found four more cases (R2-1 to R2-4), and

@@ -67,7 +67,18 @@ proc sdc_commands {file} {
   if {$pending ne ""} {
     error "$file ends inside a command"
   }
-  return $commands
+
+  # a file that reads a neighbour in its own folder, as a speed grade's
+  # shift constraints read the release's, gives that file's commands
+  set expanded {}
+  foreach command $commands {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] ([\w.]+)\]\s*$} $command -> name]} {
+      lappend expanded {*}[sdc_commands [file join [file dirname $file] $name]]
+    } else {
+      lappend expanded $command
+    }
+  }
+  return $expanded
 }
 
 # early and late arrival in ps of a clock edge at a register clock pin, from

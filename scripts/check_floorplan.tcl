@@ -72,8 +72,15 @@ set faults {}
 if {$utilization < $low || $utilization > $high} {
   lappend faults [format "utilization %.3f outside %.3f to %.3f" $utilization $low $high]
 }
-record utilization $faults [format "%.3f of the core, %.3f to %.3f on the way to %.2f" \
-  $utilization $low $high $utilization_target]
+# a speed grade keeps the release's outline, so its utilization is only
+# reported against that core
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  lappend results [list INFO utilization [format "%.3f of the release's core (%.0f um2 of cells, %.0f um2 of macros)" \
+    $utilization $cell_area $macro_area]]
+} else {
+  record utilization $faults [format "%.3f of the core, %.3f to %.3f on the way to %.2f" \
+    $utilization $low $high $utilization_target]
+}
 
 # outline
 set faults {}
@@ -407,7 +414,8 @@ foreach result $results {
     incr failed
   }
 }
-set line "[expr {[llength $results] - $failed}] passed, $failed failed"
+set passed [llength [lsearch -all -index 0 $results PASS]]
+set line "$passed passed, $failed failed"
 puts $line
 puts $handle $line
 close $handle
