@@ -28,10 +28,14 @@ RUN = scripts/run_stage.sh
 # every flow script through scripts/grade_run.sh
 GRADE_COPY := build/eco/src
 GRADE_FILES :=
+# a grade's make may start inside the release's, whose file names it must
+# not take over
 ifneq ($(GRADE),)
+SDC_FUNC := constraints/$(PRODUCT).func.sdc
+SDC_SHIFT := constraints/$(PRODUCT).shift.sdc
 GRADE_FILES := flow/grade.tcl flow/grade_$(GRADE).tcl scripts/grade_run.sh $(SDC_SHIFT) constraints/$(DESIGN).shift.sdc
-RELEASE_RTL_FILES := $(RTL_FILES)
-RTL_FILES := $(addprefix $(abspath $(GRADE_COPY))/,$(RTL_FILES))
+RELEASE_RTL_FILES := $(shell python3 scripts/design_files.py files)
+RTL_FILES := $(addprefix $(abspath $(GRADE_COPY))/,$(RELEASE_RTL_FILES))
 YOSYS := scripts/grade_run.sh yosys
 OPENROAD := scripts/grade_run.sh openroad -no_init -exit
 STA := scripts/grade_run.sh sta -no_init -exit
@@ -246,10 +250,11 @@ picture: place
 	@$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout_shapes.txt runs/placed.png > $(BUILD)/reports/picture_legend.txt
 	@echo "runs/placed.png, $$(du -k runs/placed.png | cut -f1) kB"
 
+PICTURE_FINAL := runs/layout$(if $(GRADE),_$(GRADE)).png
 picture-final: finish
 	@PICTURE_DB=$(FINAL)/$(DESIGN).odb $(RUN) layout_dump $(LOGS) $(OPENROAD) scripts/layout_dump.tcl
-	@$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout_shapes.txt runs/layout.png > $(BUILD)/reports/picture_legend.txt
-	@echo "runs/layout.png, $$(du -k runs/layout.png | cut -f1) kB"
+	@$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout_shapes.txt $(PICTURE_FINAL) > $(BUILD)/reports/picture_legend.txt
+	@echo "$(PICTURE_FINAL), $$(du -k $(PICTURE_FINAL) | cut -f1) kB"
 
 times:
 	@for stage in synth floorplan global_place check_shift place cts hold_ff hold_ss global_route route_hold_ff route_hold_ss route \
