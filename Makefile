@@ -88,7 +88,7 @@ ECO_STAMP := $(STAMPS)/eco-$(ECO_KEY)
 FINISH_STAMP := $(STAMPS)/finish-$(FINISH_KEY)
 
 .PHONY: all synth floorplan global-place place cts route eco finish ci ci-function ci-early \
-	ci-model ci-phy ci-flow ci-grade \
+	ci-model ci-phy ci-flow ci-grade ci-floorplan ci-floorplan-faults check-fault-turned check-fault-slvt check-fault-die \
 	check-floorplan check-floorplan-fault check-gate-faults clock-report power-sources picture picture-final times clean
 
 all: place
@@ -199,12 +199,16 @@ clock-report:
 	@$(RUN) clock_report $(LOGS) $(OPENROAD) scripts/clock_report.tcl
 	@sed -n '/^clock /,$$p' $(LOGS)/clock_report.log
 
-# ci runs to global placement and its gate, then the floorplan checks
-ci-flow: global-place
-	@CHECK_DB=$(BUILD)/global_place.odb $(RUN) check_floorplan $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
-	@$(MAKE) --no-print-directory check-floorplan-fault FAULT_STAGE= FAULT_SOURCE=$(BUILD)/global_place.odb
-	@$(RUN) gate_faults $(LOGS) $(OPENROAD) scripts/gate_faults.tcl
+# ci runs to global placement and its gate, then the floorplan checks, each
+# on its own so that make -j runs them side by side
+ci-flow: ci-floorplan ci-floorplan-faults check-gate-faults
 	@$(MAKE) --no-print-directory times
+
+ci-floorplan: global-place
+	@CHECK_DB=$(BUILD)/global_place.odb $(RUN) check_floorplan $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-floorplan-faults: global-place
+	@$(MAKE) --no-print-directory check-floorplan-fault FAULT_STAGE= FAULT_SOURCE=$(BUILD)/global_place.odb
 
 check-floorplan: place
 	@CHECK_DB=$(BUILD)/placed.odb $(RUN) check_floorplan $(LOGS) $(OPENROAD) scripts/check_floorplan.tcl
@@ -213,7 +217,9 @@ check-floorplan: place
 # on a copy with every cell in SLVT and on a die of 1.58:1
 FAULT_STAGE ?= place
 FAULT_SOURCE ?= $(BUILD)/placed.odb
-check-floorplan-fault: $(FAULT_STAGE)
+check-floorplan-fault: check-fault-turned check-fault-slvt check-fault-die
+
+check-fault-turned: $(FAULT_STAGE)
 	@mkdir -p $(BUILD)/fault
 	@FAULT_SOURCE=$(FAULT_SOURCE) FAULT_DB=$(BUILD)/fault/turned.odb \
 		$(RUN) damage $(LOGS) $(OPENROAD) scripts/turn_macro.tcl
@@ -223,6 +229,9 @@ check-floorplan-fault: $(FAULT_STAGE)
 	@grep -q "^FAIL orientation" $(LOGS)/check_floorplan_fault.log || \
 		{ echo "check_floorplan failed, but not on the turned macro"; exit 1; }
 	@echo "check_floorplan failed on the turned macro, as it should"
+
+check-fault-slvt: $(FAULT_STAGE)
+	@mkdir -p $(BUILD)/fault
 	@FAULT_SOURCE=$(FAULT_SOURCE) FAULT_DB=$(BUILD)/fault/slvt.odb \
 		$(RUN) damage_slvt $(LOGS) $(OPENROAD) scripts/slvt_copy.tcl
 	@if CHECK_DB=$(BUILD)/fault/slvt.odb $(OPENROAD) scripts/check_floorplan.tcl \
@@ -231,6 +240,9 @@ check-floorplan-fault: $(FAULT_STAGE)
 	@grep -q "^FAIL slvt" $(LOGS)/check_floorplan_slvt.log || \
 		{ echo "check_floorplan failed, but not on the SLVT share"; exit 1; }
 	@echo "check_floorplan failed on the all-SLVT copy, as it should"
+
+check-fault-die: $(FAULT_STAGE)
+	@mkdir -p $(BUILD)/fault
 	@FAULT_SOURCE=$(FAULT_SOURCE) FAULT_DB=$(BUILD)/fault/die.odb \
 		$(RUN) damage_die $(LOGS) $(OPENROAD) scripts/die_copy.tcl
 	@if CHECK_DB=$(BUILD)/fault/die.odb $(OPENROAD) scripts/check_floorplan.tcl \
@@ -384,7 +396,7 @@ ci: ci-function ci-model ci-flow ci-early ci-phy ci-grade
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci-early: ci-flow
+ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
 
 # the grade's own synthesis, then its lock and constraints held to its
@@ -403,7 +415,7 @@ ci-model:
 	@echo "model check failed on the perturbed case, as it should"
 
 # the PHY ports must see 60 ps at SS, and a strong driver must fail
-ci-phy: ci-flow
+ci-phy: global-place
 	PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) $(OPENROAD) scripts/phy_port_transition.tcl
 	@if PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) PHY_DRIVER=BUFx4_ASAP7_75t_R \
 		$(OPENROAD) scripts/phy_port_transition.tcl > $(LOGS)/phy_fault.log 2>&1; then \

@@ -108,14 +108,20 @@ read in place.
 
     make ci
 
-This runs, in order: `signoff run signoff/str_channel.toml --only
+This runs `signoff run signoff/str_channel.toml --only
 lock,design,bench,coverage,mutants`; the model check (`tests/model_check.py`,
 which must also fail on a perturbed case); the flow through global placement
 with its gate (`make ci-flow`: an SDC name that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply stops it),
-the floorplan and scan check on the placed database and its fault copy;
-`signoff run --early` on the placed database; and the PHY port transition
-script with its fault case. CI calls it through `.ci/run`.
+the floorplan and scan check on the placed database and its fault copies;
+`signoff run --early` on the placed database; the PHY port transition
+script with its fault case; and, for the 1.2 GHz grade (`make ci-grade`), its
+synthesis and `signoff run signoff/str_channel_1200.toml --early` on that
+netlist, which holds the grade's constraints to its locked limits. CI calls
+it through `.ci/run` as `make -j3 ci`, so the function checks and the
+grade's synthesis run beside the release's flow, and the checks of the
+placed block run beside each other. The release's synthesis and global
+placement (about 24 minutes at 7 threads) set CI's length.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make finish` (to GDS), `make check-floorplan`, `make picture`,
@@ -259,15 +265,16 @@ Changes from 1.0:
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), the release 1.1 ECO (`eco.rst`) |
+| `doc/` | specification (`plan.rst`, and `speed_grade.rst` for the 1.2 GHz grade), ports and registers (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), the release 1.1 ECO (`eco.rst`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAM, clock gate, clock mux and clock buffer wrappers |
 | `model/` | bit-exact reference model and the generator of the test inputs |
 | `tests/` | model check and the generated test inputs (`tests/cases/`) |
 | `tb/` | self-checking top-level testbench and the SRAM models |
-| `constraints/` | SDC for the modes func and shift |
-| `flow/` | Tcl flow library and stage scripts |
+| `constraints/` | SDC for the modes func and shift, of the release and of the grade |
+| `flow/` | Tcl flow library and stage scripts, and the grade settings read over them (`grade.tcl`, `grade_1200.tcl`) |
 | `scripts/` | floorplan and scan check, PHY transition check, picture |
-| `signoff/` | sign-off configurations of the release and of the ECO, and the locked limits |
+| `signoff/` | sign-off configurations of the release, the ECO and the 1.2 GHz grade, and the locked limits |
+| `handoff/` | the release's abstract, against which the grade's is compared |
 | `runs/` | table of runs and a record of each |
 | `eco/` | release 1.1 ECO: the patch to the RTL, model, testbench and documents, the cone comparison, the ECO stages and their make targets |
 
