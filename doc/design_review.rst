@@ -106,6 +106,17 @@ on the commit named in the README.
      - The table of release paths at 833 ps had no run record.
      - Recorded.
      - ``runs/grade-plan.rst``.
+   * - G-13
+     - serious
+     - Found in run grade-1, not by the review. The TIELO that holds
+       ``eq_index[0]`` to ``eq_index[2]`` sits at the west edge and drives
+       their buffers 257 um away at the north-east corner, at 362 ps
+       against their 320 ps slew limit at SS. Repair leaves tie nets
+       alone, so every ECO step left it.
+     - The grade's finish stage first moves each tie cell that drives a
+       pin over its slew limit to the centre of its loads and routes its
+       net again (``flow/tie_move.tcl``).
+     - signoff electrical on the grade's final layout.
 
 Release
 -------

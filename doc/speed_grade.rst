@@ -140,6 +140,17 @@ the divided trees arrive earlier than the core tree. The flow times both
 modes in one session and repairs hold in both, and sign-off times shift
 hold at SS and FF.
 
+Tie cells
+---------
+
+Synthesis shares one tie cell between far loads, and repair leaves tie
+nets alone. In the grade the TIELO that holds ``eq_index[0]`` to
+``eq_index[2]`` lands at the west edge, 257 um from their output buffers,
+and drives them at 362 ps against their 320 ps slew limit at SS (the
+release's lands 250 um away and passes). The grade's finish stage moves each
+tie cell that drives a pin over its slew limit to the centre of its loads
+and routes its net again, before the fill.
+
 Clock trees
 -----------
 

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] plan.tcl]
+source $flow_dir/views.tcl
+source $project_dir/eco/eco_lib.tcl
+
+# Synthesis shares one tie cell between far loads, and repair leaves tie
+# nets alone, so a tie cell that drives a pin over its slew limit at SS is
+# moved to the centre of its loads. The cells are found in a session of
+# their own (TIE_STEP=find), since extraction drops the router's patches.
+set tie_step $::env(TIE_STEP)
+set tie_input $build_dir/$::env(TIE_INPUT)
+set tie_list $build_dir/tie_moves.txt
+set corners [list $slow_corner [dict get $corners $slow_corner]]
+
+read_libraries
+read_db $tie_input
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+setup_timing
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+if {$tie_step eq "find"} {
+  define_process_corner -ext_model_index 0 $slow_corner
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/tie_find.spef
+  read_parasitics $build_dir/tie_find.spef
+  tee -quiet -variable violators {report_check_types -max_slew -violators}
+  set ties {}
+  set other 0
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+      incr other
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $term_name] getNet]}]
+    set tie [expr {$net eq "NULL" ? "" : [tie_driver $net]}]
+    if {$tie eq ""} {
+      incr other
+      continue
+    }
+    dict set ties [$tie getName] 1
+  }
+  set handle [open $tie_list w]
+  foreach name [dict keys $ties] {
+    puts $handle $name
+  }
+  close $handle
+  puts "tie_find: [dict size $ties] tie cells over the slew limit, $other other pins over it"
+  if {$other > 0} {
+    puts $violators
+  }
+  exit
+}
+
+# move
+set handle [open $tie_list]
+set names [lsearch -all -inline -not [split [read $handle] \n] {}]
+close $handle
+set tie_output $build_dir/$::env(TIE_OUTPUT)
+if {[llength $names] == 0} {
+  file copy -force $tie_input $tie_output
+  puts "tie_move: nothing to move"
+  exit
+}
+
+set cells_before [cell_states $block]
+set pins_before [net_states $block]
+global_route -start_incremental
+set moved {}
+foreach name $names {
+  set tie [$block findInst $name]
+  set net NULL
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $tie} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set from [$tie getLocation]
+  $tie setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  lappend moved $tie
+  puts "tie_move: $name from $from to the centre of its [llength $xs] loads"
+}
+
+# legalize the moved cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach tie $moved {
+  puts "tie_move: [$tie getName] placed at [$tie getLocation]"
+}
+
+set changed [changed_cells $block $cells_before $pins_before]
+set touched [touched_nets $block $cells_before $pins_before]
+global_connect
+route_touched $block $touched $changed tie_move
+write_db $tie_output
+puts "tie_move: [llength $moved] tie cells moved, [dict size $touched] nets routed"
