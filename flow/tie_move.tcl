@@ -117,9 +117,108 @@ foreach tie $moved {
   puts "tie_move: [$tie getName] placed at [$tie getLocation]"
 }
 
+# routing
+# Only the tie nets and the nets with a guide within a micron of a moved
+# cell keep their guides and lose their wires, as in the release 1.1 ECO.
+# The router can still stop on an untouched pin with no access point
+# (DRT-1231), so that pin's net joins them and the pass runs again.
 set changed [changed_cells $block $cells_before $pins_before]
 set touched [touched_nets $block $cells_before $pins_before]
 global_connect
-route_touched $block $touched $changed tie_move
+global_route -end_incremental -congestion_report_file $report_dir/tie_move_congestion.rpt
+
+set reach [ord::microns_to_dbu 1.0]
+set regions {}
+foreach inst [dict values $changed] {
+  set box [$inst getBBox]
+  lappend regions [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set saved {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set guides [guide_list $net]
+  if {[llength $guides] == 0} {
+    continue
+  }
+  set close 0
+  foreach guide $guides {
+    lassign $guide - - x0 y0 x1 y1
+    foreach region $regions {
+      lassign $region rx0 ry0 rx1 ry1
+      if {$x0 < $rx1 && $rx0 < $x1 && $y0 < $ry1 && $ry0 < $y1} {
+        set close 1
+      }
+    }
+  }
+  if {$close} {
+    dict set touched [$net getName] $net
+  } else {
+    dict set saved [$net getName] $guides
+    $net clearGuides
+  }
+}
+
+set drc_report $report_dir/tie_move_drc.rpt
+set route_log $report_dir/tie_move_route.log
+for {set pass 1} {1} {incr pass} {
+  puts "tie_move: pass $pass, [dict size $touched] nets to route"
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete -force $drc_report $route_log
+  set failed [catch {tee -file $route_log {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1}} message]
+  set added 0
+  if {$failed} {
+    set handle [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {[llength $pins] == 0 || $pass == 4} {
+      error "tie_move: detailed_route stopped: $message"
+    }
+    foreach {- pin} $pins {
+      regsub -all {\\} $pin {} pin
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      set name [$net getName]
+      if {![dict exists $touched $name]} {
+        if {[dict exists $saved $name]} {
+          restore_guides $net [dict get $saved $name]
+          dict unset saved $name
+        }
+        dict set touched $name $net
+        incr added
+      }
+      puts "tie_move: pass $pass stopped on $pin, net $name routed again"
+    }
+    if {$added == 0} {
+      error "tie_move: detailed_route stopped on pins already routed: $message"
+    }
+    continue
+  }
+  set violations [count_violations $drc_report]
+  puts "tie_move: pass $pass, $violations routing violations"
+  if {$violations == 0 || $pass == 4} {
+    break
+  }
+  foreach name [drc_nets $drc_report] {
+    if {[dict exists $saved $name]} {
+      set net [$block findNet $name]
+      restore_guides $net [dict get $saved $name]
+      dict unset saved $name
+      dict set touched $name $net
+    }
+  }
+}
+if {![design_is_routed]} {
+  error "unrouted nets after tie_move"
+}
+if {$violations > 0} {
+  error "$violations routing violations after tie_move"
+}
 write_db $tie_output
 puts "tie_move: [llength $moved] tie cells moved, [dict size $touched] nets routed"
