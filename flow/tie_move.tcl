@@ -181,9 +181,16 @@ for {set pass 1} {1} {incr pass} {
       error "tie_move: detailed_route stopped: $message"
     }
     foreach {- pin} $pins {
-      regsub -all {\\} $pin {} pin
+      # the router prints the name as the database holds it, brackets escaped
       regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [regsub -all {\\} $inst_name {}]]
+      }
+      if {$inst eq "NULL"} {
+        error "tie_move: no instance $inst_name"
+      }
+      set net [[$inst findITerm $term_name] getNet]
       set name [$net getName]
       if {![dict exists $touched $name]} {
         if {[dict exists $saved $name]} {
