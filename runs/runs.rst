@@ -32,6 +32,9 @@ release-1.1    34c9607   sign-off     +1.8 (worst of all clocks)      0.000     
 eco-bench-2    1dec278   bench        --                              --          --        --        --     --           --
 release-1.1b   1bce286   sign-off     +7.1 (worst of all clocks)      0.000       +1.8      0         0      85,222       11,471
 release-1.1b   270c4ef   sign-off     +1.8 (worst of all clocks)      0.000       +1.9      0         0      85,250       11,474
+grade-plan     0b1efc8   release@833  -66.4 / -139.3 / -217.4         -30.550     --        --        --     --           --
+grade-1        b49f84a   detailed     -72.9 / +16.3 / +98.5           -3.068      -9.3      --        --     --           11,269
+grade-1        b49f84a   routed       -0.26 (worst of all clocks)     -0.000      -70.6     0         0      87,128       11,752
 =============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -53,3 +56,5 @@ Records:
 * release-1.1 (the LOOP_RESTART ECO on the release database: cone copy, routing of the touched nets, sign-off)
 * eco-bench-2 (the remaining LOOP_RESTART cases in double_restart, the lock drop after REACQUIRE)
 * release-1.1b (make signoff from an empty build folder: the release and its sign-off, the ECO and its sign-off, signoff run --release on the ECO, paths without an ECO cell, DRC windows of the new cells)
+* grade-plan (release 1.1 timed at 833 ps, the paths that set the grade's plan)
+* grade-1 (the 1.2 GHz grade from an empty build folder, to the routed database's ECO steps; the tie cell slew)

@@ -49,6 +49,19 @@ the patched copy, and the bench and gate-level runs were not repeated. They
 read the committed cases in `tests/cases/`, which the patched model's
 `model/make_cases.py` writes again byte for byte.
 
+**Release 1.2, the 1.2 GHz grade `str_channel_1200`, is not signed off
+yet.** It has release 1.1's function and is laid out again at 833 ps in the
+release's outline with the release's pins (`doc/speed_grade.rst`). Its
+constraints, sign-off configuration, flow settings, CI checks and the
+comparison of its abstract with the release's are in place, and its first
+run from an empty build folder (run grade-1, stages on commit `b49f84a`)
+reached detailed routing with 0 violations and -0.26 ps of setup at SS,
++3.4 ps after the first ECO step, within every clock limit. That run
+stopped in the routed database's ECO steps, before the finish, the views
+and the sign-off (runs/grade-1.rst). Release 1.1 is unchanged: its stage
+keys are those of release-1.1b, so `make signoff` still builds and signs it
+off as released.
+
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
 203.904 x 127.44 um. The die adds 2.16 um east and west and 1.35 um north
@@ -137,6 +150,46 @@ RTL. `make eco-trace` reports one path through the release's layout and the
 ECO's, each with its own extraction, with the load of every net on it. `tb/run.sh [test]` builds
 the testbench with Verilator and runs one or all of its runs. Flow runs use
 7 threads (`THREADS`). `build/` holds everything generated.
+
+## Release 1.2: str_channel_1200 (not signed off)
+
+The grade is built and signed off from a clean checkout by
+
+    make signoff-1200 THREADS=7 SIGNOFF_THREADS=7
+
+which runs the release's flow scripts with `GRADE=1200` into
+`build/str_channel_1200`, then `signoff run signoff/str_channel_1200.toml`
+beside the project's checks (scan shift, four-state and clock-phase
+simulations, the clock report, the floorplan check, the PHY transition
+check, the views) and `scripts/compare_abstract.py`, which compares the
+grade's abstract with the release's committed one (`handoff/str_channel.lef`,
+outline and every pin shape) and must fail on a copy with one pin moved.
+`SIGNOFF_ARGS="--release --record"` makes that run the release run.
+
+- `flow/grade_1200.tcl` holds the grade's settings, which `flow/grade.tcl`
+  reads after the release's `setup.tcl` and `plan.tcl` in every stage: the
+  constraints, synthesis at 765 ps and logic mapped to LVT and SLVT only.
+- The grade synthesizes the patched RTL of release 1.1 (`make eco-copy`).
+  Its design JSON (`make GRADE=1200 grade-json`) puts `clk_core` at
+  0.83333 ns, so the bench and gate-level runs use `+period_ns=0.83333`.
+- The grade's finish moves a tie cell that drives a pin over its slew limit
+  to its loads before the fill (design review G-13), and its ECO stage
+  times FF hold once more after the threshold swaps (G-2).
+- `signoff/str_channel_1200.limits.toml` holds the locked limits, and the
+  grade's constraints are `constraints/str_channel_1200.*.sdc`.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput, bench at 833 ps | 34 core cycles per symbol, every run passes | 34, 16 of 16 | signoff bench on the grade's design JSON, commit `b49f84a` |
+| Constraints against the locked limits | pass | sdc, constrained, exceptions pass on the grade's netlist | `make ci-grade`, commit `c2f84f3` |
+| Setup at SS | 0 ps | -0.26 ps routed, +3.4 ps after the first ECO step, -2.8 ps after the FF hold step; not signed off | grade-1 |
+| Hold at FF | 0 ps | +8.5 ps after the FF hold step; not signed off | grade-1 |
+| Skew within each domain, at crossings | 80 ps | 48.9 / 41.9 / 14.8 ps, crossings 70.2 ps worst, after the FF hold step | grade-1 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 314.7 / 342.1 / 354.2 ps, after the FF hold step | grade-1 |
+| SLVT share | at most 35% of cells | 7.1% after routing | grade-1 |
+| Utilization against the release's core | reported | 55% after routing | grade-1 |
+| Outline and pins | the release's abstract | equal on a trial abstract of the placed grade | `make GRADE=1200 views` trial, grade-1 |
+| Every other target | as for release 1.1 | not measured | none yet |
 
 ## Release 1.1
 
@@ -280,8 +333,15 @@ Changes from 1.0:
 
 ## Open items
 
-`signoff/pending` is empty, and nothing keeps the block from release. These
-limits remain open:
+`signoff/pending` is empty. Release 1.1 is signed off, and nothing keeps it
+from release. The 1.2 GHz grade is not signed off: run grade-1 stopped in
+its ECO steps, and the finish with the tie step, the views, the sign-off,
+`--release` and the layout picture are still to run (runs/grade-1.rst).
+Each ECO step that repairs hold routes every net again (about 50 minutes),
+and the FF hold step's reroute moved setup at SS from +3.4 to -2.8 ps. The
+tie step has been tried only on an intermediate database, where it stopped
+on a pin with no access point before the retry was added. These limits
+remain open:
 
 - Four mutants survive (10, 94, 100 and 106): the reset value of the tone
   hold cycle count, the phase accumulator's result event inverted, the reset
