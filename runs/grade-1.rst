@@ -67,11 +67,21 @@ west edge, 257 um away. ``signoff run --only electrical`` on
 moves such a tie cell to its loads first (``flow/tie_move.tcl``, design
 review G-13).
 
-A trial of that step on ``routed_setup.odb`` moved the cell to
-(201.204, 128.25) um and routed its net with 8 neighbours, and then stopped
-on an untouched pin with no access point (DRT-1231 on the scan enable pin of
-``u_phase_acc.lane_step[3][11]``). The step now routes that pin's net again
-in a further pass.
+A trial of that step on ``routed_setup.odb`` (commit ``c2f84f3``) moved the
+cell to (201.204, 128.25) um, next to its three loads, and routed its net
+with 8 neighbours. The first pass stopped on an untouched pin with no
+access point (DRT-1231 on the scan enable pin of
+``u_phase_acc.lane_step[3][11]``), so the second pass routed that pin's net
+too and ended with 0 violations::
+
+    tie_move: pass 1 stopped on u_phase_acc.lane_step\[3\]\[11\]/SE, net net8241 routed again
+    tie_move: pass 2, 0 routing violations
+    tie_move: 1 tie cells moved, 10 nets routed
+
+The step's own check on the result, with a new extraction at SS, found no
+pin over its slew limit (``tie_find: 0 tie cells over the slew limit, 0
+other pins over it``). Each pass spends most of its 14 minutes on pin
+access for the whole block.
 
 Where it stopped
 ----------------
@@ -86,4 +96,5 @@ Not checked
 -----------
 
 No sign-off, view, simulation or project script has run on a final layout
-of the grade. The tie step has not yet finished on any database.
+of the grade. The tie step has run only on the trial database above, not on
+the ECO's final database.

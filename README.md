@@ -339,8 +339,9 @@ its ECO steps, and the finish with the tie step, the views, the sign-off,
 `--release` and the layout picture are still to run (runs/grade-1.rst).
 Each ECO step that repairs hold routes every net again (about 50 minutes),
 and the FF hold step's reroute moved setup at SS from +3.4 to -2.8 ps. The
-tie step has been tried only on an intermediate database, where it stopped
-on a pin with no access point before the retry was added. These limits
+tie step has run only on an intermediate database, where it moved the tie
+cell, routed 10 nets clean in its second pass and left no pin over its slew
+limit. These limits
 remain open:
 
 - Four mutants survive (10, 94, 100 and 106): the reset value of the tone
