@@ -181,7 +181,7 @@ outline and every pin shape) and must fail on a copy with one pin moved.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, bench at 833 ps | 34 core cycles per symbol, every run passes | 34, 16 of 16 | signoff bench on the grade's design JSON, commit `b49f84a` |
-| Constraints against the locked limits | pass | sdc, constrained, exceptions pass on the grade's netlist | `make ci-grade`, commit `c2f84f3` |
+| Constraints against the locked limits | pass | sdc, constrained, exceptions pass on the grade's netlist | `make ci-grade` in the CI pre-check of commit `a749848` |
 | Setup at SS | 0 ps | -0.26 ps routed, +3.4 ps after the first ECO step, -2.8 ps after the FF hold step; not signed off | grade-1 |
 | Hold at FF | 0 ps | +8.5 ps after the FF hold step; not signed off | grade-1 |
 | Skew within each domain, at crossings | 80 ps | 48.9 / 41.9 / 14.8 ps, crossings 70.2 ps worst, after the FF hold step | grade-1 |
