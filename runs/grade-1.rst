@@ -87,9 +87,14 @@ Where it stopped
 ----------------
 
 The FF hold step's full reroute moved setup at SS from +3.4 to -2.8 ps, and
-SS hold read -2.1 ps. The SS hold step was repairing it with another full
-reroute of every net, and the threshold step, the last FF hold step, the
-tie step, the finish and the sign-off had not run. Each full reroute of the
+SS hold read -2.1 ps. The SS hold step mended hold with one cell and routed
+every net again, which left SS hold at +8.2 ps and setup at SS at -7.0 ps::
+
+    eco_hold_ss after: setup -7.0 ps, hold 8.2 ps, 3 slew and 0 capacitance violations
+
+The threshold step, which swaps flavours for setup without routing, was
+next. The last FF hold step, the tie step, the finish and the sign-off had
+not run. Each full reroute of the
 ECO steps takes about 50 minutes at this size.
 
 Not checked

@@ -182,8 +182,8 @@ outline and every pin shape) and must fail on a copy with one pin moved.
 | --- | --- | --- | --- |
 | Throughput, bench at 833 ps | 34 core cycles per symbol, every run passes | 34, 16 of 16 | signoff bench on the grade's design JSON, commit `b49f84a` |
 | Constraints against the locked limits | pass | sdc, constrained, exceptions pass on the grade's netlist | `make ci-grade` in the CI pre-check of commit `a749848` |
-| Setup at SS | 0 ps | -0.26 ps routed, +3.4 ps after the first ECO step, -2.8 ps after the FF hold step; not signed off | grade-1 |
-| Hold at FF | 0 ps | +8.5 ps after the FF hold step; not signed off | grade-1 |
+| Setup at SS | 0 ps | -0.26 ps routed, +3.4 ps after the first ECO step, -7.0 ps after the SS hold step; not signed off | grade-1 |
+| Hold at FF and SS | 0 ps | +8.5 ps at FF after the FF hold step, +8.2 ps at SS after the SS hold step; not signed off | grade-1 |
 | Skew within each domain, at crossings | 80 ps | 48.9 / 41.9 / 14.8 ps, crossings 70.2 ps worst, after the FF hold step | grade-1 |
 | Insertion delay at SS | 350 ps core, 420 ps divided | 314.7 / 342.1 / 354.2 ps, after the FF hold step | grade-1 |
 | SLVT share | at most 35% of cells | 7.1% after routing | grade-1 |
@@ -338,7 +338,8 @@ from release. The 1.2 GHz grade is not signed off: run grade-1 stopped in
 its ECO steps, and the finish with the tie step, the views, the sign-off,
 `--release` and the layout picture are still to run (runs/grade-1.rst).
 Each ECO step that repairs hold routes every net again (about 50 minutes),
-and the FF hold step's reroute moved setup at SS from +3.4 to -2.8 ps. The
+and the two hold steps' reroutes moved setup at SS from +3.4 to -7.0 ps,
+which the threshold step must still recover. The
 tie step has run only on an intermediate database, where it moved the tie
 cell, routed 10 nets clean in its second pass and left no pin over its slew
 limit. These limits
