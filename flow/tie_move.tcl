@@ -171,7 +171,7 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   file delete -force $drc_report $route_log
-  set failed [catch {tee -file $route_log {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1}} message]
+  set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]} message]
   set added 0
   if {$failed} {
     set handle [open $route_log]

@@ -78,7 +78,11 @@ too and ended with 0 violations::
     tie_move: pass 2, 0 routing violations
     tie_move: 1 tie cells moved, 10 nets routed
 
-The step's own check on the result, with a new extraction at SS, found no
+In that trial the step handed the router its report path unexpanded, so
+the report went to a file named ``$drc_report`` (empty) and the step's own
+count read nothing. The router's count was 0 (``Number of violations = 0``),
+and the step now passes the path itself. The step's own check on the
+result, with a new extraction at SS, found no
 pin over its slew limit (``tie_find: 0 tie cells over the slew limit, 0
 other pins over it``). Each pass spends most of its 14 minutes on pin
 access for the whole block.
