@@ -56,6 +56,11 @@ Clock figures after the FF hold step, at SS::
 
 Every insertion and skew figure is within its limit (350 / 420 ps, 80 ps).
 
+``runs/grade-1_routed.png`` is the routed block after the SS hold step
+(``routed_hold_ss.odb``): the release's floorplan, with the CORDIC lanes in
+the upper half, the correlator in the lower half and the nine macros in
+their rows at the east edge.
+
 Tie cell slew
 -------------
 

@@ -336,7 +336,10 @@ Changes from 1.0:
 `signoff/pending` is empty. Release 1.1 is signed off, and nothing keeps it
 from release. The 1.2 GHz grade is not signed off: run grade-1 stopped in
 its ECO steps, and the finish with the tie step, the views, the sign-off,
-`--release` and the layout picture are still to run (runs/grade-1.rst).
+`--release` and the final layout picture are still to run
+(runs/grade-1.rst, with a picture of its routed block in
+`runs/grade-1_routed.png`). No sign-off check has yet run and failed on the
+grade, so it has no pending row.
 Each ECO step that repairs hold routes every net again (about 50 minutes),
 and the two hold steps' reroutes moved setup at SS from +3.4 to -7.0 ps,
 which the threshold step must still recover. The
