@@ -5,7 +5,9 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 2.5
+# the block's share of the 2.5% static IR budget; the chip top keeps the
+# other 1.25% for its own grid down to the block's supply pins
+ir_drop_pct = 1.25
 
 [routing]
 top_layer = "M7"
