@@ -1,9 +1,8 @@
 DESIGN := str_channel
-# GRADE names a speed grade, such as 1200 for str_channel_1200: the patched
-# RTL of release 1.1 through the shared flow, with the grade's settings
+# GRADE names a speed grade, such as 1200 for str_channel_1200: the
+# release's RTL through the shared flow, with the grade's settings
 # (flow/grade_GRADE.tcl) and constraints, in a build folder of its own.
-# Without it, make builds the release, whose stage keys and inputs stay as
-# they are.
+# Without it, make builds the release.
 GRADE ?=
 PRODUCT := $(DESIGN)$(if $(GRADE),_$(GRADE))
 BUILD := build/$(PRODUCT)
@@ -24,9 +23,7 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 RUN = scripts/run_stage.sh
 
-# a grade reads the RTL of the copy that make eco-copy patches, and runs
-# every flow script through scripts/grade_run.sh
-GRADE_COPY := build/eco/src
+# a grade runs every flow script through scripts/grade_run.sh
 GRADE_FILES :=
 # a grade's make may start inside the release's, whose file names it must
 # not take over
@@ -34,8 +31,6 @@ ifneq ($(GRADE),)
 SDC_FUNC := constraints/$(PRODUCT).func.sdc
 SDC_SHIFT := constraints/$(PRODUCT).shift.sdc
 GRADE_FILES := flow/grade.tcl flow/grade_$(GRADE).tcl scripts/grade_run.sh $(SDC_SHIFT) constraints/$(DESIGN).shift.sdc
-RELEASE_RTL_FILES := $(shell python3 scripts/design_files.py files)
-RTL_FILES := $(addprefix $(abspath $(GRADE_COPY))/,$(RELEASE_RTL_FILES))
 YOSYS := scripts/grade_run.sh yosys
 OPENROAD := scripts/grade_run.sh openroad -no_init -exit
 STA := scripts/grade_run.sh sta -no_init -exit
@@ -53,14 +48,7 @@ forget = $(if $(wildcard $(1)),,$(shell rm -f $(STAMPS)/$(2)-*))
 SETUP := flow/setup.tcl flow/plan.tcl flow/views.tcl $(GRADE_FILES)
 # design.json gives synthesis only its file lists, which the key names, so
 # its bench settings start no new build
-# a grade's RTL is the release's with the patch's RTL hunks, which its key
-# names in place of the copy's files
-ifeq ($(GRADE),)
-SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell yosys -V) $(shell openroad -version),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(RTL_FILES))
-else
-GRADE_RTL_PATCH := $(shell awk '/^diff --git/ { keep = ($$3 ~ /^a\/rtl\//) } keep' eco/loop_restart.patch | sha256sum)
-SYNTH_KEY := $(call key,$(RELEASE_RTL_FILES) $(RTL_INCLUDE) $(shell yosys -V) $(shell openroad -version) $(GRADE_RTL_PATCH),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(GRADE_FILES) $(RELEASE_RTL_FILES))
-endif
+SYNTH_KEY := $(call key,$(RTL_FILES) $(RTL_INCLUDE) $(shell yosys -V) $(shell openroad -version),flow/setup.tcl flow/synth.tcl scripts/unit_cells.py $(GRADE_FILES) $(RTL_FILES))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/spine.tcl flow/pdn.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/place.tcl flow/checks.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/check_mode.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/detail_place.tcl)
@@ -290,63 +278,37 @@ clean:
 
 include tests/netsim.mk
 include flow/views.mk
-include eco/eco.mk
-
-# a grade's synthesis reads the patched copy
-ifneq ($(GRADE),)
-$(SYNTH_STAMP): | $(ECO_COPY_STAMP)
-endif
 
 # the whole sign-off: the block from a clean checkout to GDS, then the
-# command and the project's own checks on the final layout, and then the same
-# for the ECO on that layout; every part runs, and the target fails if any
-# part failed
-# The ECO stages read only the release's final database, so they run beside
-# the release's checks, one flow and one sign-off run at THREADS each.
+# command beside the project's own checks, which only read the layout; every
+# part runs, and the target fails if any part failed
 SIGNOFF_OUT := build/signoff/$(PRODUCT)
 SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views
 .PHONY: signoff signoff-1200 grade-json signoff-abstract $(SIGNOFF_PARTS)
-ifeq ($(GRADE),)
-signoff: finish
-	@mkdir -p build/eco; rm -f build/eco/stages.rc
-	@( $(MAKE) --no-print-directory eco-finish > build/eco/stages.log 2>&1; echo $$? > build/eco/stages.rc ) & \
-	failed=""; for part in $(SIGNOFF_PARTS); do \
-		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	wait; cat build/eco/stages.log; \
-	if [ "$$(cat build/eco/stages.rc 2>/dev/null)" = 0 ]; then \
-		$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
-	else failed="$$failed eco-finish"; fi; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every part passed"
-else
-# a grade has no ECO: the command runs beside the project's checks, which
-# only read the layout
-GRADE_PARTS := $(filter-out signoff-run,$(SIGNOFF_PARTS)) signoff-abstract
-signoff: finish grade-json
+GRADE_PARTS := $(if $(GRADE),signoff-abstract)
+signoff: finish $(if $(GRADE),grade-json)
 	@rm -f $(BUILD)/signoff_run.rc
 	@( $(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff_run.log 2>&1; echo $$? > $(BUILD)/signoff_run.rc ) & \
-	failed=""; for part in $(GRADE_PARTS); do \
+	failed=""; for part in $(filter-out signoff-run,$(SIGNOFF_PARTS)) $(GRADE_PARTS); do \
 		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	wait; cat $(BUILD)/signoff_run.log; \
 	[ "$$(cat $(BUILD)/signoff_run.rc 2>/dev/null)" = 0 ] || failed="$$failed signoff-run"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part of $(PRODUCT) passed"
-endif
 
 # the 1.2 GHz speed grade
 signoff-1200:
 	@$(MAKE) --no-print-directory GRADE=1200 signoff
 
-# the grade's design JSON names the patched copy, with clk_core at the
-# grade's period, which the bench and gate-level runs then use
-grade-json: eco-copy
+# the grade's design JSON puts clk_core at the grade's period, which the
+# bench and gate-level runs then use
+grade-json:
 	@test -n "$(GRADE)" || { echo "grade-json: GRADE is not set"; exit 1; }
 	@mkdir -p $(BUILD)
-	@python3 eco/design_json.py $(GRADE_COPY) $(BUILD)/design.json \
+	@python3 scripts/grade_json.py $(BUILD)/design.json \
 		$$(python3 scripts/clock_period.py signoff/$(PRODUCT).limits.toml clk_core) $(SDC_FUNC) flow/grade_$(GRADE).tcl
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from this run

@@ -65,7 +65,7 @@
       "+test=frames",
       "+test=acquisition",
       "+test=half_reset",
-      "+test=qtr_reset"
+      "+test=double_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -124,9 +124,9 @@ Release
 The plan was reviewed before design work against the requirements, by
 reviewers who had no part in it. Each finding below was shown with a failing
 case. A second reading of the plan found four more cases (R2-1 to R2-4), and
-the design work found three (P-1 to P-3). The last column names the testbench
-run, assertion, check or flow run that covers the finding, and its result on
-the commit named in the README.
+the design work and later changes found the rest (P-1 to P-12). The last column
+names the testbench run, assertion, check or flow run that covers the finding,
+and its result on the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +169,10 @@ the commit named in the README.
      - ``+test=block_reset``, ``+test=reacquire`` and ``+test=loop_restart``
        (pass). ``+test=half_reset`` (pass: REACQUIRE in mid-traffic at both
        clk_half phases, the PHY word at the fifth clk_half edge after the
-       beat taken as word 0) and ``+test=qtr_reset`` (pass: LOOP_RESTART one
-       to three cycles before a symbol's last tone beat at all four clk_qtr
-       phases, the bank that waits for the reset taken as the new reference).
+       beat taken as word 0) and the clk_qtr reset sweep that opens
+       ``+test=double_restart`` (pass: LOOP_RESTART one to three cycles
+       before a symbol's last tone beat at all four clk_qtr phases, the bank
+       that waits for the reset taken as the new reference).
        Assertions that each soft reset changes off its domain's
        edges. ``make four-state`` (pass) reads registers behind the clock
        gates right after reset and gets known values.
@@ -185,10 +186,10 @@ the commit named in the README.
        tone index.
      - ``+test=reacquire``, ``+test=loop_restart`` and ``+test=config``
        (pass: pilot writes in 33 positions around the symbol start, each
-       symbol checked against one pilot set). ``+test=half_reset`` and
-       ``+test=qtr_reset`` (pass: each soft reset alone ends after two cycles
-       of its clock, and the PHY word or pilot bank in the first cycle after
-       it is taken).
+       symbol checked against one pilot set). ``+test=half_reset`` and the
+       clk_qtr reset sweep of ``+test=double_restart`` (pass: each soft reset
+       alone ends after two cycles of its clock, and the PHY word or pilot
+       bank in the first cycle after it is taken).
    * - DR-05
      - serious
      - A loop restart with a slip in flight cleared the interlock, so the
@@ -332,6 +333,113 @@ the commit named in the README.
      - Two LOOP_RESTART writes within one symbol can meet the phase
        accumulator still settling from the first, which fires its
        assertion.
-     - No change in the RTL. The Interface chapter leaves the case
-       unspecified and asks software to leave one symbol between restarts.
-     - Seen in a bench experiment, not in a committed run.
+     - A LOOP_RESTART that arrives while another waits joins it, and one
+       that arrives after another has acted waits until the first result
+       after that one (P-7). One register in ``clock_reset``.
+     - ``+test=double_restart``, 180 pairs of writes 1 to 45 cycles apart
+       at all four clk_qtr phases, each acting cycle found from STATUS
+       reads, with the assertion in ``phase_acc`` that no readout starts
+       while the phase is settling (run eco-bench-1: pass on the patched
+       RTL, fail on the released RTL).
+   * - P-6
+     - serious
+     - A LOOP_RESTART written 2 to 29 cycles after the last tone beat of a
+       lock's first symbol, after the block reset or a REACQUIRE, took that
+       symbol's bank from the estimator. The restart after the lock stayed
+       pending, and every later slip was dropped until the next lock
+       (SLIP_COUNT 0 while DRIFT reached 8.7 samples).
+     - A LOOP_RESTART waits (RESTART_WAIT) while the restart after a lock
+       is pending, and that restart is no longer pending once the lock is
+       lost. ``window_ctrl`` passes its pending flag to ``clock_reset``.
+     - ``+test=double_restart``, restarts 2, 16 and 28 cycles after the
+       last tone beat of a lock's first symbol after a REACQUIRE and after
+       the block reset, restarts 8 to 3 cycles before the first window of
+       the first lock after the block reset (those 6 to 8 cycles before act
+       at once, the others wait for the lock's first symbol), and a write in
+       the last cycle of the block reset followed by two before the first
+       lock, with the slips that follow counted (run eco-bench-2: pass, 4
+       slips in 44 windows after each case).
+   * - P-7
+     - serious
+     - Two LOOP_RESTART writes 35 to 39 cycles apart gave a result 46 to 47
+       cycles after the symbol's last tone beat, which fired the settling
+       assertion in ``phase_acc``. Three writes 36 apart gave one at 49,
+       after the readout had begun, and the new reference was lost. The
+       rule of one symbol between restarts allowed both.
+     - A LOOP_RESTART waits until the first result after the previous one
+       has reached the core domain. One register in ``clock_reset``
+       (``restart_due``), set when a restart acts and cleared by the next
+       result. The worst result comes 43 cycles after the last tone beat
+       (the specification, Result time).
+     - ``+test=double_restart``, second writes 1 to 45 cycles after the
+       first at all four clk_qtr phases, and 124 triples at all four
+       phases: the third write 27 to 45 cycles after the first with the
+       second at 10, which places it from 18 cycles before to 4 after the
+       second's acting cycle, and three writes at equal spacings of 12, 24,
+       30, 32, 34 to 40 and 45 cycles. Each is checked against the rule and
+       the assertion in ``phase_acc`` (run eco-bench-2: pass, 4 third writes
+       each one cycle before, in and one cycle after the acting cycle).
+   * - P-8
+     - minor
+     - The join window of a restart that waited was counted from the end of
+       its wait, which no port shows, and at one clk_qtr phase a STATUS read
+       moved its end by 4 cycles.
+     - No join window is counted. Every LOOP_RESTART acts as if written two
+       cycles before the first STATUS read, from two cycles after its
+       write, that returns RESTART_WAIT = 0 (the Interface chapter, Where
+       requests meet).
+     - ``+test=double_restart`` checks RESTART_WAIT on every STATUS read and
+       pins the acting cycle of all 180 pairs (run eco-bench-1: pass).
+       ``tests/model_check.py``, the ``restart_*`` checks of the model's
+       rule (pass).
+   * - P-9
+     - minor
+     - The model gave a window lost to a loop restart the old ``tau``, where
+       DRIFT reads 0.
+     - A lost window resets the model's estimator and reports ``tau`` 0 and
+       ``rho`` 0 with the previous rotation.
+     - ``tests/model_check.py``, ``lost_window_drift``,
+       ``lost_window_rotation`` and ``lost_window_next_reference`` (pass).
+   * - P-10
+     - minor
+     - The testbench took a LOOP_RESTART in the REACQUIRE's own CONTROL
+       write as one of the new lock, so its wait for a slip in flight or for
+       the old lock's restart was never modelled, and a REACQUIRE after a
+       LOOP_RESTART cut that restart's wait for its first result. The model
+       had no REACQUIRE.
+     - The testbench ends only the waits for a slip or for the lock's
+       restart when the lock drops, and keeps the wait for the result after
+       an earlier LOOP_RESTART. ``acting_restarts`` takes the cycles of the
+       lock drops.
+     - ``+test=double_restart``, REACQUIRE and LOOP_RESTART in one write
+       with the lock's restart pending, with a slip in flight, with an
+       earlier LOOP_RESTART waiting for its result and with nothing pending
+       (run eco-bench-2: pass, the first two act when the lock drops, the
+       third waits for the result, the last acts at once).
+       ``tests/model_check.py``, the ``restart_reacquire_*``,
+       ``restart_after_drop_acts_at_once`` and
+       ``restart_later_wait_not_ended`` checks (pass).
+   * - P-11
+     - minor
+     - The Interface chapter did not say when the lock drops after a
+       REACQUIRE, nor whether a LOOP_RESTART written a few cycles after it
+       still waits for the old lock.
+     - The Interface chapter bounds the drop at four cycles after the
+       REACQUIRE beat and says that such a restart acts no later than the
+       first STATUS read that shows the lock dropped.
+     - ``+test=double_restart``, a LOOP_RESTART 0 to 6 cycles after a
+       REACQUIRE with the lock's restart pending and with a slip in flight,
+       STATUS read in every cycle without a write (run eco-bench-2: pass,
+       LOCKED reads 0 from 3 or 4 cycles after the beat, and no restart
+       acts after the first read that shows it).
+   * - P-12
+     - minor
+     - A block reset that leaves ``divider_phase`` unreset passed every run
+       of eco-bench-1 when the register started at 1, with the RTL's
+       assertions left out as the mutants are run. The reset of the first
+       lock then aligned the dividers by chance.
+     - No change in the RTL. The restart cases of ``+test=double_restart``
+       start from 13 block resets of 20 to 23 cycles.
+     - ``+test=double_restart`` fails on that fault at each of the four
+       start values (run eco-bench-2: fail at all four, the rest of the
+       bench passes at 1 and 3).

@@ -92,7 +92,7 @@ Address  Name            Access  Fields
 0x00     CONTROL         RW      ``[0]`` ACQ_ENABLE (reset 0), ``[1]`` REACQUIRE (write 1,
                                  reads 0), ``[2]`` LOOP_RESTART (write 1, reads 0)
 0x01     STATUS          RO/W1C  ``[0]`` LOCKED, ``[1]`` SLIP_IN_FLIGHT, ``[2]`` RESTART_WAIT
-                                 (LOOP_RESTART waits for a slip), ``[8]`` READ_DROPPED,
+                                 (a LOOP_RESTART waits), ``[8]`` READ_DROPPED,
                                  ``[9]`` FRAME_ERROR, ``[10]`` LAG_ERROR, ``[11]``
                                  PILOT_OVERRUN. Bits 8 to 11 are sticky and cleared by
                                  writing 1.
@@ -144,8 +144,21 @@ REACQUIRE with a slip pending                       The pending slip is cancelle
                                                     started sends all 32 beats.
 LOOP_RESTART with a slip in flight                  The restart waits (RESTART_WAIT) until the
                                                     tagged symbol has been measured.
-REACQUIRE and LOOP_RESTART in one write             Both act. The restart waits if a slip is
-                                                    in flight, and the REACQUIRE clears it.
+LOOP_RESTART while the restart after a lock is      The restart waits (RESTART_WAIT) until the
+pending                                             lock's first symbol has been measured.
+LOOP_RESTART after another LOOP_RESTART has acted   The restart waits (RESTART_WAIT) until the
+                                                    first symbol after the other has been
+                                                    measured. A write up to 38 cycles after
+                                                    the other acted always waits. With no
+                                                    symbol coming back the wait lasts until one
+                                                    has been measured.
+LOOP_RESTART while another waits                    It joins the waiting restart and has no
+                                                    effect of its own. So does a write in the
+                                                    cycle in which the waiting restart acts.
+REACQUIRE and LOOP_RESTART in one write             Both act. A wait for a slip in flight or
+                                                    for the restart after the old lock ends
+                                                    when the lock drops. A wait for an earlier
+                                                    LOOP_RESTART does not.
 Register access during the block reset              Ignored. The first access in the cycle
                                                     after the reset ends is answered.
 PHY word during a clk_half domain reset             Ignored.
@@ -153,14 +166,31 @@ REACQUIRE and the PHY words around it               The clk_half domain is in re
                                                     and fourth rising edges of clk_half after
                                                     the REACQUIRE beat. The word captured at the
                                                     fifth edge is word 0.
-Two LOOP_RESTART writes within one symbol           Not specified. The second restart can meet
-                                                    the phase accumulator still settling from
-                                                    the first, which the RTL asserts against.
-                                                    Software must leave one symbol between
-                                                    restarts.
 Type 0 beat with no open symbol                     Dropped, FRAME_ERROR set.
 Type 1 beat while a symbol is open                  The open symbol is discarded, the new one
                                                     opens, FRAME_ERROR set.
 Pilot bank still ready when its next symbol         The symbol's pilots are not captured,
 completes                                           PILOT_OVERRUN set.
 ==================================================  ============================================
+
+A LOOP_RESTART acts as if written two cycles before the first STATUS read that
+returns RESTART_WAIT = 0, counting reads from two cycles after its write, which
+is the first read that shows its wait. A restart that does not wait thus acts
+in the cycle of its write, and one that waited acts in the first cycle in
+which a write would not wait.
+
+A symbol has been measured once its result has reached the core domain, at
+most 43 cycles after its last tone beat. The lock's first symbol is the first
+to complete with the sequence number of the lock's first window, and its
+restart is pending for a write from five cycles before the first beat of that
+window on ``fft_tx``. The first symbol after a loop restart is the first whose
+last tone beat comes after the restart acts or, depending on the clk_qtr
+phase, one whose last tone beat came up to two cycles before it. A
+LOOP_RESTART written 41 or more cycles after the last tone beat of either
+symbol no longer waits for it.
+
+A REACQUIRE drops the lock at most four cycles after its beat, and every
+STATUS read from the fourth cycle on returns LOCKED = 0. A LOOP_RESTART in the
+REACQUIRE's own write, or written after it, that waits only for a slip in
+flight or for the restart after the old lock acts no later than the cycle of
+the first STATUS read that returns LOCKED = 0.

@@ -186,7 +186,8 @@ rates above this never happens.
 
 The first window after every lock carries the restart mark: the first complete
 symbol with that window's sequence number marks its pilot bank, and until the
-estimator has delivered the result for that symbol a restart is pending.
+estimator has delivered the result for that symbol, or the lock is lost, a
+restart is pending.
 
 Pilot estimator and drift loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,18 +212,19 @@ computes, for symbol ``m``:
 9. Slip decision, only after step 8 and only if SLIP_IN_FLIGHT is 0: a slip of
    +1 if ``tau >= 2^24``, of -1 if ``tau <= -2^24``. The slip-tagged symbol
    itself never decides a slip, because SLIP_IN_FLIGHT clears only when its
-   result is delivered.
+   result is delivered. SLIP_IN_FLIGHT reaches the clk_qtr domain some cycles
+   after the decision, so the estimator also holds a wait of its own from its
+   decision until it takes a slip-tagged bank or a reference bank. The
+   clk_qtr domain reset clears that wait.
 
 The tone index of each pilot comes from its bank, and the loop gains are
 latched when the bank is taken, so the capture and the estimate of one symbol
 always use one pilot set. ``R`` is the predicted timing offset in units of
 1/128 sample, which is the phase in LSBs that tone 1 must be turned by. The
 result (``R``, ``load``, sequence and slip bit) reaches the core domain no later
-than 40 core cycles after the symbol's last tone beat at the ``fft_rx`` port.
-The first bank after a loop restart may wait up to two clk_qtr cycles for the
-reset to end, so its result can take up to 44 cycles, still ahead of the
-readout at 48.
-DRIFT reads ``tau``.
+than 40 core cycles after the symbol's last tone beat at the ``fft_rx`` port,
+or 43 cycles when a loop restart holds its bank (Result time, under Sizes and
+margins). DRIFT reads ``tau``.
 
 Vectoring CORDIC, bit-exact. Input ``(I, Q)`` of 12 bits. If ``I < 0`` then
 ``x = -I``, ``y = -Q``, ``z = 32768``, else ``x = I``, ``y = Q``, ``z = 0``.
@@ -379,7 +381,21 @@ the loop.
 LOOP_RESTART waits while SLIP_IN_FLIGHT is 1 and then acts. A pilot bank that
 the estimator had taken but not finished gets no result, so that symbol keeps
 the previous rotation. The first bank after the restart becomes the new
-reference.
+reference, and DRIFT reads 0 from the reset until the bank after the reference
+has been measured.
+
+A LOOP_RESTART also waits while the restart after a lock is pending. A reset
+that took the lock's first bank from the estimator would leave that restart
+pending for good, and every later slip would be dropped until the next lock.
+It waits as well from the moment an earlier LOOP_RESTART acts until the first
+result after that one has reached the core domain, because a second reset
+before that result can hold a bank past its readout (Result time, below).
+``clock_reset`` keeps one register for this wait, set when a restart acts and
+cleared by the next result that reaches the core domain. No result of a bank
+taken before the reset can come once the register is set. A LOOP_RESTART that
+arrives while another waits joins it. RESTART_WAIT shows every wait, and a
+restart that waited acts as if written in the first cycle in which a write
+would not wait. The Interface chapter gives these cases at the ports.
 
 The core domain is reset only by the block reset. No unit accepts a transfer
 while the logic behind it is in reset: PHY words are ignored while the clk_half
@@ -505,6 +521,42 @@ the mux, so no gated tree hangs below the leaves of another. The core tree
 is padded at its root towards the later divided trees, but never beyond 340 ps
 at its latest sink, which leaves 10 ps of the insertion limit for routing.
 
+Result time
+~~~~~~~~~~~
+
+``phase_acc`` forms ``k * (R - R_applied)`` in the two cycles after a result
+arrives, so a result serves its symbol only if it reaches the core domain at
+least three cycles before the readout. With the readout 48 cycles after the
+symbol's last tone beat, the latest usable result arrives at 45.
+
+A complete bank shows ready two cycles after the symbol's last tone beat, or
+three when that would fall on a rising edge of clk_qtr, so the estimator first
+sees it at an edge 3 to 6 cycles after the last tone beat. The result reaches
+the core domain 29 cycles after the edge that takes the bank (seven clk_qtr
+cycles and the crossing), 32 to 35 cycles after the last tone beat. Symbols
+complete at least 32 cycles apart and the estimator is busy for 28 of them, so
+without a loop restart it is always free when a bank is first seen. The bound
+of 40 given for the estimator keeps 5 cycles over this.
+
+A loop restart holds the clk_qtr domain in reset for two rising edges of
+clk_qtr. A bank that the estimator holds at either edge gets no result. A bank
+first seen at either edge is taken at the first edge after the reset, at most
+8 cycles late, and its result arrives at most 43 cycles after its last tone
+beat. Such a late bank
+keeps the estimator busy until 42 cycles after its last tone beat, while the
+next bank is first seen at least 35 cycles after it and may wait up to 7
+cycles. A second reset whose first edge fell at the end of the late bank would
+hold the next bank for another 8 cycles and bring its result to 47, past the
+limit.
+
+A loop restart therefore waits for the first result after the previous one.
+When that result arrives, the next bank has either been taken at the same
+edge, so that a new reset discards it or lets it finish, or has not been seen
+yet, so that a new reset delays it by at most 8 cycles from a take 3 to 6
+cycles after its last tone beat. No result then arrives later than 43 cycles
+after its last tone beat, 2 cycles inside the limit. The restart after a lock
+does not reset the estimator and delays no bank.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -545,7 +597,7 @@ catch them.
 
 The exact edge of clk_half or clk_qtr at which a crossing is first used is not
 visible. This document bounds when a result arrives (40 core cycles after the
-last tone beat, 44 after a loop restart) and says that settings act at once,
+last tone beat, 43 after a loop restart) and says that settings act at once,
 but it does not fix the edge at which the estimator takes a pilot bank or
 latches LOOP_GAIN, or at which ACQ_ENABLE, ACQ_THRESHOLD and TRAINING reach
 the correlator. A phase count that is off by one in the configuration
@@ -557,6 +609,13 @@ a setting that applies one PHY word earlier, and each of these is an allowed
 outcome. The macro pins show nothing beyond these outcomes.
 
 The lane phases ``k * R`` of a result are formed within two core cycles of its
-arrival. A result arrives at least four core cycles before the readout of its
-symbol (44 and 48 cycles after the last tone beat), so a multiple that is
+arrival. A result arrives at least five core cycles before the readout of its
+symbol (43 and 48 cycles after the last tone beat), so a multiple that is
 formed one cycle late still serves its readout.
+
+The return bus carries one register access per cycle. A LOOP_RESTART written
+in the cycle after a waiting one acts therefore takes the slot of the only
+STATUS read that would show that acting cycle, and no read in the same case
+can tell whether the waiting restart acted one cycle earlier. The testbench
+takes that acting cycle from an earlier case with the same spacing and clk_qtr
+phase, in which it was shown by reads.

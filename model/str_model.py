@@ -273,6 +273,49 @@ class PilotEstimator:
         return EstimatorResult(offset, 1 if slip else 0, decision, tau, rho, error, residuals)
 
 
+# loop restart requests
+
+def acting_restarts(writes, waits=(), frees=(), drops=()):
+    # Cycles are write beats. waits holds the first and last cycle of each
+    # stretch of a slip in flight or a pending restart after a lock, and frees
+    # the first cycle in which a write no longer waits for each result.
+    # drops holds the cycle in which each REACQUIRE has dropped the lock, at
+    # most four cycles after its beat. It ends a stretch of waits but no wait
+    # for a result.
+    cut = []
+    for first, last in waits:
+        for drop in drops:
+            if first <= drop <= last:
+                last = drop - 1
+        cut.append((first, last))
+    waits = cut
+
+    acting = []
+    for cycle in sorted(writes):
+        if acting and cycle <= acting[-1]:
+            continue
+        moved = True
+        while moved and cycle is not None:
+            moved = False
+            for first, last in waits:
+                if first <= cycle <= last:
+                    cycle = last + 1
+                    moved = True
+            if acting:
+                free = min((f for f in frees if f > acting[-1]), default=None)
+                if free is None:
+                    cycle = None
+                elif cycle < free:
+                    cycle = free
+                    moved = True
+
+        # with no result to come the restart waits for good, and so does every later write
+        if cycle is None:
+            break
+        acting.append(cycle)
+    return acting
+
+
 # phase rule and equalizer output
 
 def tone_phases(offset):
@@ -298,54 +341,119 @@ class Window:
     eq_beats: list
 
 
-def run_chain(samples, settings, slip_delay_windows=4, window_count=None, first_word=0):
+def count_slip(totals, slip):
+    if slip > 0:
+        totals["later"] += 1
+    elif slip < 0:
+        totals["earlier"] += 1
+
+
+def run_chain(samples, settings, slip_delay_windows=4, window_count=None, first_word=0,
+              restarts=(), lost=(), reacquire=()):
     samples = np.asarray(samples, dtype=np.int64)
     training = settings.training_bits()
-    corr = correlation(samples, training)
-    lock = peak_search(corr, settings.threshold, settings.corr_window, first_word)
-    run = {"corr": corr, "lock": lock, "windows": [], "later": 0, "earlier": 0}
-    if lock is None:
-        return run
 
-    # a slip decided on the measurement of window n is taken by window
-    # n + slip_delay_windows; the true distance follows from the fft latency
-    # of the neighbour, so the testbench and the model must agree on it
+    # A REACQUIRE is given as (word, started). word is the stream word captured
+    # at the first rising edge of clk_half after the REACQUIRE beat, so the
+    # domain is in reset for words word + 2 and word + 3, and word + 4 is the
+    # new word 0. The stream must hold a valid word at each of these edges.
+    # started is the number of windows the old lock had started when the lock
+    # dropped. It hangs on the core cycle schedule, so the caller supplies it.
+    locks = []
     estimator = PilotEstimator()
-    pending = {}
-    next_decision = -1
-    start = lock["boundary"]
     index = 0
-    while window_count is None or index < window_count:
-        slip = pending.pop(index, 0)
-        if index > 0:
-            start = next_window_start(start, slip)
-        if start < 0 or start + BODY > len(samples):
-            break
+    zero_word = 0
+    search_word = first_word
+    for word, started in list(reacquire) + [(None, None)]:
+        zero = SAMPLES_PER_WORD * zero_word
+        end = len(samples) if word is None else SAMPLES_PER_WORD * (word + 2)
+        last = None if word is None else index + started
 
-        i_tone, q_tone = fft_tones(samples[start:start + BODY])
-        beats = tone_beats(i_tone, q_tone)
-        pilots = capture_pilots(beats, settings.pilot_tones)
+        # window starts count stream samples, a lock's boundary counts from its own word 0
+        corr = correlation(samples[zero:end], training)
+        lock = peak_search(corr, settings.threshold, settings.corr_window, search_word)
+        part = {"word": zero_word, "corr": corr, "lock": lock, "windows": [], "later": 0, "earlier": 0}
+        locks.append(part)
+        if lock is None:
+            assert not started
+            last = index
+        else:
+            start = zero + lock["boundary"]
 
-        # slip_in_flight holds from the decision until the tagged window's result is delivered
-        in_flight = index <= next_decision
-        result = estimator.step(
-            pilots, settings.pilot_tones, settings.kp_shift, settings.ki_shift,
-            restart=(index == 0), slip=slip, in_flight=in_flight,
-        )
-        if result.decision:
-            pending[index + slip_delay_windows] = result.decision
-            next_decision = index + slip_delay_windows
+        # Every lock starts with no slip pending or in flight, so a slip of the
+        # old lock that no started window took is cancelled with it.
+        offset = 0
+        pending = {}
+        next_decision = -1
+        first = index
+        while (window_count is None or index < window_count) and (last is None or index < last):
+            slip = pending.pop(index, 0)
+            if index > first:
+                start = next_window_start(start, slip)
+            if start < zero:
+                break
 
-        i_out, q_out = equalize(i_tone, q_tone, result.offset)
-        run["windows"].append(Window(
-            index, start, slip, window_tag(index, slip), result.offset, result.tau,
-            result.decision, beats, tone_beats(i_out, q_out),
-        ))
-        if slip > 0:
-            run["later"] += 1
-        elif slip < 0:
-            run["earlier"] += 1
-        index += 1
+            # A started window that reads past the last word captured before
+            # the reset holds stale samples in its later beats, so only its slip
+            # and its sequence number are counted.
+            if start + BODY > end:
+                if last is None:
+                    break
+                count_slip(part, slip)
+                index += 1
+                continue
+
+            i_tone, q_tone = fft_tones(samples[start:start + BODY])
+            beats = tone_beats(i_tone, q_tone)
+            pilots = capture_pilots(beats, settings.pilot_tones)
+
+            # slip_in_flight holds from the decision until the tagged window's result is delivered
+            in_flight = index <= next_decision
+
+            # restarts holds the windows whose bank is the first taken after an
+            # acting loop restart, lost those whose bank was taken but not finished.
+            # A lost window keeps the previous rotation, and the reset has already
+            # cleared tau, so DRIFT reads 0.
+            # The first window of every lock carries the restart mark. An older
+            # symbol that completes beside it with the same sequence number is
+            # left to the cycle level.
+            if index in lost:
+                estimator = PilotEstimator()
+                result = EstimatorResult(offset, 0, 0, 0, 0)
+            else:
+                result = estimator.step(
+                    pilots, settings.pilot_tones, settings.kp_shift, settings.ki_shift,
+                    restart=(index == first or index in restarts), slip=slip, in_flight=in_flight,
+                )
+            offset = result.offset
+
+            # a slip decided on the measurement of window n is taken by window
+            # n + slip_delay_windows; the true distance follows from the fft latency
+            # of the neighbour, so the testbench and the model must agree on it
+            if result.decision:
+                pending[index + slip_delay_windows] = result.decision
+                next_decision = index + slip_delay_windows
+
+            i_out, q_out = equalize(i_tone, q_tone, result.offset)
+            part["windows"].append(Window(
+                index, start, slip, window_tag(index, slip), result.offset, result.tau,
+                result.decision, beats, tone_beats(i_out, q_out),
+            ))
+            count_slip(part, slip)
+            index += 1
+
+        if word is not None:
+            index = max(index, last)
+            zero_word = word + 4
+            search_word = 0
+
+    run = {"corr": locks[0]["corr"], "lock": locks[0]["lock"], "windows": [], "later": 0, "earlier": 0}
+    for part in locks:
+        run["windows"].extend(part["windows"])
+        run["later"] += part["later"]
+        run["earlier"] += part["earlier"]
+    if reacquire:
+        run["locks"] = locks
     return run
 
 

@@ -6,6 +6,8 @@ module clock_reset (
   input  logic reacquire,
   input  logic loop_restart,
   input  logic slip_in_flight,
+  input  logic restart_pending,
+  input  logic result_event,
   output logic clk_core_root,
   output logic clk_half_root,
   output logic clk_qtr_root,
@@ -33,6 +35,9 @@ module clock_reset (
   logic       restart_start;
   logic       restart_late;
   logic [2:0] restart_count;
+  logic       restart_hold;
+  logic       restart_go;
+  logic       restart_due;
 
   // core root
   clock_mux u_core_mux (
@@ -120,12 +125,19 @@ module clock_reset (
   assign half_edge_next = !divider_phase[0];
   assign qtr_edge_next = divider_phase == 2'd0;
 
+  // restart hold
+  // A loop restart also waits for the lock's own restart and for the first
+  // result after the previous loop restart. A second reset before that result
+  // can hold a bank that is already late past its readout.
+  assign restart_hold = slip_in_flight | restart_pending | restart_due;
+  assign restart_go = (loop_restart | restart_wait) & ~restart_hold;
+
   // domain resets
   // a soft reset that would rise at a rising edge of its domain's clock
   // starts one cycle later, so that simulation and hardware see the same
   // two edges in reset
   assign reacquire_start = (reacquire & ~half_edge_next) | reacquire_late;
-  assign restart_start = ((loop_restart | restart_wait) & ~slip_in_flight & ~qtr_edge_next) | restart_late;
+  assign restart_start = (restart_go & ~qtr_edge_next) | restart_late;
 
   always_ff @(posedge clk_core_root) begin
     if (block_reset) begin
@@ -134,6 +146,7 @@ module clock_reset (
       restart_late <= 1'b0;
       restart_count <= 3'd0;
       restart_wait <= 1'b0;
+      restart_due <= 1'b0;
     end else begin
       reacquire_late <= reacquire & half_edge_next;
       if (reacquire_start) begin
@@ -142,14 +155,18 @@ module clock_reset (
         reacquire_count <= reacquire_count - 2'd1;
       end
 
-      restart_late <= (loop_restart | restart_wait) & ~slip_in_flight & qtr_edge_next;
+      restart_late <= restart_go & qtr_edge_next;
       if (restart_start) begin
         restart_count <= 3'd7;
       end else if (restart_count != 3'd0) begin
         restart_count <= restart_count - 3'd1;
       end
 
-      restart_wait <= (loop_restart | restart_wait) & slip_in_flight;
+      restart_wait <= (loop_restart | restart_wait) & restart_hold;
+
+      // set from the cycle a restart is accepted through its start, so that
+      // only the result of a bank taken after the reset clears it
+      restart_due <= restart_go | restart_start | (restart_due & ~result_event);
     end
   end
 

@@ -63,10 +63,8 @@ module str_channel #(
   logic                   beat_valid;
   logic [3:0]             beat_tag;
   logic                   slip_in_flight;
-  // restart_pending only gates slips inside window_ctrl
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                   restart_pending;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   result_event;
   logic                   restart_arm;
   logic [1:0]             restart_sequence;
   logic [15:0]            slips_later;
@@ -130,22 +128,24 @@ module str_channel #(
   logic [191:0]           lane_data;
 
   clock_reset u_clock_reset (
-    .clk_core       (clk_core),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .rst_n          (rst_n),
-    .reacquire      (reacquire),
-    .loop_restart   (loop_restart),
-    .slip_in_flight (slip_in_flight),
-    .clk_core_root  (clk_core_root),
-    .clk_half_root  (clk_half_root),
-    .clk_qtr_root   (clk_qtr_root),
-    .rst_core       (rst_core),
-    .rst_half       (rst_half),
-    .rst_qtr        (rst_qtr),
-    .half_phase     (half_phase),
-    .phy_phase      (phy_phase),
-    .restart_wait   (restart_wait)
+    .clk_core        (clk_core),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .rst_n           (rst_n),
+    .reacquire       (reacquire),
+    .loop_restart    (loop_restart),
+    .slip_in_flight  (slip_in_flight),
+    .restart_pending (restart_pending),
+    .result_event    (result_event),
+    .clk_core_root   (clk_core_root),
+    .clk_half_root   (clk_half_root),
+    .clk_qtr_root    (clk_qtr_root),
+    .rst_core        (rst_core),
+    .rst_half        (rst_half),
+    .rst_qtr         (rst_qtr),
+    .half_phase      (half_phase),
+    .phy_phase       (phy_phase),
+    .restart_wait    (restart_wait)
   );
 
   // clk_half domain
@@ -227,6 +227,7 @@ module str_channel #(
     .beat_tag         (beat_tag),
     .slip_in_flight   (slip_in_flight),
     .restart_pending  (restart_pending),
+    .result_event     (result_event),
     .restart_arm      (restart_arm),
     .restart_sequence (restart_sequence),
     .slips_later      (slips_later),

@@ -17,6 +17,7 @@ module window_ctrl (
   output logic [3:0]  beat_tag,
   output logic        slip_in_flight,
   output logic        restart_pending,
+  output logic        result_event,
   output logic        restart_arm,
   output logic [1:0]  restart_sequence,
   output logic [15:0] slips_later,
@@ -55,7 +56,6 @@ module window_ctrl (
   logic        qtr_edge_next;
 
   logic        result_toggle_seen;
-  logic        result_event;
   logic        slip_result;
   logic        restart_result;
 
@@ -236,7 +236,7 @@ module window_ctrl (
       if (lock_rise) begin
         restart_pending <= 1'b1;
         restart_sequence <= window_count;
-      end else if (restart_result) begin
+      end else if (restart_result || !locked) begin
         restart_pending <= 1'b0;
       end
     end

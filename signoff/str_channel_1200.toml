@@ -1,13 +1,11 @@
-# str_channel_1200, the 1.2 GHz speed grade: the function of release 1.1
-# (the release's RTL with eco/loop_restart.patch, as make eco-copy applies
-# it) laid out again at 833 ps in the release's outline, with its pins
+# str_channel_1200, the 1.2 GHz speed grade: the release's RTL laid out
+# again at 833 ps in the release's outline, with its pins
 include = ["signoff/str_channel_1200.limits.toml", "signoff/str_channel.power.toml"]
 design = "build/str_channel_1200/design.json"
 patience = 4
 
 [vars]
 build = "build/str_channel_1200"
-copy = "build/eco/src"
 
 [files]
 synth = "$build/synth.v"
@@ -24,11 +22,11 @@ sdc = ["constraints/str_channel_1200.shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["$copy/tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["$copy/tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[allow]]
 what = "constant_output"

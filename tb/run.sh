@@ -8,7 +8,7 @@ cd "$root"
 build="${TB_BUILD:-$root/build/tb}"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 period_ns=0.90909
-all_tests=(workload drift_later drift_earlier block_reset reacquire loop_restart config cadence frames acquisition half_reset qtr_reset)
+all_tests=(workload drift_later drift_earlier block_reset reacquire loop_restart config cadence frames acquisition half_reset qtr_reset double_restart)
 
 if [ "$#" -gt 0 ]; then
   tests=("$@")

@@ -7,6 +7,7 @@ module str_channel_tb;
   localparam int NEVER = 32'h3fffffff;
   localparam int CORR_WINDOW = 128;
   localparam int EPOCHS = 1024;
+  localparam int LOCK_DROP = 4;
 
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] STATUS = 8'h01;
@@ -419,11 +420,17 @@ module str_channel_tb;
     end
   endfunction
 
+  // a LOOP_RESTART in the REACQUIRE's own write belongs to the lock that it ends
+  function automatic int restart_epoch(int w);
+    foreach (reacquire_write[j]) if (reacquire_write[j] == w) return epoch_at(w - 1);
+    return epoch_at(w);
+  endfunction
+
   // slip met by a loop restart
   function automatic void resolve_restart(int r, output int tagged_symbol, output bit certain);
     int w, e, low, high, last;
     w = restart_write[r];
-    e = epoch_at(w);
+    e = restart_epoch(w);
     tagged_symbol = -1;
     certain = 0;
     foreach (slip_start[k]) begin
@@ -464,33 +471,6 @@ module str_channel_tb;
       if (end_write >= 0 && c >= end_write) state = (c <= end_write + 4 && state != 0) ? 2 : 0;
       if (state == 1) value[1] = 1;
       if (state == 2) either[1] = 1;
-    end
-
-    // restart wait
-    foreach (restart_write[i]) begin
-      int w, tagged_symbol;
-      bit certain;
-      w = restart_write[i];
-      if (c < w) continue;
-      state = 0;
-      resolve_restart(i, tagged_symbol, certain);
-      if (tagged_symbol < 0) begin
-        if (c <= w + 3) state = 2;
-      end else begin
-        last = symbols[tagged_symbol].last_cycle;
-        if (certain) begin
-          if (c <= w + 1) state = 2;
-          else if (last < 0 || c < last) state = 1;
-          else if (c <= last + 46) state = 2;
-        end else if (last < 0 || c <= last + 46) begin
-          state = 2;
-        end
-      end
-      foreach (reacquire_write[j]) begin
-        if (reacquire_write[j] >= w && c >= reacquire_write[j] && state != 0) state = (c <= reacquire_write[j] + 6) ? 2 : 0;
-      end
-      if (state == 1) value[2] = 1;
-      if (state == 2) either[2] = 1;
     end
 
     // sticky bits
@@ -546,12 +526,12 @@ module str_channel_tb;
           may_one |= value | either;
           may_zero |= ~value | either;
         end
-        may_one &= 32'h0000_0f07;
-        may_zero |= ~32'h0000_0f07;
-        if ((r.data & ~may_one) != 0 || (~r.data & ~may_zero) != 0)
+        may_one &= 32'h0000_0f03;
+        may_zero |= ~32'h0000_0f03;
+        if ((r.data & ~may_one & ~32'h4) != 0 || (~r.data & ~may_zero & ~32'h4) != 0)
           fail($sformatf("STATUS read at cycle %0d returned %08h; bits that may be 1: %08h, may be 0: %08h",
-                         r.issue, r.data, may_one, may_zero & 32'h0000_0f07));
-        if (r.data[2]) restart_wait_seen++;
+                         r.issue, r.data, may_one, may_zero & 32'h0000_0f03));
+        check_restart_wait(r.issue, r.data[2]);
       end
       BOUNDARY: begin
         ok = 0;
@@ -641,6 +621,10 @@ module str_channel_tb;
     reads_answered++;
     response_cycle = cycle;
     response_by_id[r.id] = data[31:0];
+    if (address == STATUS) begin
+      note_restart_wait(r.issue, data[2]);
+      status_by_issue[r.issue] = data[31:0];
+    end
     if (r.is_static) begin
       if (data[31:0] !== r.value)
         fail($sformatf("read of %02h at cycle %0d returned %08h, expected %08h", address, r.issue, data[31:0], r.value));
@@ -883,35 +867,216 @@ module str_channel_tb;
     return 34;
   endfunction
 
+  // loop restarts that act on their own, in write order
+  typedef struct {
+    int index;
+    int first;
+    int low;
+    int high;
+    int waits_for;
+  } restart_t;
+
+  restart_t restart_groups [$];
+  int       groups_settled = 0;
+  int       wait_read_cycle [$];
+  bit       wait_read_value [$];
+
+  // first complete symbol whose last tone beat is at or after cycle c
+  function automatic int symbol_from(int c);
+    int found;
+    found = -1;
+    for (int i = symbols.size() - 1; i >= 0; i--) begin
+      if (symbols[i].last_cycle < 0) begin
+        if (!symbols[i].discarded) found = -2;
+        continue;
+      end
+      if (symbols[i].last_cycle < c) break;
+      found = i;
+    end
+    return found;
+  endfunction
+
+  // cycle from which a write no longer waits for symbol k: low and high bounds
+  function automatic void measured(int k, ref int low, ref int high);
+    int last;
+    last = k >= 0 ? symbols[k].last_cycle : -1;
+    if (k < 0 || last < 0) begin
+      high = NEVER;
+      return;
+    end
+    if (last + 30 > low) low = last + 30;
+    if (last + 41 > high) high = last + 41;
+  endfunction
+
+  // the lock that a REACQUIRE at r ends still holds a slip in flight or its own restart at w
+  function automatic bit old_lock_wait(int r, int w);
+    int e, last;
+    e = epoch_at(r - 1);
+    foreach (slip_start[k]) begin
+      if (slip_epoch[k] != e) continue;
+      last = symbols[slip_symbol[k]].last_cycle;
+      if (last < 0 || w <= last + 42) return 1;
+    end
+    return epoch_first_window[e] >= 0 && r >= epoch_first_window[e] - 5 &&
+           (epoch_marked[e] < 0 || symbols[epoch_marked[e]].last_cycle + 41 > w);
+  endfunction
+
+  // A write that comes while another waits, or in the cycle it acts, joins it.
+  // Bounds from the rule are narrowed by the STATUS reads taken so far.
+  function automatic void update_groups();
+    restart_t g, previous;
+    int w, e, slip_symbol_id, last, low, high, first, from, lock_low, lock_high;
+    bit certain;
+    while (restart_groups.size() > groups_settled) void'(restart_groups.pop_back());
+    from = groups_settled > 0 ? restart_groups[groups_settled - 1].index + 1 : 0;
+    for (int r = from; r < restart_write.size(); r++) begin
+      w = restart_write[r];
+      if (restart_groups.size() > 0) begin
+        previous = restart_groups[restart_groups.size() - 1];
+        if (w <= previous.low) continue;
+        if (w <= previous.high) begin
+          if (previous.high == NEVER) continue;
+          $display("%0d: bench: LOOP_RESTART at cycle %0d may have joined the one at cycle %0d (acting %0d to %0d)",
+                   cycle, w, previous.first, previous.low, previous.high);
+          continue;
+        end
+      end
+      g.index = r;
+      g.first = w;
+      g.low = w;
+      g.high = w;
+      g.waits_for = -1;
+      e = restart_epoch(w);
+
+      // slip in flight
+      lock_low = w;
+      lock_high = w;
+      resolve_restart(r, slip_symbol_id, certain);
+      if (slip_symbol_id >= 0) begin
+        low = w;
+        high = w;
+        measured(slip_symbol_id, low, high);
+        if (certain && low > lock_low) lock_low = low;
+        if (high > lock_high) lock_high = high;
+        if (certain) g.waits_for = slip_symbol_id;
+      end
+
+      // restart after a lock
+      if (epoch_first_window[e] >= 0 && w >= epoch_first_window[e] - 5 &&
+          (epoch_marked[e] < 0 || symbols[epoch_marked[e]].last_cycle + 41 > w)) begin
+        low = w;
+        high = w;
+        measured(epoch_marked[e], low, high);
+        if (low > lock_low) lock_low = low;
+        if (high > lock_high) lock_high = high;
+        if (low > w) g.waits_for = epoch_marked[e];
+      end
+
+      // A REACQUIRE ends a wait for a slip or for the lock's first symbol when
+      // the lock drops. A write just after the REACQUIRE may still wait for the
+      // old lock until then.
+      foreach (reacquire_write[j]) begin
+        if (reacquire_write[j] >= w && reacquire_write[j] < lock_high) begin
+          if (lock_low > reacquire_write[j]) lock_low = w;
+          if (lock_high > reacquire_write[j] + LOCK_DROP) lock_high = reacquire_write[j] + LOCK_DROP;
+        end
+        if (reacquire_write[j] < w && reacquire_write[j] + LOCK_DROP > w && old_lock_wait(reacquire_write[j], w) &&
+            lock_high < reacquire_write[j] + LOCK_DROP)
+          lock_high = reacquire_write[j] + LOCK_DROP;
+      end
+      if (lock_low > g.low) g.low = lock_low;
+      if (lock_high > g.high) g.high = lock_high;
+      if (g.low == w) g.waits_for = -1;
+
+      // first result after the previous restart, which no REACQUIRE ends
+      if (restart_groups.size() > 0) begin
+        previous = restart_groups[restart_groups.size() - 1];
+        low = previous.low + 39;
+        high = previous.high == NEVER ? NEVER : previous.high + 39;
+        first = symbol_from(previous.low - 2);
+        if (first >= 0) measured(first, low, high);
+        else high = NEVER;
+        if (high != NEVER) begin
+          first = symbol_from(previous.high + 1);
+          if (first < 0) high = NEVER;
+          else begin
+            last = symbols[first].last_cycle + 41;
+            if (last > high) high = last;
+          end
+        end
+        if (w < high) begin
+          if (low > g.low) g.low = low;
+          if (high > g.high) g.high = high;
+        end
+      end
+
+      // STATUS reads seen so far
+      foreach (wait_read_cycle[i]) begin
+        int c;
+        bit alone;
+        c = wait_read_cycle[i];
+        if (c < w) continue;
+        if (!wait_read_value[i] && c < g.high) g.high = c;
+        if (wait_read_value[i] && c >= g.low && c < g.high) begin
+          alone = 1;
+          foreach (restart_write[j]) if (restart_write[j] > g.low && restart_write[j] <= c) alone = 0;
+          if (alone) g.low = c + 1;
+        end
+      end
+      if (g.low > g.high) g.low = g.high;
+      restart_groups.push_back(g);
+      if (g.high != NEVER && cycle > g.high + 150 && restart_groups.size() == groups_settled + 1) groups_settled++;
+    end
+  endfunction
+
+  // RESTART_WAIT returned by a read at cycle c: 1, 0, or 2 for either
+  function automatic int restart_wait_at(int c);
+    int state;
+    state = 0;
+    update_groups();
+    foreach (restart_groups[i]) begin
+      if (c < restart_groups[i].first || c >= restart_groups[i].high) continue;
+      if (c < restart_groups[i].low) return 1;
+      state = 2;
+    end
+    return state;
+  endfunction
+
+  // a read narrows the acting cycle at once and is checked later without its own help
+  task automatic note_restart_wait(int issue, bit value);
+    if (restart_write.size() > 0 && issue - 2 >= restart_write[0]) begin
+      wait_read_cycle.push_back(issue - 2);
+      wait_read_value.push_back(value);
+    end
+  endtask
+
+  task automatic check_restart_wait(int issue, bit value);
+    int state, own;
+    own = -1;
+    foreach (wait_read_cycle[i]) if (wait_read_cycle[i] == issue - 2) own = i;
+    if (own >= 0) wait_read_cycle[own] = -NEVER;
+    state = restart_wait_at(issue - 2);
+    if (own >= 0) wait_read_cycle[own] = issue - 2;
+    void'(restart_wait_at(issue - 2));
+    if (state != 2 && state != int'(value))
+      fail($sformatf("STATUS read at cycle %0d returned RESTART_WAIT = %0d, expected %0d", issue, value, state));
+    if (value) restart_wait_seen++;
+  endtask
+
   // estimator hypotheses for one symbol that left on the equalizer bus
   task automatic evaluate_symbol(Symbol s);
     LoopState next [$];
+    LoopState waiting [$];
     LoopState h, candidate;
-    int lowest, highest, in_flight, last, bad_beat, first_bad;
-    bit allow_track, allow_cut, allow_reference, certain, ok, kept;
+    restart_t a;
+    int pending, last, bad_beat, first_bad;
+    bit allow_track, allow_cut, allow_before, ok, kept;
     logic [191:0] expected, first_expected;
     bit match_by_rate [int];
 
     last = s.last_cycle;
-    in_flight = -1;
-    certain = 0;
-    lowest = 0;
-    highest = NEVER;
-    if (restart_write.size() > 0) begin
-      int r;
-      r = restart_write.size() - 1;
-      resolve_restart(r, in_flight, certain);
-      lowest = restart_write[r] + 1;
-      highest = restart_write[r] + 4;
-      if (in_flight >= 0) begin
-        int tagged_last;
-        tagged_last = symbols[in_flight].last_cycle;
-        highest = tagged_last < 0 ? NEVER : tagged_last + 46;
-        if (certain && tagged_last >= 0) lowest = tagged_last + 1;
-      end
-    end
+    update_groups();
 
-    // a symbol that completed after a loop restart had acted is the first bank after it
     if (s.restart_first) begin
       restart_checks++;
       ok = 1;
@@ -920,40 +1085,44 @@ module str_channel_tb;
     end
 
     first_bad = -1;
-    foreach (hypotheses[i]) begin
-      h = hypotheses[i];
-      allow_track = 0;
+    foreach (hypotheses[i]) waiting.push_back(hypotheses[i]);
+    while (waiting.size() > 0) begin
+      h = waiting.pop_front();
+
+      // first restart this hypothesis has not met, if it can reach this bank
+      pending = -1;
+      foreach (restart_groups[j]) if (pending < 0 && restart_groups[j].index > h.restart_seen) pending = j;
+      if (pending >= 0 && restart_groups[pending].low > last + 43) pending = -1;
+      if (pending >= 0) a = restart_groups[pending];
+
+      // before the bank is taken, while it is held, or after its result
+      allow_track = 1;
       allow_cut = 0;
-      allow_reference = 0;
-      if (s.marked || h.fresh) begin
-        allow_reference = 1;
-      end else if (h.restart_pending) begin
-        if (certain && in_flight >= 0 && s.id <= in_flight) begin
-          allow_track = 1;
-        end else if (last > highest + 12) begin
-          allow_reference = 1;
-        end else begin
-          allow_track = last + 1 < highest;
-          allow_cut = s.id != in_flight && highest > last + 1 && lowest <= last + 40;
-          allow_reference = s.id != in_flight && lowest <= last + 40;
-        end
-      end else begin
-        allow_track = 1;
+      allow_before = 0;
+      if (pending >= 0) begin
+        allow_before = a.low <= last + 2 && a.waits_for != s.id;
+        allow_cut = a.high >= last && a.waits_for != s.id;
+        allow_track = a.high >= last + 30;
       end
-      if (s.restart_first) begin
-        allow_track = 0;
-        allow_cut = 0;
-        allow_reference = 1;
+      if (allow_before) begin
+        candidate = h.copy();
+        candidate.fresh = 1;
+        candidate.restart_seen = a.index;
+        waiting.push_back(candidate);
       end
 
-      for (int option = 0; option < 3; option++) begin
+      for (int option = 0; option < 2; option++) begin
         if (option == 0 && !allow_track) continue;
         if (option == 1 && !allow_cut) continue;
-        if (option == 2 && !allow_reference) continue;
         candidate = h.copy();
-        if (option == 0) candidate.track(s);
-        if (option == 1) candidate.cut(s);
-        if (option == 2) candidate.reference(s);
+        if (option == 1) begin
+          candidate.cut(s);
+          candidate.restart_seen = a.index;
+        end else if (s.marked || h.fresh) begin
+          candidate.reference(s);
+        end else begin
+          candidate.track(s);
+        end
 
         if (!match_by_rate.exists(candidate.r_applied)) begin
           ok = 1;
@@ -1477,6 +1646,10 @@ module str_channel_tb;
     slip_high.delete();
     slip_known.delete();
     restart_write.delete();
+    restart_groups.delete();
+    groups_settled = 0;
+    wait_read_cycle.delete();
+    wait_read_value.delete();
     reacquire_write.delete();
     dropped_set_low.delete();
     dropped_set_high.delete();
@@ -2239,12 +2412,10 @@ module str_channel_tb;
   // that beat at each clk_qtr phase. The restart acts before the symbol is
   // complete, so its bank is the first after the restart and must become the
   // new reference, also where it waits for the reset to end.
-  task automatic run_qtr_reset();
+  task automatic qtr_reset_sweep();
     Symbol s;
     int w, last, target;
 
-    start_block(0, params[3], params[4], params[5]);
-    wait_lock_and_check();
     wait_equalizer(3);
     for (int i = 0; i < 12; i++) begin
       while (fft_queue.size() == 0) tick();
@@ -2276,7 +2447,853 @@ module str_channel_tb;
     if (slip_start.size() != 0) fail("bench: a slip during the loop restarts");
     if (restart_checks != 12) fail($sformatf("bench: %0d symbols after a loop restart checked, expected 12", restart_checks));
     if (restart_checks_decisive < 10) fail($sformatf("bench: only %0d restarts met a rotation other than 0", restart_checks_decisive));
+  endtask
+
+  task automatic run_qtr_reset();
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    qtr_reset_sweep();
     finish_run();
+  endtask
+
+  // pairs of loop restarts
+
+  int pairs_done = 0;
+  int pairs_waiting = 0;
+  int pairs_pinned = 0;
+  int pairs_decisive = 0;
+  int cuts_decisive = 0;
+  int lock_restarts = 0;
+
+  function automatic int group_of(int w);
+    update_groups();
+    return found_group(w);
+  endfunction
+
+  // group of the write at w as last updated
+  function automatic int found_group(int w);
+    foreach (restart_groups[i]) if (restart_groups[i].first == w) return i;
+    return -1;
+  endfunction
+
+  // The first write comes one cycle before the last tone beat of first, so that
+  // symbol is its first after. The symbol before first left at least 52 cycles
+  // earlier to leave the equalizer bus idle for the reads around the second
+  // restart's acting cycle, and the next symbol completes after that cycle.
+  task automatic restart_pair(int spacing, int phase, Symbol first, int not_before,
+                              output Symbol next, output int next_not_before);
+    Symbol after;
+    LoopState other;
+    int used [int];
+    int w, last, second_at, group, acting;
+
+    while (first.beats_sent < 31) tick();
+    w = cycle + 6 > not_before ? cycle + 6 : not_before;
+    while ((w - phase_rise) % 4 != phase) w++;
+    second_at = w + spacing;
+    last = spacing == 1 ? w + 2 : w + 1;
+    used[w] = 1;
+    used[second_at] = 1;
+    used[last] = 0;
+    used[w + 2 + (spacing <= 2)] = 2;
+    if (!used.exists(second_at + 2)) used[second_at + 2] = 2;
+    if (spacing <= 41) for (int r = w + 41; r <= last + 43; r++) if (!used.exists(r)) used[r] = 2;
+    foreach (used[r]) begin
+      if (used[r] == 1) place_access(r, 1, CONTROL, 32'h5);
+      if (used[r] == 2) place_access(r, 0, STATUS, '0);
+    end
+    first.next_beat_cycle = last;
+    first.restart_first = 1;
+    while (first.last_cycle < 0) tick();
+    if (first.last_cycle != last) fail($sformatf("bench: last tone beat at cycle %0d, planned %0d", first.last_cycle, last));
+
+    while (fft_queue.size() == 0) tick();
+    after = fft_queue[0];
+    after.hold_last = 1;
+    while (after.beats_sent < 31) tick();
+    after.next_beat_cycle = last + 44 > second_at + 3 ? last + 44 : second_at + 3;
+    if (after.next_beat_cycle <= cycle) after.next_beat_cycle = cycle + 1;
+    while (after.last_cycle < 0) tick();
+    next_not_before = after.last_cycle + 52;
+    while (fft_queue.size() == 0) tick();
+    next = fft_queue[0];
+    next.hold_last = 1;
+
+    // acting cycle of the second restart
+    while (access_queue.size() > 0 || undecided.size() > 0 || outstanding.size() > 0) tick();
+    group = group_of(second_at);
+    if (group < 0) begin
+      fail($sformatf("LOOP_RESTART at cycle %0d joined the one at cycle %0d", second_at, w));
+    end else begin
+      acting = restart_groups[group].high;
+      if (restart_groups[group].low == acting) pairs_pinned++;
+      if (acting > second_at) pairs_waiting++;
+      if (spacing <= 38 && acting == second_at) fail($sformatf("LOOP_RESTART %0d cycles after another acted without waiting", spacing));
+      $display("%0d: LOOP_RESTART at cycles %0d and %0d (clk_qtr phase %0d): the second acts at cycle %0d to %0d",
+               cycle, w, second_at, phase, restart_groups[group].low, acting);
+    end
+
+    // the next symbol tracked from first would turn
+    other = new();
+    other.reference(first);
+    other.track(after);
+    if ((other.r_applied & 16'hffff) != 0) pairs_decisive++;
+    pairs_done++;
+  endtask
+
+  // A restart k cycles after the last tone beat of a tracked symbol finds its bank
+  // taken, so that symbol keeps the previous rotation. DRIFT is read once the
+  // clk_qtr domain has been through its reset, which can take 8 cycles.
+  task automatic restart_cut(int k);
+    Symbol lost, after;
+    int w, drift_id, later_id, target;
+    bit decisive;
+
+    while (fft_queue.size() == 0) tick();
+    lost = fft_queue[0];
+    lost.hold_last = 1;
+    while (symbols.size() <= lost.id + 1) tick();
+    after = symbols[lost.id + 1];
+    while (lost.beats_sent < 31) tick();
+    lost.next_beat_cycle = cycle + 2;
+    while (lost.last_cycle < 0) tick();
+    w = lost.last_cycle + k;
+    place_access(w, 1, CONTROL, 32'h5);
+    place_access(w + 2, 0, STATUS, '0);
+    drift_id = place_read(w + 12, DRIFT);
+    while (after.last_cycle < 0) tick();
+    later_id = place_read(after.last_cycle + 36, DRIFT);
+    while (!response_by_id.exists(drift_id) || !response_by_id.exists(later_id)) tick();
+    if (response_by_id[drift_id] != 0) fail($sformatf("DRIFT read 12 cycles after a LOOP_RESTART returned %0d", int'(response_by_id[drift_id])));
+    if (response_by_id[later_id] != 0) fail($sformatf("DRIFT read after the new reference returned %0d", int'(response_by_id[later_id])));
+    $display("%0d: LOOP_RESTART at cycle %0d, %0d cycles after the last tone beat of window %0d", cycle, w, k, lost.index);
+
+    // the lost bank had a rotation and a drift to lose
+    while (eq_pending.size() > 0 && eq_pending[0] == lost) tick();
+    decisive = 0;
+    foreach (hypotheses[0].bank_symbol[j]) begin
+      if (hypotheses[0].bank_symbol[j] == lost.id && hypotheses[0].bank_kind[j] == 2 && hypotheses[0].bank_tau_before[j] != 0) decisive = 1;
+    end
+    if (decisive) cuts_decisive++;
+    target = returns_completed + 1;
+    while (returns_completed < target) tick();
+  endtask
+
+  // A restart written k cycles after the last tone beat of the lock's first symbol
+  // waits for its result, and a second write 3 cycles later joins it. The stream
+  // is cut to windows to save run time.
+  task automatic restart_after_lock(int k, int windows);
+    Symbol marked, after;
+    int w, group;
+
+    replay_in_window();
+    fft_limit = windows;
+    while (fft_queue.size() == 0) tick();
+    marked = fft_queue[0];
+    marked.hold_last = 1;
+    while (symbols.size() <= marked.id + 1) tick();
+    after = symbols[marked.id + 1];
+    after.hold_last = 1;
+    while (marked.beats_sent < 31) tick();
+    marked.next_beat_cycle = cycle + 2;
+    w = marked.next_beat_cycle + k;
+    for (int r = w; r <= marked.next_beat_cycle + 44; r++) begin
+      if (r == w || r == w + 3) place_access(r, 1, CONTROL, 32'h5);
+      else if (r > w + 1) place_access(r, 0, STATUS, '0);
+    end
+    while (marked.last_cycle < 0) tick();
+    if (!marked.marked) fail("bench: the held symbol is not the lock's first");
+    while (after.beats_sent < 31) tick();
+    after.next_beat_cycle = marked.last_cycle + 44 > cycle + 1 ? marked.last_cycle + 44 : cycle + 1;
+    while (after.last_cycle < 0) tick();
+    drain_accesses();
+
+    group = group_of(w);
+    if (group < 0) fail($sformatf("LOOP_RESTART at cycle %0d did not act", w));
+    else begin
+      if (restart_groups[group].high == w) fail("LOOP_RESTART after the lock's first symbol did not wait");
+      if (group_of(w + 3) >= 0) fail($sformatf("LOOP_RESTART at cycle %0d acted on its own while another waited", w + 3));
+      $display("%0d: LOOP_RESTART at cycles %0d and %0d after the lock's first symbol: acts at cycle %0d to %0d",
+               cycle, w, w + 3, restart_groups[group].low, restart_groups[group].high);
+    end
+    lock_restarts++;
+  endtask
+
+  // a window can still start a few cycles after REACQUIRE, so it goes in mid-window
+  task automatic replay_in_window();
+    while (epoch_windows[epoch] < fft_limit || fft_queue.size() > 0 || fft_busy || eq_pending.size() > 0) tick();
+    drain_accesses();
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    replay_stream();
+  endtask
+
+  task automatic run_double_restart();
+    Symbol next;
+    int trial, spacing, phase, next_not_before, later, earlier, slips_before, steady_cycles, steady_windows;
+    logic [31:0] value;
+
+    watchdog_cycles = 150000;
+    start_block(0, params[3], params[4], params[5]);
+    wait_lock_and_check();
+    qtr_reset_sweep();
+    fft_stop = 0;
+
+    // spacings 1 to 45 at each clk_qtr phase of the first write
+    trial = 0;
+    while (trial < 180) begin
+
+      // after the lock's first result
+      while (epoch_marked[epoch] < 0 || symbols[epoch_marked[epoch]].last_cycle < 0) tick();
+      next_not_before = symbols[epoch_marked[epoch]].last_cycle + 45;
+      while (fft_queue.size() == 0) tick();
+      next = fft_queue[0];
+      next.hold_last = 1;
+      while (trial < 180 && (fft_limit > epoch_windows[epoch] ? fft_limit - epoch_windows[epoch] : 0) + fft_queue.size() >= 3) begin
+        spacing = 1 + trial % 45;
+        phase = trial / 45;
+        restart_pair(spacing, phase, next, next_not_before, next, next_not_before);
+        trial++;
+      end
+      if (next.beats_sent == 31 && next.next_beat_cycle == NEVER) next.next_beat_cycle = cycle + 1;
+      next.hold_last = 0;
+      if (trial < 180) replay_in_window();
+    end
+
+    // restarts while the restart after a lock is pending, and restarts that take a tracked bank
+    fft_limit = epoch_windows[epoch] + 2;
+    restart_after_lock(2, 44);
+    for (int k = 8; k < 16; k++) restart_cut(k);
+    restart_after_lock(16, 8);
+    restart_after_lock(28, 1 + int'(params[6]));
+
+    // slips go on after the last one
+    slips_before = slip_start.size();
+    wait_windows(epoch, fft_limit);
+    while (eq_pending.size() > 0 || fft_queue.size() > 0 || fft_busy) tick();
+    read_value(SLIP_COUNT, value);
+    count_slips(epoch, later, earlier);
+    $display("%0d slips after the last restart, SLIP_COUNT %08h", slip_start.size() - slips_before, value);
+    if (slip_start.size() - slips_before < 4) fail($sformatf("only %0d slips after a restart while the lock's restart was pending", slip_start.size() - slips_before));
+
+    // window cadence after the catch-up
+    steady_cycles = 0;
+    steady_windows = 0;
+    for (int e = 0; e <= epoch; e++) begin
+      int first_start;
+      if (epoch_catchup_end[e] < 0) continue;
+      first_start = -1;
+      foreach (symbols[i]) if (symbols[i].epoch == e && symbols[i].index == epoch_catchup_end[e] + 1) first_start = symbols[i].window_start;
+      if (first_start < 0) continue;
+      steady_cycles += epoch_last_start[e] - first_start;
+      steady_windows += epoch_windows[e] - epoch_catchup_end[e] - 2;
+    end
+
+    $display("%0d restart pairs: %0d second writes waited, %0d acting cycles pinned by reads, %0d with a rotation that shows the second acted",
+             pairs_done, pairs_waiting, pairs_pinned, pairs_decisive);
+    $display("%0d of 8 lost banks kept a rotation other than 0; %0d restarts after a lock; windows every %0.2f cycles over %0d windows after the catch-up",
+             cuts_decisive, lock_restarts, steady_windows > 0 ? real'(steady_cycles) / steady_windows : 0.0, steady_windows);
+    if (pairs_done != 180) fail($sformatf("bench: %0d restart pairs, expected 180", pairs_done));
+    if (pairs_pinned < 170) fail($sformatf("bench: only %0d acting cycles pinned by reads", pairs_pinned));
+    if (pairs_decisive < 170) fail($sformatf("bench: only %0d of 180 pairs show the second restart in the rotation", pairs_decisive));
+    if (cuts_decisive < 6) fail($sformatf("bench: only %0d lost banks had a rotation other than 0", cuts_decisive));
+    if (restart_wait_seen == 0) fail("RESTART_WAIT was never read as 1");
+    if (steady_windows == 0 || steady_cycles != 34 * steady_windows) fail("window starts not every 34 cycles after the catch-up");
+
+    restart_edges();
+    finish_run();
+  endtask
+
+  // restart edge cases
+
+  logic [31:0] status_by_issue [int];
+  int          third_offsets [int];
+  int          second_offsets [int];
+  int          triples_done = 0;
+  int          triples_pinned = 0;
+  int          acting_seen [int];
+  int          flight_pairs = 0;
+  int          flight_pinned = 0;
+
+  // first STATUS read from cycle low that shows no wait, NEVER for none
+  function automatic int clear_read(int low, int high);
+    for (int c = low; c <= high; c++) if (status_by_issue.exists(c) && !status_by_issue[c][2]) return c;
+    return NEVER;
+  endfunction
+
+  function automatic int unlocked_read(int low, int high);
+    for (int c = low; c <= high; c++) if (status_by_issue.exists(c) && !status_by_issue[c][0]) return c;
+    return NEVER;
+  endfunction
+
+  function automatic void place_reads(int low, int high, ref int used [int]);
+    for (int r = low; r <= high; r++) if (!used.exists(r)) used[r] = 2;
+  endfunction
+
+  task automatic send_planned(int used [int]);
+    foreach (used[r]) begin
+      if (used[r] == 1) place_access(r, 1, CONTROL, 32'h5);
+      if (used[r] == 2) place_access(r, 0, STATUS, '0);
+    end
+  endtask
+
+  // acting cycle of the write at w from the bench's rule and reads, NEVER when not pinned
+  function automatic int pinned_acting(int w);
+    int group;
+    group = found_group(w);
+    if (group < 0 || restart_groups[group].low != restart_groups[group].high) return NEVER;
+    return restart_groups[group].high;
+  endfunction
+
+  // A write at w that comes in or before the acting cycle of a waiting restart
+  // joins it. One that comes later waits for the first result after that cycle.
+  task automatic judge_late_write(int w, int acting, string what);
+    int group;
+    group = found_group(w);
+    if (w <= acting) begin
+      if (group >= 0) fail($sformatf("%s: LOOP_RESTART at cycle %0d acted on its own, %0d cycles before the waiting one acted at %0d",
+                                     what, w, acting - w, acting));
+    end else begin
+      if (group < 0) fail($sformatf("%s: LOOP_RESTART at cycle %0d, %0d cycles after the waiting one acted at %0d, had no effect",
+                                    what, w, w - acting, acting));
+      else if (w - acting <= 38 && restart_groups[group].high == w)
+        fail($sformatf("%s: LOOP_RESTART at cycle %0d, %0d cycles after another acted, did not wait", what, w, w - acting));
+    end
+  endtask
+
+  // The first write acts at once, one cycle before the last tone beat of first.
+  // The second waits for that symbol's result and the third lands around its
+  // acting cycle or later. The symbol before first has left the equalizer bus
+  // before the dense reads begin.
+  task automatic restart_triple(int second, int third, int phase, Symbol first, int not_before,
+                                output Symbol next, output int next_not_before);
+    Symbol after, later;
+    int used [int];
+    int w, last, w2, w3, acting, key, offset;
+
+    while (first.beats_sent < 31) tick();
+    w = cycle + 6 > not_before ? cycle + 6 : not_before;
+    while ((w - phase_rise) % 4 != phase) w++;
+    w2 = w + second;
+    w3 = w + third;
+    last = w + 1;
+    used[last] = 0;
+    used[w] = 1;
+    used[w2] = 1;
+    used[w3] = 1;
+    used[w + 2] = 2;
+    if (w2 + 2 < last + 26) begin
+      used[w2 + 2] = 2;
+      used[w2 + 3] = 2;
+    end
+    place_reads(last + 26, last + 45, used);
+    place_reads(w3 + 2, w3 + 4, used);
+    send_planned(used);
+    first.next_beat_cycle = last;
+    first.restart_first = 1;
+    while (first.last_cycle < 0) tick();
+    if (first.last_cycle != last) fail($sformatf("bench: last tone beat at cycle %0d, planned %0d", first.last_cycle, last));
+
+    while (fft_queue.size() == 0) tick();
+    after = fft_queue[0];
+    after.hold_last = 1;
+    while (after.beats_sent < 31) tick();
+    after.next_beat_cycle = last + 70;
+    if (after.next_beat_cycle < w3 + 3) after.next_beat_cycle = w3 + 3;
+    if (after.next_beat_cycle <= cycle) after.next_beat_cycle = cycle + 1;
+    while (after.last_cycle < 0) tick();
+    for (int r = after.last_cycle + 26; r <= after.last_cycle + 45; r++) place_access(r, 0, STATUS, '0);
+
+    while (fft_queue.size() == 0) tick();
+    later = fft_queue[0];
+    later.hold_last = 1;
+    while (later.beats_sent < 31) tick();
+    later.next_beat_cycle = after.last_cycle + 46 > cycle + 1 ? after.last_cycle + 46 : cycle + 1;
+    while (later.last_cycle < 0) tick();
+    next_not_before = later.last_cycle + 68;
+    while (fft_queue.size() == 0) tick();
+    next = fft_queue[0];
+    next.hold_last = 1;
+
+    drain_accesses();
+    update_groups();
+    if (found_group(w2) < 0) fail($sformatf("LOOP_RESTART at cycle %0d joined the one at cycle %0d, which acted at once", w2, w));
+    else if (second <= 38 && restart_groups[found_group(w2)].high == w2)
+      fail($sformatf("LOOP_RESTART %0d cycles after another acted did not wait", second));
+
+    // A third write in the cycle after the acting cycle takes the read that
+    // would pin it, so the cycle seen on earlier triples of this phase is used.
+    key = 4 * second + phase;
+    acting = pinned_acting(w2);
+    if (acting != NEVER) begin
+      triples_pinned++;
+      if (acting_seen.exists(key) && acting_seen[key] != acting - w)
+        $display("%0d: bench: the second write of spacing %0d acts %0d cycles after the first, earlier %0d", cycle, second, acting - w, acting_seen[key]);
+      acting_seen[key] = acting - w;
+      judge_late_write(w3, acting, "third write");
+    end else if (acting_seen.exists(key)) begin
+      acting = w + acting_seen[key];
+    end
+
+    // the third write at the ports
+    if (acting != NEVER) begin
+      offset = w3 - acting;
+      third_offsets[offset]++;
+      if (offset <= 0) begin
+        foreach (status_by_issue[c]) if (c >= acting + 2 && c <= cycle && status_by_issue[c][2])
+          fail($sformatf("LOOP_RESTART at cycle %0d, %0d cycles before the waiting one acted, shows a wait of its own at cycle %0d",
+                         w3, -offset, c));
+      end else begin
+        if (status_by_issue.exists(acting + 2) && acting + 2 < w3 + 2 && status_by_issue[acting + 2][2])
+          fail($sformatf("STATUS read at cycle %0d shows a wait after the restart at cycle %0d acted at %0d", acting + 2, w2, acting));
+        if (offset <= 38) for (int c = w3 + 2; c <= w3 + 4; c++)
+          if (status_by_issue.exists(c) && !status_by_issue[c][2])
+            fail($sformatf("LOOP_RESTART at cycle %0d, %0d cycles after another acted, shows no wait at cycle %0d", w3, offset, c));
+      end
+    end
+    $display("%0d: LOOP_RESTART at cycles %0d, %0d and %0d (clk_qtr phase %0d): the second acts at cycle %0d, the third is %0d after it",
+             cycle, w, w2, w3, phase, acting, acting == NEVER ? NEVER : w3 - acting);
+    triples_done++;
+  endtask
+
+  task automatic restart_join_part();
+    Symbol next;
+    int seconds [$];
+    int thirds [$];
+    int equal [12];
+    int trial, total, next_not_before;
+
+    equal = '{12, 24, 30, 32, 34, 35, 36, 37, 38, 39, 40, 45};
+
+    // third write 27 to 45 cycles after the first, then three at equal spacings
+    for (int t = 27; t <= 45; t++) begin
+      seconds.push_back(10);
+      thirds.push_back(t);
+    end
+    foreach (equal[i]) begin
+      seconds.push_back(equal[i]);
+      thirds.push_back(2 * equal[i]);
+    end
+    total = 4 * seconds.size();
+
+    trial = 0;
+    while (trial < total) begin
+      while (epoch_marked[epoch] < 0 || symbols[epoch_marked[epoch]].last_cycle < 0) tick();
+      next_not_before = symbols[epoch_marked[epoch]].last_cycle + 45;
+      if (next_not_before < fft_last_last + 68) next_not_before = fft_last_last + 68;
+      while (fft_queue.size() == 0) tick();
+      next = fft_queue[0];
+      next.hold_last = 1;
+      while (trial < total && (fft_limit > epoch_windows[epoch] ? fft_limit - epoch_windows[epoch] : 0) + fft_queue.size() >= 4) begin
+        restart_triple(seconds[trial % seconds.size()], thirds[trial % seconds.size()], trial / seconds.size(),
+                       next, next_not_before, next, next_not_before);
+        trial++;
+      end
+      if (next.beats_sent == 31 && next.next_beat_cycle == NEVER) next.next_beat_cycle = cycle + 1;
+      next.hold_last = 0;
+      if (trial < total) replay_in_window();
+    end
+
+    foreach (third_offsets[d]) $display("third write %0d cycles from the second's acting cycle: %0d", d, third_offsets[d]);
+    $display("%0d triples, %0d with the second's acting cycle pinned", triples_done, triples_pinned);
+    if (triples_done != total) fail($sformatf("bench: %0d triples, expected %0d", triples_done, total));
+    for (int d = -1; d <= 1; d++)
+      if (!third_offsets.exists(d) || third_offsets[d] < 2) fail($sformatf("bench: fewer than 2 third writes %0d cycles from the acting cycle", d));
+  endtask
+
+  // pairs of restarts with a slip in flight
+
+  // The first write comes 3 cycles after the tagged window starts and waits
+  // for the tagged symbol, whose last tone beat is held to a planned cycle. The
+  // second comes offset cycles after that beat, or 4 after the first when
+  // offset is NEVER.
+  task automatic restart_in_flight(int k, int offset, int phase);
+    Symbol slipped, after;
+    int used [int];
+    int w1, w2, last, acting, group;
+
+    slipped = symbols[slip_symbol[k]];
+    slipped.hold_last = 1;
+    w1 = cycle + 3;
+    used[w1] = 1;
+    used[w1 + 2] = 2;
+    if (offset == NEVER) begin
+      w2 = w1 + 4;
+      used[w2] = 1;
+      place_reads(w2 + 2, w2 + 4, used);
+    end
+    send_planned(used);
+    used.delete();
+    while (slipped.beats_sent < 31) tick();
+    last = fft_last_last + 68 > cycle + 1 ? fft_last_last + 68 : cycle + 1;
+    if (last < w1 + 8) last = w1 + 8;
+    while ((last - phase_rise) % 4 != phase) last++;
+    if (offset != NEVER) begin
+      w2 = last + offset;
+      used[w2] = 1;
+    end
+    used[last] = 0;
+    place_reads(last + 26, last + 45, used);
+    if (offset != NEVER) place_reads(w2 + 2, w2 + 4, used);
+    send_planned(used);
+    slipped.next_beat_cycle = last;
+    while (slipped.last_cycle < 0) tick();
+
+    while (fft_queue.size() == 0) tick();
+    after = fft_queue[0];
+    after.hold_last = 1;
+    while (after.beats_sent < 31) tick();
+    after.next_beat_cycle = last + 70 > w2 + 3 ? last + 70 : w2 + 3;
+    if (after.next_beat_cycle <= cycle) after.next_beat_cycle = cycle + 1;
+    while (after.last_cycle < 0) tick();
+    for (int r = after.last_cycle + 26; r <= after.last_cycle + 45; r++) place_access(r, 0, STATUS, '0);
+    drain_accesses();
+    update_groups();
+
+    // the first waits until the tagged symbol has been measured
+    group = found_group(w1);
+    acting = pinned_acting(w1);
+    if (group < 0) fail($sformatf("LOOP_RESTART at cycle %0d with a slip in flight had no effect", w1));
+    else if (restart_groups[group].high <= last)
+      fail($sformatf("LOOP_RESTART at cycle %0d with a slip in flight acted by cycle %0d, before the tagged symbol completed at %0d",
+                     w1, restart_groups[group].high, last));
+    for (int c = w1 + 2; c <= last; c++)
+      if (status_by_issue.exists(c) && !status_by_issue[c][2])
+        fail($sformatf("STATUS read at cycle %0d shows no wait for the LOOP_RESTART at cycle %0d with a slip in flight", c, w1));
+    if (acting != NEVER) begin
+      flight_pinned++;
+      acting_seen[1000 + phase] = acting - last;
+      judge_late_write(w2, acting, "write with a slip in flight");
+    end else if (acting_seen.exists(1000 + phase)) begin
+      acting = last + acting_seen[1000 + phase];
+    end
+
+    // the second write at the ports
+    if (acting != NEVER) begin
+      second_offsets[w2 - acting]++;
+      if (w2 <= acting) begin
+        foreach (status_by_issue[c]) if (c >= acting + 2 && c <= cycle && status_by_issue[c][2])
+          fail($sformatf("LOOP_RESTART at cycle %0d, %0d cycles before the waiting one acted, shows a wait of its own at cycle %0d",
+                         w2, acting - w2, c));
+      end else begin
+        if (status_by_issue.exists(acting + 2) && acting + 2 < w2 + 2 && status_by_issue[acting + 2][2])
+          fail($sformatf("STATUS read at cycle %0d shows a wait after the restart at cycle %0d acted at %0d", acting + 2, w1, acting));
+        if (w2 - acting <= 38) for (int c = w2 + 2; c <= w2 + 4; c++)
+          if (status_by_issue.exists(c) && !status_by_issue[c][2])
+            fail($sformatf("LOOP_RESTART at cycle %0d, %0d cycles after another acted, shows no wait at cycle %0d", w2, w2 - acting, c));
+      end
+    end
+    $display("%0d: LOOP_RESTART at cycles %0d and %0d with window %0d in flight, last tone beat at cycle %0d (clk_qtr phase %0d): the first acts at cycle %0d",
+             cycle, w1, w2, slipped.index, last, phase, acting);
+    flight_pairs++;
+  endtask
+
+  task automatic restart_slip_part();
+    int offsets [$];
+    int seen;
+
+    for (int i = 0; i < 24; i++) offsets.push_back(29 + i / 4);
+    offsets.push_back(NEVER);
+    offsets.push_back(40);
+    offsets.push_back(44);
+
+    seen = 0;
+    while (flight_pairs < offsets.size()) begin
+      while (slip_start.size() <= seen && epoch_windows[epoch] < fft_limit - 6) tick();
+      if (slip_start.size() > seen) begin
+        seen = slip_start.size();
+        if (slip_epoch[seen - 1] == epoch && epoch_windows[epoch] < fft_limit - 6)
+          restart_in_flight(seen - 1, offsets[flight_pairs], flight_pairs % 4);
+      end else begin
+        replay_in_window();
+        seen = slip_start.size();
+      end
+    end
+
+    foreach (second_offsets[d]) $display("second write %0d cycles from the first's acting cycle: %0d", d, second_offsets[d]);
+    $display("%0d pairs with a slip in flight, %0d with the first's acting cycle pinned", flight_pairs, flight_pinned);
+    if (flight_pinned < 18) fail($sformatf("bench: only %0d acting cycles pinned", flight_pinned));
+    for (int d = -1; d <= 1; d++)
+      if (!second_offsets.exists(d)) fail($sformatf("bench: no second write %0d cycles from the acting cycle", d));
+    check_slip_direction();
+  endtask
+
+  // REACQUIRE and LOOP_RESTART
+
+  int reacquire_trials = 0;
+
+  // The lock starts over after every trial, so the stream is fed again from
+  // 40 cycles after the REACQUIRE.
+  task automatic resume_after_reacquire(int r);
+    wait_until(r + 30);
+    fft_start_hold_until = -1;
+    foreach (symbols[i]) if (symbols[i].hold_last && symbols[i].beats_sent == 31 && symbols[i].last_cycle < 0) symbols[i].next_beat_cycle = cycle + 1;
+    foreach (symbols[i]) symbols[i].hold_last = 0;
+    play_start = r + 40;
+  endtask
+
+  // REACQUIRE at r and LOOP_RESTART delay cycles later, in one CONTROL write when
+  // delay is 0. Kind 0: the restart after the lock is pending. Kind 1: a slip is
+  // in flight. Kind 2: an earlier LOOP_RESTART waits for its first result.
+  // Kind 3: nothing holds the restart.
+  task automatic reacquire_restart(int kind, int delay);
+    Symbol held;
+    int used [int];
+    int e, r, w, slips, clear, unlocked, acting;
+
+    e = epoch;
+    slips = slip_start.size();
+    if (kind == 0) begin
+      wait_windows(e, 1);
+    end else begin
+      while (slip_start.size() == slips) tick();
+      held = symbols[slip_symbol[slips]];
+      if (kind == 1) held.hold_last = 1;
+      else while (held.last_cycle < 0 || cycle < held.last_cycle + 45) tick();
+    end
+
+    if (kind == 2) begin
+      while (fft_queue.size() == 0) tick();
+      held = fft_queue[0];
+      held.hold_last = 1;
+      while (held.beats_sent < 31) tick();
+      while (!(window_open && window_beats >= 4 && window_beats <= 14)) tick();
+      r = cycle + 6;
+      place_access(r - 4, 1, CONTROL, 32'h5);
+      held.next_beat_cycle = fft_last_last + 68 > r - 2 ? fft_last_last + 68 : r - 2;
+    end else begin
+      hold_starts(NEVER / 2);
+      while (eq_pending.size() > 0 || (fft_busy && !(kind == 1 && fft_current == held))) tick();
+      while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+      r = cycle + 1;
+    end
+
+    w = r + delay;
+    used[r] = 3;
+    if (delay > 0) used[w] = 1;
+    if (kind == 2) begin
+      used[held.next_beat_cycle] = 0;
+      place_reads(r + 1, r + 3, used);
+      place_reads(w + 2, w + 4, used);
+      place_reads(held.next_beat_cycle + 26, held.next_beat_cycle + 45, used);
+    end else begin
+      place_reads(r + 1, r + 24, used);
+    end
+    foreach (used[c]) begin
+      if (used[c] == 3) place_access(c, 1, CONTROL, delay == 0 ? 32'h7 : 32'h3);
+      if (used[c] == 1) place_access(c, 1, CONTROL, 32'h5);
+      if (used[c] == 2) place_access(c, 0, STATUS, '0);
+    end
+    wait_until(r);
+    play_word = -1;
+    play_start = NEVER;
+    if (kind == 2) while (held.last_cycle < 0) tick();
+    resume_after_reacquire(r);
+    drain_accesses();
+
+    clear = clear_read(w + 2, cycle);
+    acting = clear == NEVER ? NEVER : clear - 2;
+    unlocked = unlocked_read(r + 1, cycle);
+    $display("%0d: REACQUIRE at cycle %0d, LOOP_RESTART at cycle %0d (kind %0d): LOCKED reads 0 from cycle %0d, the restart acts at cycle %0d",
+             cycle, r, w, kind, unlocked, acting);
+    if (unlocked == NEVER || acting == NEVER) begin
+      fail($sformatf("bench: REACQUIRE at cycle %0d: no read shows the lock dropped or the restart acting", r));
+    end else begin
+      case (kind)
+        0, 1: begin
+          foreach (status_by_issue[c]) if (c >= r + LOCK_DROP && c <= cycle && status_by_issue[c][0])
+            fail($sformatf("REACQUIRE at cycle %0d: STATUS read at cycle %0d returns LOCKED = 1", r, c));
+          if (acting > w && acting > unlocked)
+            fail($sformatf("REACQUIRE at cycle %0d: the LOOP_RESTART at cycle %0d acts at cycle %0d, after the lock dropped by %0d",
+                           r, w, acting, unlocked));
+        end
+        2: begin
+          if (acting <= held.last_cycle || acting < unlocked - 2)
+            fail($sformatf("REACQUIRE at cycle %0d ended the wait of the LOOP_RESTART at cycle %0d for the result after the one at cycle %0d (acts at %0d)",
+                           r, w, r - 4, acting));
+        end
+        default: begin
+          if (acting != w) fail($sformatf("LOOP_RESTART at cycle %0d with nothing to wait for acted at cycle %0d", w, acting));
+        end
+      endcase
+    end
+    wait_windows(epoch, 1);
+    reacquire_trials++;
+  endtask
+
+  task automatic restart_reacquire_part();
+    int kinds [18];
+    int delays [18];
+    for (int i = 0; i < 14; i++) begin
+      kinds[i] = i % 2;
+      delays[i] = i / 2;
+    end
+    kinds[14] = 2;
+    kinds[15] = 2;
+    kinds[16] = 3;
+    kinds[17] = 3;
+    delays[14] = 0;
+    delays[15] = 3;
+    delays[16] = 0;
+    delays[17] = 3;
+    foreach (kinds[i]) reacquire_restart(kinds[i], delays[i]);
+    wait_windows(epoch, 20);
+    $display("%0d REACQUIRE and LOOP_RESTART trials", reacquire_trials);
+  endtask
+
+  // restarts after the block reset
+
+  int first_window_offset = -1;
+
+  // block reset, settings and the stream from the edge where the domains leave reset
+  task automatic check_first_window();
+    wait_windows(epoch, 1);
+    if (first_window_offset < 0) first_window_offset = epoch_first_window[epoch] - phase_rise;
+    else if (epoch_first_window[epoch] - phase_rise != first_window_offset)
+      fail($sformatf("bench: first window %0d cycles after the reset, earlier %0d", epoch_first_window[epoch] - phase_rise, first_window_offset));
+  endtask
+
+  // Writes from the last cycle of the block reset, with nothing yet to wait
+  // for. The one in reset is ignored, the next acts at once and the third
+  // waits for the first result after it.
+  int reset_start = 0;
+  int first_window_restart = 0;
+
+  task automatic reset_writes();
+    int used [int];
+    reset_start = phase_rise + 15;
+    if (reset_start - 1 <= cycle) fail("bench: the block left reset before the writes were placed");
+    used[reset_start - 1] = 1;
+    used[reset_start + 4] = 1;
+    used[reset_start + 8] = 1;
+    place_reads(reset_start, reset_start + 3, used);
+    place_reads(reset_start + 6, reset_start + 7, used);
+    place_reads(reset_start + 10, reset_start + 12, used);
+    send_planned(used);
+    drain_accesses();
+    if (restart_write.size() != 2 || restart_write[0] != reset_start + 4) fail("bench: the write in reset was not ignored");
+    for (int c = reset_start; c <= reset_start + 7; c++)
+      if (status_by_issue.exists(c) && status_by_issue[c][2]) fail($sformatf("STATUS read at cycle %0d after the block reset shows a wait", c));
+    for (int c = reset_start + 10; c <= reset_start + 12; c++)
+      if (status_by_issue.exists(c) && !status_by_issue[c][2])
+        fail($sformatf("LOOP_RESTART 4 cycles after another acted shows no wait at cycle %0d", c));
+  endtask
+
+  // the lock's first symbol ends the wait, and slips follow
+  task automatic reset_writes_lock();
+    Symbol marked;
+    int group;
+    while (epoch_marked[epoch] < 0) tick();
+    marked = symbols[epoch_marked[epoch]];
+    for (int c = marked.last_cycle + 20; c <= marked.last_cycle + 45; c += 5) place_access(c, 0, STATUS, '0);
+    drain_accesses();
+    update_groups();
+    group = found_group(reset_start + 8);
+    if (group < 0 || restart_groups[group].high <= marked.last_cycle)
+      fail("LOOP_RESTART after the block reset did not wait for the first symbol after the one before it");
+  endtask
+
+  // a restart at the first window start plus offset, placed before the lock
+  task automatic first_window_write(int offset);
+    int used [int];
+    first_window_restart = phase_rise + first_window_offset + offset;
+    used[first_window_restart] = 1;
+    place_reads(first_window_restart + 2, first_window_restart + 4, used);
+    send_planned(used);
+  endtask
+
+  task automatic first_window_check(int offset);
+    Symbol marked;
+    int w, group;
+    w = first_window_restart;
+    while (epoch_marked[epoch] < 0) tick();
+    marked = symbols[epoch_marked[epoch]];
+    for (int c = marked.last_cycle + 26; c <= marked.last_cycle + 45; c++) place_access(c, 0, STATUS, '0);
+    drain_accesses();
+    update_groups();
+    group = found_group(w);
+    $display("%0d: LOOP_RESTART %0d cycles from the first window start, lock's first symbol ends at cycle %0d: acts at cycle %0d to %0d",
+             cycle, offset, marked.last_cycle, group < 0 ? NEVER : restart_groups[group].low, group < 0 ? NEVER : restart_groups[group].high);
+    if (offset < -5) begin
+      if (status_by_issue.exists(w + 2) && status_by_issue[w + 2][2])
+        fail($sformatf("LOOP_RESTART %0d cycles before the first window of the lock waits", -offset));
+    end else begin
+      for (int c = w + 2; c <= w + 4; c++)
+        if (status_by_issue.exists(c) && !status_by_issue[c][2])
+          fail($sformatf("LOOP_RESTART %0d cycles from the first window of the lock does not wait for its first symbol (read at %0d)", offset, c));
+      if (group >= 0 && restart_groups[group].high <= marked.last_cycle)
+        fail($sformatf("LOOP_RESTART %0d cycles from the first window of the lock acted before its first symbol completed", offset));
+    end
+  endtask
+
+  // a restart k cycles after the last tone beat of the first symbol after the reset, a second 3 cycles later
+  task automatic restart_after_reset_lock(int k);
+    Symbol marked;
+    int used [int];
+    int w, group;
+
+    while (fft_queue.size() == 0) tick();
+    marked = fft_queue[0];
+    marked.hold_last = 1;
+    while (marked.beats_sent < 31) tick();
+    marked.next_beat_cycle = cycle + 2;
+    w = marked.next_beat_cycle + k;
+    used[marked.next_beat_cycle] = 0;
+    used[w] = 1;
+    used[w + 3] = 1;
+    place_reads(w + 2, marked.next_beat_cycle + 45, used);
+    send_planned(used);
+    while (marked.last_cycle < 0) tick();
+    if (!marked.marked) fail("bench: the held symbol is not the lock's first");
+    drain_accesses();
+    update_groups();
+    group = found_group(w);
+    if (group < 0) fail($sformatf("LOOP_RESTART at cycle %0d did not act", w));
+    else if (restart_groups[group].high == w) fail("LOOP_RESTART after the first symbol of the first lock did not wait");
+    if (found_group(w + 3) >= 0) fail($sformatf("LOOP_RESTART at cycle %0d acted on its own while another waited", w + 3));
+  endtask
+
+  // Each case starts from its own block reset and lock: triples, pairs with a
+  // slip in flight, REACQUIRE with LOOP_RESTART, writes around the reset, writes
+  // around the first window and writes after the lock's first symbol. The
+  // tasks are called from one place because the sequencer is built inline.
+  task automatic restart_edges();
+    int after_lock [3];
+    int later, earlier;
+
+    after_lock = '{2, 16, 28};
+    for (int part = 0; part < 13; part++) begin
+      while (fft_queue.size() > 0 || fft_busy || eq_pending.size() > 0) tick();
+      block_reset(20 + part % 4);
+      while (phase_rise < 0) tick();
+      play_start = phase_rise + 14;
+      if (part == 3) reset_writes();
+      release_from_reset(reset_length);
+      fft_limit = part < 3 ? 1 + int'(params[6]) : 44;
+      program_block(params[3], params[4], params[5]);
+      if (part >= 4 && part <= 9) first_window_write(part - 12);
+      check_first_window();
+      read_register(STATUS);
+      read_register(BOUNDARY);
+
+      case (part)
+        0: restart_join_part();
+        1: restart_slip_part();
+        2: restart_reacquire_part();
+        3: reset_writes_lock();
+        4, 5, 6, 7, 8, 9: first_window_check(part - 12);
+        default: restart_after_reset_lock(after_lock[part - 10]);
+      endcase
+
+      // slips go on after the restarts of the reset cases
+      if (part == 3 || part >= 10) begin
+        wait_windows(epoch, 44);
+        count_slips(epoch, later, earlier);
+        $display("%0d: %0d slips in 44 windows after the restarts of case %0d", cycle, later + earlier, part);
+        if (later + earlier < 2) fail($sformatf("only %0d slips after the restarts of case %0d", later + earlier, part));
+      end else if (part >= 4) begin
+        wait_windows(epoch, 6);
+      end
+    end
   endtask
 
   // acquisition run
@@ -2571,7 +3588,7 @@ module str_channel_tb;
     string path;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "drift_later", "reacquire", "loop_restart", "qtr_reset": case_name = "drift_later";
+      "drift_later", "reacquire", "loop_restart", "qtr_reset", "double_restart": case_name = "drift_later";
       "drift_earlier": case_name = "drift_earlier";
       default: case_name = "nodrift";
     endcase
@@ -2617,6 +3634,7 @@ module str_channel_tb;
       "frames": run_frames();
       "half_reset": run_half_reset();
       "qtr_reset": run_qtr_reset();
+      "double_restart": run_double_restart();
       "acquisition": run_acquisition();
       default: begin
         fail($sformatf("unknown test %s", test_name));

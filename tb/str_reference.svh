@@ -174,6 +174,7 @@ class LoopState;
   int theta_ref [8];
   bit fresh;
   bit restart_pending;
+  int restart_seen;
   int bank_symbol [$];
   int bank_epoch [$];
   int bank_last [$];
@@ -189,6 +190,7 @@ class LoopState;
     foreach (theta_ref[i]) theta_ref[i] = 0;
     fresh = 1;
     restart_pending = 0;
+    restart_seen = -1;
   endfunction
 
   function LoopState copy();
@@ -200,6 +202,7 @@ class LoopState;
     other.theta_ref = theta_ref;
     other.fresh = fresh;
     other.restart_pending = restart_pending;
+    other.restart_seen = restart_seen;
     other.bank_symbol = bank_symbol;
     other.bank_epoch = bank_epoch;
     other.bank_last = bank_last;
@@ -213,6 +216,7 @@ class LoopState;
   function bit same(LoopState other);
     if (tau != other.tau || rho != other.rho || r_applied != other.r_applied) return 0;
     if (fresh != other.fresh || restart_pending != other.restart_pending) return 0;
+    if (restart_seen != other.restart_seen) return 0;
     foreach (theta_ref[i]) if (theta_ref[i] != other.theta_ref[i]) return 0;
     return 1;
   endfunction

@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import math
 import os
 import sys
@@ -122,6 +123,174 @@ def check_slow_drift():
           "R stepped %d times, tone 64 turned by %d LSB" % (steps, 64 * offsets[-1]))
 
 
+# loop restarts
+
+def check_restarts():
+    acting = model.acting_restarts([100], waits=[(95, 140)])
+    check("restart_waits_for_slip", acting == [141], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 120, 141, 142], waits=[(95, 140)], frees=[190])
+    check("restart_joins_waiting", acting == [141, 190], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 101, 130, 150], frees=[60, 140, 180])
+    check("restart_waits_for_result", acting == [100, 140, 180], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 150], frees=[140])
+    check("restart_after_result", acting == [100, 150], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 150], waits=[(90, 120)], frees=[160, 200])
+    check("restart_waits_for_lock_then_result", acting == [121, 160], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 150, 300])
+    check("restart_without_result", acting == [100], "acting at %s" % acting)
+
+    # REACQUIRE with or just before the LOOP_RESTART
+    acting = model.acting_restarts([100], waits=[(95, 140)], drops=[103])
+    check("restart_reacquire_ends_slip_wait", acting == [103], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 102], waits=[(90, 160)], drops=[104])
+    check("restart_reacquire_joins_until_drop", acting == [104], "acting at %s" % acting)
+
+    acting = model.acting_restarts([105], waits=[(90, 160)], drops=[104])
+    check("restart_after_drop_acts_at_once", acting == [105], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 110], waits=[(105, 160)], frees=[150], drops=[114])
+    check("restart_reacquire_keeps_result_wait", acting == [100, 150], "acting at %s" % acting)
+
+    acting = model.acting_restarts([100, 200], waits=[(95, 140), (190, 230)], frees=[150], drops=[103])
+    check("restart_later_wait_not_ended", acting == [103, 231], "acting at %s" % acting)
+
+
+def check_lost_window():
+    params, _, samples = load_case("drift_later", None)
+    settings = model.settings_from_params(params)
+    plain = model.run_chain(samples, settings, window_count=20)["windows"]
+    windows = model.run_chain(samples, settings, window_count=20, restarts=(11,), lost=(10,))["windows"]
+    lost, first = windows[10], windows[11]
+    check("lost_window_drift", lost.tau == 0 and plain[10].tau != 0,
+          "tau %d, %d without the restart" % (lost.tau, plain[10].tau))
+    check("lost_window_rotation", lost.offset == windows[9].offset, "offset %d" % lost.offset)
+    check("lost_window_next_reference", first.offset == 0 and first.tau == 0, "offset %d" % first.offset)
+
+
+# reacquire
+
+# runs without REACQUIRE, as the model gave them before REACQUIRE was added
+PLAIN_RUNS = [
+    ("nodrift", {}),
+    ("drift_later", {}),
+    ("drift_earlier", {}),
+    ("drift_later", {"window_count": 40, "restarts": (11, 30), "lost": (10, 29)}),
+    ("drift_earlier", {"slip_delay_windows": 3, "window_count": 50}),
+    ("nodrift", {"first_word": 80}),
+]
+PLAIN_DIGEST = "2fe5a67b42d72701666537332b1effe9236f03fafb67ed4eaa4cc65d0e94618f"
+PLAIN_KEYS = {"corr", "lock", "windows", "later", "earlier"}
+
+
+def window_fields(window, first_sample=0):
+    return (window.start - first_sample, window.slip, window.offset, window.tau, window.decision,
+            window.fft_beats, window.eq_beats)
+
+
+def check_plain_runs():
+    digest = hashlib.sha256()
+    keys = True
+    for name, options in PLAIN_RUNS:
+        params, _, samples = load_case(name, None)
+        settings = model.settings_from_params(params)
+        for extra in ({}, {"reacquire": ()}):
+            run = model.run_chain(samples, settings, **options, **extra)
+            keys = keys and set(run) == PLAIN_KEYS
+        digest.update(repr(sorted(run)).encode())
+        digest.update(np.asarray(run["corr"], dtype="<i8").tobytes())
+        digest.update(repr(run["lock"] and sorted(run["lock"].items())).encode())
+        digest.update(repr((run["later"], run["earlier"])).encode())
+        for window in run["windows"]:
+            digest.update(repr((window.index, window.start, window.slip, window.tag, window.offset, window.tau,
+                                window.decision, window.fft_beats, window.eq_beats)).encode())
+    value = digest.hexdigest()
+    check("reacquire_none_unchanged", keys and value == PLAIN_DIGEST,
+          "%d runs, digest %s" % (len(PLAIN_RUNS), value[:16]))
+
+
+def check_reacquire():
+    # drift_later with drift_earlier behind it gives two training preambles
+    first_params, _, first_samples = load_case("drift_later", None)
+    second_params, _, second_samples = load_case("drift_earlier", None)
+    settings = model.settings_from_params(first_params)
+    shared = first_params[2:6] == second_params[2:6] and first_params[16:] == second_params[16:]
+    samples = np.concatenate([first_samples, second_samples])
+    moved = len(first_samples)
+    first = model.run_chain(first_samples, settings)["windows"]
+    second = model.run_chain(second_samples, settings)
+    fresh = [window_fields(w) for w in second["windows"]]
+
+    # the REACQUIRE lands a few cycles into the reads of the last started window
+    def relock(started):
+        word = (first[started - 1].start + 200) // model.SAMPLES_PER_WORD
+        run = model.run_chain(samples, settings, reacquire=[(word, started)])
+        return word, run["locks"]
+
+    # window 55 decides a slip for window 59, which the second REACQUIRE lets start
+    cases = {started: relock(started) for started in (57, 60)}
+    for word, (old, new) in cases.values():
+        if old["lock"] is None or new["lock"] is None or not new["windows"]:
+            check("reacquire_locks", False, "no second lock or no window in it")
+            return
+
+    # slip pending
+    started = 57
+    word, (old, new) = cases[started]
+    captured = model.SAMPLES_PER_WORD * (word + 2)
+    expected = [window_fields(w) for w in first[:started] if w.start + model.BODY <= captured]
+    kept = [window_fields(w) for w in old["windows"]]
+    check("reacquire_old_lock_windows",
+          old["lock"]["boundary"] == first_params[1] and kept == expected and len(kept) < started,
+          "%d of %d started windows delivered whole" % (len(kept), started))
+
+    boundary = moved - model.SAMPLES_PER_WORD * (word + 4) + second_params[1]
+    check("reacquire_second_training",
+          shared and new["word"] == word + 4 and new["lock"]["boundary"] == boundary,
+          "REACQUIRE at word %d, search from word %d, boundary %d, expected %d" % (
+              word, new["word"], new["lock"]["boundary"], boundary))
+
+    head = new["windows"][0]
+    check("reacquire_new_estimator",
+          head.index == started and head.tag == started & 3 and head.offset == 0 and head.tau == 0
+          and head.slip == 0,
+          "first window %d, tag %d, offset %d, tau %d" % (head.index, head.tag, head.offset, head.tau))
+
+    decided = [w.index for w in old["windows"] if w.decision]
+    taken = sum(1 for w in first[:started] if w.slip > 0)
+    slips = [w.index for w in new["windows"][:6] if w.slip]
+    check("reacquire_slip_pending_cancelled",
+          decided and decided[-1] + 4 >= started and old["later"] == taken and not slips,
+          "decided at window %s, old lock later %d, slips in the new lock's first windows %s" % (
+              decided[-1:], old["later"], slips))
+
+    same = [window_fields(w, moved) for w in new["windows"]] == fresh
+    check("reacquire_new_lock_as_fresh",
+          same and (new["later"], new["earlier"]) == (second["later"], second["earlier"])
+          and all(w.tag & 3 == w.index & 3 for w in new["windows"]),
+          "%d windows, later %d earlier %d, %d and %d alone" % (
+              len(new["windows"]), new["later"], new["earlier"], second["later"], second["earlier"]))
+
+    # slip in flight
+    started = 60
+    word, (old, new) = cases[started]
+    tagged = first[started - 1]
+    taken = sum(1 for w in first[:started] if w.slip > 0)
+    slips = [w.index for w in new["windows"][:6] if w.slip]
+    head = new["windows"][0]
+    same = [window_fields(w, moved) for w in new["windows"]] == fresh
+    check("reacquire_slip_in_flight",
+          tagged.slip > 0 and tagged.index not in [w.index for w in old["windows"]]
+          and old["later"] == taken and not slips and head.offset == 0 and head.tau == 0 and same,
+          "slip taken by window %d, old lock later %d, slips in the new lock's first windows %s" % (
+              tagged.index, old["later"], slips))
+
+
 # generated cases
 
 def check_twiddle():
@@ -208,6 +377,10 @@ def main():
     check_rotation()
     check_estimator()
     check_slow_drift()
+    check_restarts()
+    check_lost_window()
+    check_plain_runs()
+    check_reacquire()
     check_twiddle()
     for name in STREAMS:
         check_stream(name, options.perturb)
