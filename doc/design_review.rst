@@ -227,13 +227,15 @@ and its result on the commit named in the README.
        353.8 ps, skew within the domains at most 53.6 ps, at the
        crossings at most 57.3 ps).
    * - DR-09
-     - serious as reported, no change
-     - The 2.5% IR limit was read as shared with the chip top.
-     - No change. The block is one hardened level, and its 2.5% is measured
-       from its own M7 pins. The top's drop to those pins is the top's
-       budget.
-     - ``signoff`` ir on release-1, fed at the points where the top's M8
-       straps cross the M7 pins (pass: 1.10% on VDD and 1.06% on VSS).
+     - serious
+     - The 2.5% IR limit is shared with the chip top, since the drops of the
+       two levels add.
+     - The block's limit is 1.25% per rail, measured from its own M7 pins, and
+       the top keeps the other 1.25% for its grid down to those pins (plan,
+       Static IR drop, and the integration notes' grid paragraph).
+     - ``signoff`` ir against the locked 1.25% limit, fed at the points where
+       the top's M8 straps cross the M7 pins (release-1: 1.10% on VDD and
+       1.06% on VSS; the README gives the current run's figure).
    * - DR-10
      - minor
      - The outline was sized from Liberty macro area and left out hold

@@ -101,9 +101,11 @@ VDD   2.7, 13.5, ... 121.5         12      396
 VSS   8.1, 18.9, ... 126.9         12      408
 ====  ===========================  ======  ===========
 
-The static IR budget is 2.5% of each rail, measured from these feed points.
-The top's drop to them is the top's own budget. The measured drop is given in
-the README for the run that it names.
+The static IR budget of 2.5% of each rail is shared between the two levels,
+since their drops add. The block keeps 1.25%, measured from these feed points,
+and the top must keep its own grid's drop down to the block's supply pins
+within the other 1.25%. The measured drop is given in the README for the run
+that it names.
 
 Consumption
 ~~~~~~~~~~~

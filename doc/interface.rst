@@ -57,9 +57,13 @@ Window beats
 ------------
 
 A window is 32 beats on consecutive core cycles with ``fft_tx_valid`` at 1 and
-one tag. Window starts are 33, 34 or 35 cycles apart (Window
-controller, in the specification), so there is at least one idle cycle between windows. The tag's
-sequence field counts windows modulo 4. ``fft_tx_data`` is 0 in idle cycles.
+one tag. A window starts five cycles before its first beat on ``fft_tx``.
+LOCKED reads 1 from the start of the lock's first window, and a window whose
+first beat comes up to eight cycles after a REACQUIRE beat may still belong to
+the old lock. Window starts are 33, 34 or 35 cycles apart (Window controller,
+in the specification), so there is at least one idle cycle between windows. The
+tag's sequence field counts windows modulo 4. ``fft_tx_data`` is 0 in idle
+cycles.
 
 Return beats
 ------------
@@ -84,7 +88,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by word. Unlisted addresses read as 0
-and ignore writes, and their reads are answered like any other.
+and ignore writes, and their reads are answered like any other. Bits that the
+table does not list read 0 and ignore writes.
 
 =======  ==============  ======  ===============================================================
 Address  Name            Access  Fields
@@ -98,7 +103,8 @@ Address  Name            Access  Fields
                                  writing 1.
 0x02     ACQ_THRESHOLD   RW      ``[7:0]`` match count that opens the peak search, reset
                                  ``7 * CORR_WINDOW / 8``
-0x03     BOUNDARY        RO      ``[11:0]`` start address of the first window of the lock
+0x03     BOUNDARY        RO      ``[11:0]`` start address of the first window of the lock,
+                                 0 while LOCKED is 0
 0x04     PILOT_TONES_0   RW      tone indices of pilots 0 to 3, pilot ``i`` in
                                  ``[8i+7:8i]``, reset 0
 0x05     PILOT_TONES_1   RW      tone indices of pilots 4 to 7, reset 0
@@ -111,10 +117,11 @@ Address  Name            Access  Fields
 =======  ==============  ======  ===============================================================
 
 A write takes effect in the cycle after its beat, so a read in the next cycle
-returns the new value. ACQ_ENABLE, ACQ_THRESHOLD and TRAINING act at once and
-matter only while the block is not locked. The pilot set is latched by the
-tone capture at each first tone beat, and LOOP_GAIN by the estimator when it
-takes a symbol.
+returns the new value. ACQ_ENABLE and TRAINING apply to the words captured from
+one cycle after the write takes effect, and ACQ_THRESHOLD also to the words
+captured up to three cycles before it. These settings matter only while the
+block is not locked. The pilot set is latched by the tone capture at each first
+tone beat, and LOOP_GAIN by the estimator when it takes a symbol.
 
 Where requests meet
 -------------------
@@ -123,7 +130,10 @@ Where requests meet
 Case                                                Outcome
 ==================================================  ============================================
 Tone beat and read response for one equalizer       The tone beat leaves. The response waits in
-cycle                                               the queue for the next idle cycle.
+cycle                                               the queue for the next idle cycle. A
+                                                    response leaves four cycles after its read
+                                                    beat, or in the first idle cycle after that,
+                                                    in the order of the reads.
 Read beat with four responses waiting               The read is dropped and READ_DROPPED is
                                                     set.
 Hardware set and software clear of a sticky bit     The bit stays set.
@@ -140,8 +150,9 @@ Slip decision and window start in one cycle         The pending slip is set in t
 Slip decision while unlocked or while a loop        The decision is dropped.
 restart after a lock is pending
 REACQUIRE with a slip pending                       The pending slip is cancelled and
-                                                    SLIP_IN_FLIGHT clears. A window already
-                                                    started sends all 32 beats.
+                                                    SLIP_IN_FLIGHT clears one cycle after
+                                                    LOCKED. A window already started sends all
+                                                    32 beats.
 LOOP_RESTART with a slip in flight                  The restart waits (RESTART_WAIT) until the
                                                     tagged symbol has been measured.
 LOOP_RESTART while the restart after a lock is      The restart waits (RESTART_WAIT) until the
@@ -159,13 +170,18 @@ REACQUIRE and LOOP_RESTART in one write             Both act. A wait for a slip 
                                                     for the restart after the old lock ends
                                                     when the lock drops. A wait for an earlier
                                                     LOOP_RESTART does not.
-Register access during the block reset              Ignored. The first access in the cycle
-                                                    after the reset ends is answered.
+Register access during the block reset              Ignored. An access in the cycle that ends at
+                                                    the edge where the domain resets are first
+                                                    seen released is answered.
 PHY word during a clk_half domain reset             Ignored.
 REACQUIRE and the PHY words around it               The clk_half domain is in reset at the third
                                                     and fourth rising edges of clk_half after
-                                                    the REACQUIRE beat. The word captured at the
-                                                    fifth edge is word 0.
+                                                    the REACQUIRE beat, counted from the edge
+                                                    that samples the beat. The word captured at
+                                                    the fifth edge is word 0. A REACQUIRE during
+                                                    that reset starts the count again from its
+                                                    own beat, so word 0 is then captured at the
+                                                    fifth edge counted from the later beat.
 Type 0 beat with no open symbol                     Dropped, FRAME_ERROR set.
 Type 1 beat while a symbol is open                  The open symbol is discarded, the new one
                                                     opens, FRAME_ERROR set.

@@ -85,7 +85,8 @@ is gated otherwise.
 positions ``32n`` to ``32n + 543`` (17 words), the earliest position on a tie.
 The boundary is ``p_max - W + 1``, the first sample of the matched pattern,
 which is the first body sample of the training symbol. The block is then
-locked, and the correlator stops.
+locked, and the correlator stops. Clearing ACQ_ENABLE abandons a peak search
+under way, and the next search starts afresh.
 
 Window controller
 ~~~~~~~~~~~~~~~~~
@@ -132,8 +133,8 @@ two rows of the writer and no macro ever reads and writes one row at once.
 The tag of a window is ``{direction, slip, sequence[1:0]}``. Sequence counts
 windows modulo 4, is 0 for the first window after the block reset and is never
 reset by a lock. Slip is 1 on the first window taken after a slip, and
-direction is 0 when that window moved one sample later (``slip = +1``) and 1
-when it moved one sample earlier.
+direction is 0 when that window moved one sample later (``slip = +1``), 1
+when it moved one sample earlier and 0 on a window without a slip.
 
 Slip transfer
 ~~~~~~~~~~~~~
@@ -290,8 +291,9 @@ at most one per cycle. ``config_regs`` holds the registers and a 4-entry read
 response queue. Responses leave in idle cycles of the equalizer bus, and a tone
 beat always wins. A read that meets a full queue is dropped and sets
 READ_DROPPED. Controls act at once. A setting that one unit uses applies at
-that unit's next symbol, and the acquisition settings apply at once while the
-block is not locked.
+that unit's next symbol. ACQ_ENABLE and TRAINING apply to the PHY words
+captured from one cycle after the write takes effect, and ACQ_THRESHOLD also
+to the words captured up to three cycles before it.
 
 Throughput
 ----------
@@ -373,7 +375,7 @@ while the clk_half domain is in reset are not captured, and the write pointer
 restarts at row 0. The core domain sees the lock drop: a window that has
 already started sends all 32 beats with its tag (its later beats may hold stale
 samples), no further window starts, a pending slip that no window has taken is
-cancelled and SLIP_IN_FLIGHT clears in the same cycle. With ACQ_ENABLE still 1
+cancelled and SLIP_IN_FLIGHT clears one cycle after LOCKED. With ACQ_ENABLE still 1
 the search starts again. Symbols already in the FFT come back, are rotated as
 usual and are followed by the new lock's windows, whose first symbol restarts
 the loop.
@@ -560,10 +562,12 @@ does not reset the estimator and delays no bank.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The limit is 2.5% of each rail at the power corner, with 3 mW for each 128 x 64
-macro and 2 mW for each 64 x 64 macro. The block is a single level, so the
-2.5% is its own, measured from its M7 supply pins fed where the top's M8 straps
-cross them. The top's drop to those pins is the top's own budget.
+The static IR budget is 2.5% of each rail at the power corner, with 3 mW for
+each 128 x 64 macro and 2 mW for each 64 x 64 macro. The drops of the block and
+the chip top add, so the budget is shared between the two levels. The block
+keeps 1.25% of each rail, measured from its M7 supply pins fed where the top's
+M8 straps cross them, and the top keeps the other 1.25% for its own grid down
+to those pins.
 
 Test
 ----
@@ -596,17 +600,18 @@ change nothing that the ports show within the limits given here, so no run can
 catch them.
 
 The exact edge of clk_half or clk_qtr at which a crossing is first used is not
-visible. This document bounds when a result arrives (40 core cycles after the
-last tone beat, 43 after a loop restart) and says that settings act at once,
-but it does not fix the edge at which the estimator takes a pilot bank or
-latches LOOP_GAIN, or at which ACQ_ENABLE, ACQ_THRESHOLD and TRAINING reach
-the correlator. A phase count that is off by one in the configuration
-registers or beside the pilot ready flags, or a LOOP_GAIN write that is not
-held back from a rising edge of clk_qtr, moves such a crossing by one cycle of
-the divided clock in simulation. The ports then show a DRIFT value, a slip or
-a loop restart that meets a pilot bank one clk_qtr cycle earlier or later, or
-a setting that applies one PHY word earlier, and each of these is an allowed
-outcome. The macro pins show nothing beyond these outcomes.
+always visible. This document bounds when a result arrives (40 core cycles
+after the last tone beat, 43 after a loop restart), but it does not fix the
+edge at which the estimator takes a pilot bank or latches LOOP_GAIN. A phase
+count that is off by one beside the pilot ready flags, or a LOOP_GAIN write
+that is not held back from a rising edge of clk_qtr, moves such a crossing by
+one cycle of the divided clock in simulation. The ports then show a DRIFT
+value, a slip or a loop restart that meets a pilot bank one clk_qtr cycle
+earlier or later, and each of these is an allowed outcome. A phase count that
+is off by one in the configuration registers moves the first PHY word that an
+acquisition setting applies to by one word. The Interface chapter fixes that
+word, but no testbench run checks it. The macro pins show nothing beyond these
+outcomes.
 
 The lane phases ``k * R`` of a result are formed within two core cycles of its
 arrival. A result arrives at least five core cycles before the readout of its
