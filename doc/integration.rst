@@ -244,10 +244,10 @@ clk_qtr         LOOP_RESTART          No port stops. The restart waits while a s
                                       becomes the new phase reference.
 ==============  ====================  ==================================================
 
-In release 1.1 software can write LOOP_RESTART at any time. A restart that
-meets an earlier one, the restart after a lock or a slip in flight waits
+From release 1.1 software can write LOOP_RESTART at any time. A restart
+that meets an earlier one, the restart after a lock or a slip in flight waits
 (RESTART_WAIT) and then acts, and a write during the wait joins it, as the
-patched Interface chapter states.
+Interface chapter states.
 
 Release 1.0.1 and earlier take only some spacings. Two LOOP_RESTART writes
 up to 39 core cycles apart can hold a pilot bank past its readout, so that

@@ -1,10 +1,8 @@
 Speed grade str_channel_1200
 ============================
 
-``str_channel_1200`` is the 1.2 GHz grade of release 1.1, for a PHY at
-19.2 GS/s. It has the function of release 1.1, which is the release's RTL
-with ``eco/loop_restart.patch`` applied as ``make eco-copy`` applies it, and
-the same testbench. It is laid out again at 833 ps in the release's outline,
+``str_channel_1200`` is the 1.2 GHz grade of the release, for a PHY at
+19.2 GS/s. It has the release's RTL and the same testbench. It is laid out again at 833 ps in the release's outline,
 with the release's pins, macro placement, supply grid and M7 spine stripes,
 so that its abstract equals the release's in outline and in every pin shape
 and the grade drops into the same four placements at the chip top.
@@ -12,8 +10,7 @@ and the grade drops into the same four placements at the chip top.
 The grade uses the release's flow scripts. ``flow/grade_1200.tcl`` holds the
 settings that differ, and ``flow/grade.tcl`` reads it after the release's
 ``setup.tcl`` and ``plan.tcl`` in every stage, so the release's own stage
-inputs are unchanged and ``make signoff`` still rebuilds release 1.1 as
-released. ``make signoff-1200`` builds and signs off the grade in
+inputs are unchanged. ``make signoff-1200`` builds and signs off the grade in
 ``build/str_channel_1200``.
 
 Clocks and port budgets

@@ -1,6 +1,11 @@
 Release 1.1 layout ECO
 ======================
 
+The ECO's scripts, its patch and ``eco/eco.mk`` run at commit ``0fb0aa3``,
+where the make file includes ``eco/eco.mk`` and the release's RTL is that of
+release 1.0.1. The release now holds the patched RTL and is laid out from it,
+so the ECO is no longer part of the build or of CI.
+
 Release 1.1 changes what the block does with a LOOP_RESTART that is written
 while another is still taking effect. The new rule is given in the patched
 Interface chapter: the second restart waits (RESTART_WAIT) until the first
