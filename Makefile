@@ -387,10 +387,15 @@ ci-model:
 		echo "model check passed a perturbed case"; exit 1; fi
 	@echo "model check failed on the perturbed case, as it should"
 
-# the PHY ports must see 60 ps at SS, and a strong driver must fail
+# the PHY ports must carry the stated edges with no driver, and both a driver
+# put back and a slower hold edge must fail
 ci-phy: global-place
 	PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) $(OPENROAD) scripts/phy_port_transition.tcl
-	@if PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) PHY_DRIVER=BUFx4_ASAP7_75t_R \
+	@if PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) PHY_DRIVER=INVxp33_ASAP7_75t_R \
 		$(OPENROAD) scripts/phy_port_transition.tcl > $(LOGS)/phy_fault.log 2>&1; then \
-		echo "phy transition check passed a strong driver"; exit 1; fi
-	@echo "phy transition check failed on a strong driver, as it should"
+		echo "phy transition check passed a driving cell"; exit 1; fi
+	@echo "phy transition check failed on a driving cell, as it should"
+	@if PHY_DB=$(BUILD)/global_place.odb PHY_SDC=$(SDC_FUNC) PHY_TRANSITION="-min 60" \
+		$(OPENROAD) scripts/phy_port_transition.tcl > $(LOGS)/phy_edge_fault.log 2>&1; then \
+		echo "phy transition check passed a slower hold edge"; exit 1; fi
+	@echo "phy transition check failed on a slower hold edge, as it should"

@@ -44,12 +44,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
   [get_ports {clk_core rst_n fft_rx_* scan_clk scan_mode scan_en scan_in[*]}]
-# The PHY drives its ports with a weak cell, so that they see a slow transition
-# at the slow corner; scripts/phy_port_transition.tcl measures it.
-set_driving_cell -lib_cell INVxp33_ASAP7_75t_R -pin Y [get_ports {phy_data[*] phy_valid}]
-# The PHY's own wire to the block pins, about 12 um, gives the 60 ps port edge
-# that the PHY interface states.
-set_load 2.5 [get_ports {phy_data[*] phy_valid}]
+# The PHY's edge is given at the pins with no driving cell, so that no driver
+# delay adds to the arrival. Setup takes the stated 60 ps. Hold takes 25 ps,
+# the edge at FF, at SS too, since set_input_transition has no corner and the
+# faster edge is the harder one for hold.
+set_input_transition -max 60 [get_ports {phy_data[*] phy_valid}]
+set_input_transition -min 25 [get_ports {phy_data[*] phy_valid}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -26,10 +26,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
   [get_ports {clk_core rst_n fft_rx_* scan_clk scan_mode scan_en scan_in[*]}]
-# The PHY drives its ports with a weak cell, so that they see a slow transition
-# at the slow corner; scripts/phy_port_transition.tcl measures it.
-set_driving_cell -lib_cell INVxp33_ASAP7_75t_R -pin Y [get_ports {phy_data[*] phy_valid}]
-set_load 2.5 [get_ports {phy_data[*] phy_valid}]
+# the PHY's edge as in functional mode
+set_input_transition -max 60 [get_ports {phy_data[*] phy_valid}]
+set_input_transition -min 25 [get_ports {phy_data[*] phy_valid}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -180,8 +180,8 @@ output has a budget of 3000 ps against ``scan_clk``.
 ====================  ========  ===========  =====================  ==========
 Ports                 Clock     Budget (ps)  Driver assumed         Load
 ====================  ========  ===========  =====================  ==========
-``phy_data``,         clk_half  in 820       INVxp33_ASAP7_75t_R    2.5 fF of
-``phy_valid``                                                       PHY wire
+``phy_data``,         clk_half  in 820       none (edge given)      --
+``phy_valid``
 ``fft_rx_*``          clk_core  in 410       BUFx4_ASAP7_75t_R      --
 ``fft_tx_*``          clk_core  out 365      --                     4 fF
 ``eq_*``              clk_core  out 455      --                     4 fF
@@ -196,9 +196,9 @@ Ports                 Clock     Budget (ps)  Driver assumed         Load
 ====================  ========  ===========  =====================  ==========
 
 The 4 fF load stands for a mid-size input pin and a few microns of wire. The
-PHY's weak driver and about 12 um of its own wire give every PHY port a
-transition of at least 60 ps at SS (88.1 ps in release-1), which is the edge
-that the PHY interface states.
+PHY ports have no driving cell, so no driver delay is added to their arrival.
+They take the PHY's stated edge of 60 ps for setup and its edge at FF, 25 ps,
+for hold, each at both corners.
 
 Reset
 -----
@@ -401,11 +401,12 @@ difference, and a positive one is optimistic.
 
 What the views cannot hold:
 
-* An input's constraints are single values at the transition that the
-  assumed driver gives (102.7 to 276.1 ps at the PHY pins and 13.8 to 31.9 ps
-  at the FFT return pins at SS in release-1, with the block's own wire on
-  each pin). A slower edge at the top makes the
-  block's first gates slower than the arc assumes.
+* An input's constraints are single values at the transition of its budget
+  (60 ps for setup and 25 ps for hold at the PHY pins, and 13.8 to 31.9 ps
+  from the assumed driver at the FFT return pins at SS in release-1, with the
+  block's own wire on each pin). A slower edge at the top makes the
+  block's first gates slower than the arc assumes, and a PHY edge faster than
+  25 ps makes hold worse than the arc assumes.
 * The arcs assume the transition of the assumed driver at the ``clk_core``
   pin (13.7 to 15.2 ps at SS). The clock tree inside the block is in the arcs but
   has no clock tree path arcs of its own; its insertion delay is in the clock
@@ -430,9 +431,10 @@ macros are estimates as well, in the consumption figure and in the IR
 analysis.
 
 Hold is closed to a few picoseconds at the input ports, where the minimum
-budget is 0 ps. In the sign-off of release-1 the smallest hold slacks are
-1.8 ps from ``scan_in[8]`` in shift mode at SS and 4.3 ps from
-``phy_data[221]`` in func at FF. A neighbour that launches ahead of the
+budget is 0 ps. In the sign-off of release-1 the smallest hold slack is
+1.8 ps from ``scan_in[8]`` in shift mode at SS. Hold on the PHY inputs is
+timed with no driver delay and a 25 ps edge at SS and FF. A neighbour that
+launches ahead of the
 reference arrival takes its lead out of these slacks, so the top must keep
 every input's earliest arrival at or after that arrival, as the minimum
 budgets state. Inside the block the ECO repairs hold to 12 ps above zero at

@@ -501,10 +501,17 @@ scan_en      scan_clk  10000   in 3000   6700 ps to every scan register
 Every port has its own register next to its pins and no gate that a register
 path shares. The neighbours are modelled by a BUFx4 driver on every input but
 the PHY's and a load of 4 fF on every output (a mid-size input pin and a few
-microns of wire). The PHY is modelled by an INVxp33 driving 2.5 fF of
-its own wire (about 12 um) to the block pins, so that each PHY port sees a
-transition of at least 60 ps at the slow corner with its own load. A project
-script measures it.
+microns of wire). The PHY is modelled by its edge at the block pins with no
+driving cell, so no driver delay is added to the arrival. The edge is 60 ps
+at the slow corner. At the load that gives 60 ps at SS from a 20 ps input
+edge, the kit's RVT inverters and buffers switch at FF in 0.43 to 0.63 of
+that time (0.47 to 0.73 in LVT and SLVT), so the edge at FF is taken as 0.43
+x 60 = 26 ps, rounded down to 25 ps. OpenSTA sets one input transition for
+setup and one for hold, not one for each corner, so setup is timed with 60 ps
+and hold with 25 ps at both corners. A faster data edge is the harder case
+for hold, because the first gate is faster and the registers' hold time grows
+as the edge gets faster. A project script checks that every PHY port carries
+exactly these two edges.
 
 Clock latency
 ~~~~~~~~~~~~~

@@ -82,7 +82,7 @@ set target [view_sdc $mode $corner]
 write_lines $target [concat $header $lines]
 write_lines $work_dir/$mode.$corner.arrivals [list $arrivals]
 
-# transition that each input's driving cell gives at its pin, for the models
+# transition at each input pin, given or from its driving cell, for the models
 set slews {}
 foreach port [all_inputs] {
   set row {}

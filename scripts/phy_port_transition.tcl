@@ -1,5 +1,7 @@
 namespace eval phy_port_transition {
-  variable bound_ps 60
+  variable setup_edge_ps 60
+  variable hold_edge_ps 25
+  variable tolerance_ps 0.05
   variable port_pattern {phy_data[*] phy_valid}
 }
 
@@ -77,7 +79,9 @@ proc phy_port_transition::slow_scene {} {
 }
 
 proc phy_port_transition::check {} {
-  variable bound_ps
+  variable setup_edge_ps
+  variable hold_edge_ps
+  variable tolerance_ps
   variable port_pattern
 
   set ports [get_ports $port_pattern]
@@ -85,17 +89,26 @@ proc phy_port_transition::check {} {
     error "phy_port_transition: no port matches $port_pattern"
   }
 
-  # The variable replaces the PHY's driver, to show the check failing.
+  # faults to show the check failing
   set driver [setting PHY_DRIVER ""]
   if {$driver ne ""} {
     set_driving_cell -lib_cell $driver -pin Y $ports
-    puts "driver replaced by $driver"
+    puts "driver put back: $driver"
+  }
+  set transition [setting PHY_TRANSITION ""]
+  if {$transition ne ""} {
+    set_input_transition {*}$transition $ports
+    puts "transition replaced: $transition"
   }
 
+  # The timer takes the stated transition at a port only while no driving
+  # cell or drive resistance is set on it. Either gives the port a slew of its
+  # own, so an exact match also shows that no driver delay enters the arrival.
   set scene [slow_scene]
-  set least ""
+  set expected [dict create max $setup_edge_ps min $hold_edge_ps]
   set failed {}
   set unloaded {}
+  set range {}
   foreach port $ports {
     set pin [sta::get_port_pin $port]
     set name [get_full_name $port]
@@ -107,27 +120,25 @@ proc phy_port_transition::check {} {
       }
     }
     $connected finish
-    set vertex [lindex [$pin vertices] 0]
-    set transition ""
-    foreach edge {rise fall} {
-      foreach side {min max} {
-        set value [$vertex slew_scenes_string $edge [list $scene] $side 0 6]
-        set value [expr {[sta::time_ui_sta $value] * 1e12}]
-        if {$transition eq "" || $value < $transition} {
-          set transition $value
-          set worst_edge $edge
-        }
-      }
-    }
     if {!$loads} {
       lappend unloaded $name
       continue
     }
-    if {$least eq "" || $transition < [lindex $least 1]} {
-      set least [list $name $transition $worst_edge]
-    }
-    if {$transition < $bound_ps} {
-      lappend failed [format "%s %.1f ps (%s)" $name $transition $worst_edge]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [list $scene] $side 0 6]
+        set value [expr {[sta::time_ui_sta $value] * 1e12}]
+        if {[dict exists $range $side]} {
+          lassign [dict get $range $side] low high
+          dict set range $side [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+        } else {
+          dict set range $side [list $value $value]
+        }
+        if {abs($value - [dict get $expected $side]) > $tolerance_ps} {
+          lappend failed [format "%s %s %s %.1f ps" $name $edge $side $value]
+        }
+      }
     }
   }
 
@@ -135,22 +146,21 @@ proc phy_port_transition::check {} {
   if {[llength $unloaded]} {
     puts "[llength $unloaded] ports drive no pin: [join [lrange $unloaded 0 7] " "][expr {[llength $unloaded] > 8 ? " ..." : ""}]"
   }
-  if {$least ne ""} {
-    lassign $least name transition edge
-    puts [format "phy ports at scene %s: %d loaded, least transition %.1f ps (%s) at %s, bound %d ps" \
-      $scene [expr {[llength $ports] - [llength $unloaded]}] $transition $edge $name $bound_ps]
+  set loaded [expr {[llength $ports] - [llength $unloaded]}]
+  if {$loaded} {
+    puts [format "phy ports at scene %s: %d loaded, max %.1f to %.1f ps (stated %d), min %.1f to %.1f ps (stated %d)" \
+      $scene $loaded {*}[dict get $range max] $setup_edge_ps {*}[dict get $range min] $hold_edge_ps]
   }
   foreach line [lrange $failed 0 9] {
-    puts "  below: $line"
+    puts "  off: $line"
   }
   if {[llength $failed] > 10} {
     puts "  and [expr {[llength $failed] - 10}] more"
   }
-  set bad [expr {[llength $failed] + [llength $unloaded]}]
-  if {$bad} {
-    error "phy_port_transition: [llength $failed] of [llength $ports] ports below $bound_ps ps, [llength $unloaded] unloaded"
+  if {[llength $failed] || [llength $unloaded]} {
+    error "phy_port_transition: [llength $failed] port edges off the stated $setup_edge_ps and $hold_edge_ps ps, [llength $unloaded] ports unloaded"
   }
-  puts "phy_port_transition: all [llength $ports] ports at $bound_ps ps or more"
+  puts "phy_port_transition: all [llength $ports] ports at the stated $setup_edge_ps ps (max) and $hold_edge_ps ps (min)"
 }
 
 if {[[ord::get_db] getChip] eq "NULL"} {

@@ -61,10 +61,6 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = ["phy_data*", "phy_valid"]
-driver = "INVxp33_ASAP7_75t_R"
-
-[[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
