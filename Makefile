@@ -361,6 +361,23 @@ signoff-abstract:
 signoff-phy:
 	PHY_DB=$(FINAL)/$(DESIGN).odb PHY_SDC=$(SDC_FUNC) $(OPENROAD) scripts/phy_port_transition.tcl
 
+# the bench on release 1.1's RTL (commit 1f18948) must fail in each of the
+# three runs that hold the relock and lag cases
+RELEASE_1_1 := 1f18948
+BENCH_RELEASE := build/bench_release_1.1
+.PHONY: bench-release-1.1
+bench-release-1.1:
+	@rm -rf $(BENCH_RELEASE); mkdir -p $(BENCH_RELEASE)
+	@git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(BENCH_RELEASE)
+	@for file in $$(git ls-tree --name-only $(RELEASE_1_1) rtl/); do git show $(RELEASE_1_1):$$file > $(BENCH_RELEASE)/$$file; done
+	@cd $(BENCH_RELEASE) && TB_BUILD=$(abspath $(BENCH_RELEASE))/tb tb/run.sh half_reset reacquire cadence \
+		> $(abspath $(BENCH_RELEASE))/bench.log 2>&1 || true
+	@cat $(BENCH_RELEASE)/bench.log
+	@for test in half_reset reacquire cadence; do \
+		grep -q "^$$test *FAIL" $(BENCH_RELEASE)/bench.log || { echo "release 1.1 passed $$test"; exit 1; }; \
+	done
+	@echo "the bench failed on release 1.1 in half_reset, reacquire and cadence, as it should"
+
 # continuous integration
 
 ci: ci-function ci-model ci-flow ci-early ci-phy ci-grade

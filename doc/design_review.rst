@@ -1,6 +1,86 @@
 Design review
 =============
 
+Release 1.1.1
+-------------
+
+Six faults were found in release 1.1 after its sign-off, four in the RTL and
+two in budgets held weaker than the requirements. Each row names the case,
+the fix and the check that covers it. Every bench check below fails on the
+RTL of release 1.1 (``make bench-release-1.1``) and passes on the release's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 28 30
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - F-1
+     - serious
+     - The restart mark went to the first symbol that completed with the
+       2-bit sequence number of the lock's first window. With four old
+       windows in the FFT an old symbol took it, became the phase reference,
+       and the loop drifted away from a stream with no drift.
+     - ``tone_hold`` counts the windows in the FFT and gives the mark only to
+       the symbol of the lock's own first window. The Interface chapter
+       bounds the FFT at 30 windows.
+     - ``half_reset`` run: FFT latency of 149 cycles, the new lock's first
+       symbol leaves with R = 0 and the next three within 8.
+   * - F-2
+     - serious
+     - A lost lock's first symbol, still in the FFT, ended the next lock's
+       pending restart, so RESTART_WAIT read 0 too early and a slip of the
+       old boundary was taken before the new lock's first symbol.
+     - The mark and its result carry a lock number, and only the current
+       lock's result ends its pending restart. A lost lock withdraws its
+       mark.
+     - ``reacquire`` run: FFT latency of 75 cycles, RESTART_WAIT reads 1
+       until the new lock's first symbol is measured, and no window slips
+       before it (drift 0.05 and 0.45).
+   * - F-3
+     - minor
+     - A slip decision in the lock's first cycle was accepted, because the
+       pending restart is set only at the end of that cycle.
+     - A decision is accepted only from the lock's second cycle.
+     - ``reacquire`` run: 16 relocks with a decision near the new lock's
+       first window, none of which slips.
+   * - F-4
+     - minor
+     - A REACQUIRE just before a window start set LAG_ERROR, because the
+       lag was formed after the write pointer had restarted at row 0.
+     - The written count is taken one cycle earlier, while the lock still
+       holds, and stepped by 16.
+     - ``half_reset`` run: REACQUIRE 7 cycles before the first beat of
+       windows with eight start addresses from 16 to 112.
+   * - F-5
+     - minor
+     - The window that ends the catch-up dropped its own slip from the
+       accumulator, so 16 later slips the same way gave a lag of 79 and
+       LAG_ERROR.
+     - That window keeps its slip in the accumulator, and the steady lag
+       stays between 80 and 128 samples.
+     - ``cadence`` run: every window start has a lag of at least 80, and
+       LAG_ERROR stays 0 after 16 slips.
+   * - F-6
+     - serious
+     - The PHY inputs were modelled by a driving cell, whose delay entered
+       the hold arrival and hid hold misses of about 20 ps at FF.
+     - The PHY ports carry the stated 60 ps edge, 25 ps for hold, with no
+       driving cell. The sign-off's sdc check demands a driving cell on
+       every input, so that item is a tool row in ``signoff/pending``.
+     - ``make ci-phy`` and ``make signoff-phy`` (the stated edges at every
+       PHY port, failing on a driving cell and on a slower hold edge), and
+       ``signoff`` slack at SS and FF.
+   * - F-7
+     - serious
+     - The block kept the whole 2.5% IR budget, although the drops of the
+       block and the chip top add.
+     - The block keeps 1.25% per rail and the top the other 1.25% (DR-09).
+     - ``signoff`` ir against the locked 1.25% limit.
+
 Speed grade str_channel_1200
 ----------------------------
 

@@ -69,10 +69,12 @@ Return beats
 ------------
 
 The FFT returns each window as 32 tone beats with the window's tag, a type 1
-beat followed by 31 type 0 beats, and may leave gaps between them. Register
-accesses use the idle cycles, one per cycle at most. For both access types the
-register address is ``fft_rx_data[39:32]`` and, for a write, the data is
-``fft_rx_data[31:0]``. Other bits and the tag of an access are ignored.
+beat followed by 31 type 0 beats, and may leave gaps between them. Windows come
+back in the order they were sent, and the FFT may hold up to 30 windows at a
+time. Register accesses use the idle cycles, one per cycle at most. For both
+access types the register address is ``fft_rx_data[39:32]`` and, for a write,
+the data is ``fft_rx_data[31:0]``. Other bits and the tag of an access are
+ignored.
 
 Equalizer beats
 ---------------
@@ -196,14 +198,16 @@ in the cycle of its write, and one that waited acts in the first cycle in
 which a write would not wait.
 
 A symbol has been measured once its result has reached the core domain, at
-most 43 cycles after its last tone beat. The lock's first symbol is the first
-to complete with the sequence number of the lock's first window, and its
-restart is pending for a write from five cycles before the first beat of that
-window on ``fft_tx``. The first symbol after a loop restart is the first whose
-last tone beat comes after the restart acts or, depending on the clk_qtr
-phase, one whose last tone beat came up to two cycles before it. A
-LOOP_RESTART written 41 or more cycles after the last tone beat of either
-symbol no longer waits for it.
+most 43 cycles after its last tone beat. The lock's first symbol is the symbol
+of the lock's first window, or the next symbol of that lock with the same
+sequence number if a framing error discards it. Its restart is pending for a
+write from five cycles before the first beat of that window on ``fft_tx``. A
+lock's first symbol that comes back after its lock was lost carries no mark,
+is measured like any other symbol and ends no restart. The first symbol after
+a loop restart is the first whose last tone beat comes after the restart acts
+or, depending on the clk_qtr phase, one whose last tone beat came up to two
+cycles before it. A LOOP_RESTART written 41 or more cycles after the last
+tone beat of either symbol no longer waits for it.
 
 A REACQUIRE drops the lock at most four cycles after its beat, and every
 STATUS read from the fourth cycle on returns LOCKED = 0. A LOOP_RESTART in the

@@ -118,17 +118,25 @@ window ``k`` to the start of window ``k+1`` is:
 * otherwise 34 cycles, or 35 when the slip accumulator reaches +16 and 33 when
   it reaches -16, after which the accumulator returns to 0.
 
-The slip accumulator adds each window's slip at its start. It is held at 0
-while catching up, because the catch-up itself absorbs those slips. The lag at
-a window start is the number of samples written into the buffer up to that core
-cycle,
-counted in steps of 16 by the core cycle's position in the clk_half cycle, less
-the window's start address. The write pointer is only checked against the
-schedule: a lag below 80 samples or above 3968 samples at a window start sets
-the sticky LAG_ERROR status bit. After acquisition the first window lies about
-800 samples behind the writer, so the catch-up takes about 40 windows. In steady
-state the lag stays between 81 and 127 samples, so the reader never comes within
-two rows of the writer and no macro ever reads and writes one row at once.
+The slip accumulator adds each window's slip at its start. While catching up it
+holds only the latest window's own slip, because the catch-up itself absorbs
+the earlier ones, so the window that ends the catch-up keeps its slip in the
+accumulator. The lag at a window start is the number of samples written into
+the buffer up to that core cycle, counted in steps of 16 by the core cycle's
+position in the clk_half cycle, less the window's start address. The count is
+taken in the cycle before the start, while the lock still holds, and stepped
+by 16, so that a REACQUIRE which restarts the write pointer at the start does
+not change it. The write pointer is only checked against the schedule: a lag
+below 80 samples or above 3968 samples at a window start sets the sticky
+LAG_ERROR status bit. After acquisition the first window lies about 800
+samples behind the writer, so the catch-up takes about 40 windows.
+
+The window that ends the catch-up follows one with a lag of at least 112 by 33
+cycles, so its lag before its own slip lies between 96 and 112 samples. Every
+later lag is that value less the accumulator after the window's slip, which
+lies between -16 and +16. In steady state the lag therefore stays between 80
+and 128 samples, so the reader never comes within two rows of the writer and
+no macro ever reads and writes one row at once.
 
 The tag of a window is ``{direction, slip, sequence[1:0]}``. Sequence counts
 windows modulo 4, is 0 for the first window after the block reset and is never
@@ -185,10 +193,26 @@ set. The flag stays set until the clk_qtr domain acknowledges it, and a symbol
 whose bank is still ready is not captured and sets PILOT_OVERRUN. With the
 rates above this never happens.
 
-The first window after every lock carries the restart mark: the first complete
-symbol with that window's sequence number marks its pilot bank, and until the
-estimator has delivered the result for that symbol, or the lock is lost, a
-restart is pending.
+The first window after every lock carries the restart mark. ``tone_hold``
+counts the windows that have started on ``fft_tx`` and whose type 1 beat has
+not come back. When the lock's first window starts, that count, the window
+itself included, is the number of type 1 beats up to the one that opens the
+lock's first symbol. From that beat on, the first complete symbol with the
+window's sequence number marks its pilot bank. This is the lock's first
+symbol, or the next symbol of the lock with the same sequence number when a
+framing error has discarded it. The count has 5 bits and holds at 31, so it is
+exact for an FFT that holds up to 30 windows (about 1000 core cycles).
+
+The mark also carries the lock number, a bit that toggles at every lock. Until
+the estimator has delivered a result with the restart mark and the current
+lock number, or the lock is lost, a restart is pending. A lost lock withdraws
+its mark, so its first symbol, if it comes back later, is measured like any
+other symbol. The new word 0 is captured at the fifth rising edge of clk_half
+after the REACQUIRE beat and the peak search locks 20 edges after that at the
+earliest, so a lock rises at least 45 cycles after the previous one was lost.
+The result of a mark taken before the loss reaches the core domain within 43
+cycles of its last tone beat, before the next lock, and the lock number keeps
+it from ending a later restart even without that margin.
 
 Pilot estimator and drift loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

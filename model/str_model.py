@@ -414,9 +414,9 @@ def run_chain(samples, settings, slip_delay_windows=4, window_count=None, first_
             # acting loop restart, lost those whose bank was taken but not finished.
             # A lost window keeps the previous rotation, and the reset has already
             # cleared tau, so DRIFT reads 0.
-            # The first window of every lock carries the restart mark. An older
-            # symbol that completes beside it with the same sequence number is
-            # left to the cycle level.
+            # The first window of every lock carries the restart mark. A lost
+            # lock's first symbol that completes after the loss has no mark,
+            # which is left to the cycle level.
             if index in lost:
                 estimator = PilotEstimator()
                 result = EstimatorResult(offset, 0, 0, 0, 0)

@@ -4,8 +4,8 @@ module pilot_est (
   input  logic         rst_block,
   input  logic         scan_en,
   input  logic [1:0]   pilot_ready,
-  input  logic [260:0] pilot_bank_0,
-  input  logic [260:0] pilot_bank_1,
+  input  logic [261:0] pilot_bank_0,
+  input  logic [261:0] pilot_bank_1,
   input  logic [4:0]   kp_shift,
   input  logic [4:0]   ki_shift,
   input  logic         slip_in_flight,
@@ -18,6 +18,7 @@ module pilot_est (
   output logic [1:0]   result_sequence,
   output logic         result_slip,
   output logic         result_restart,
+  output logic         result_lock,
   output logic [31:0]  drift
 );
 
@@ -51,7 +52,7 @@ module pilot_est (
   logic         can_take;
   logic         take;
   logic         take_one;
-  logic [260:0] chosen;
+  logic [261:0] chosen;
 
   assign can_take = (step == 4'd0) || (step == 4'd7);
   assign take_one = pilot_ready[1] && (!pilot_ready[0] || (pilot_bank_0[259:258] == pilot_bank_1[259:258] + 2'd1));
@@ -65,6 +66,7 @@ module pilot_est (
   logic               bank_direction;
   logic [1:0]         bank_sequence;
   logic               bank_restart;
+  logic               bank_lock;
   logic [4:0]         kp;
   logic [4:0]         ki;
   logic [7:0]         tone_index [0:7];
@@ -78,6 +80,7 @@ module pilot_est (
       bank_direction <= chosen[257];
       bank_sequence  <= chosen[259:258];
       bank_restart   <= chosen[260];
+      bank_lock      <= chosen[261];
       kp             <= kp_shift;
       ki             <= ki_shift;
       for (int i = 0; i < 8; i++) begin
@@ -334,6 +337,7 @@ module pilot_est (
       result_sequence <= bank_sequence;
       result_slip     <= bank_slip;
       result_restart  <= bank_restart;
+      result_lock     <= bank_lock;
     end
   end
 

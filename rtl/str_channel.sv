@@ -61,12 +61,14 @@ module str_channel #(
   logic [11:0]            read_address;
   logic [255:0]           read_data;
   logic                   beat_valid;
+  logic                   window_start;
   logic [3:0]             beat_tag;
   logic                   slip_in_flight;
   logic                   restart_pending;
   logic                   result_event;
   logic                   restart_arm;
   logic [1:0]             restart_sequence;
+  logic                   lock_number;
   logic [15:0]            slips_later;
   logic [15:0]            slips_earlier;
   logic                   lag_error;
@@ -99,8 +101,8 @@ module str_channel #(
 
   // tone hold and estimator
   logic [1:0]             pilot_ready;
-  logic [260:0]           pilot_bank_0;
-  logic [260:0]           pilot_bank_1;
+  logic [261:0]           pilot_bank_0;
+  logic [261:0]           pilot_bank_1;
   logic                   pilot_overrun;
   logic [1:0]             pilot_ack_toggle;
   logic                   slip_toggle;
@@ -111,6 +113,7 @@ module str_channel #(
   logic [1:0]             result_sequence;
   logic                   result_slip;
   logic                   result_restart;
+  logic                   result_lock;
   logic [31:0]            drift;
 
   // lanes and phases
@@ -221,15 +224,18 @@ module str_channel #(
     .result_sequence  (result_sequence),
     .result_slip      (result_slip),
     .result_restart   (result_restart),
+    .result_lock      (result_lock),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .beat_valid       (beat_valid),
+    .window_start     (window_start),
     .beat_tag         (beat_tag),
     .slip_in_flight   (slip_in_flight),
     .restart_pending  (restart_pending),
     .result_event     (result_event),
     .restart_arm      (restart_arm),
     .restart_sequence (restart_sequence),
+    .lock_number      (lock_number),
     .slips_later      (slips_later),
     .slips_earlier    (slips_earlier),
     .lag_error        (lag_error)
@@ -312,8 +318,11 @@ module str_channel #(
     .symbol_complete  (symbol_complete),
     .symbol_discard   (symbol_discard),
     .pilot_tones      (pilot_tones),
+    .locked           (locked),
+    .window_start     (window_start),
     .restart_arm      (restart_arm),
     .restart_sequence (restart_sequence),
+    .lock_number      (lock_number),
     .pilot_ack_toggle (pilot_ack_toggle),
     .pilot_ready      (pilot_ready),
     .pilot_bank_0     (pilot_bank_0),
@@ -347,6 +356,7 @@ module str_channel #(
     .result_sequence  (result_sequence),
     .result_slip      (result_slip),
     .result_restart   (result_restart),
+    .result_lock      (result_lock),
     .drift            (drift)
   );
 

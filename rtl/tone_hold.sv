@@ -9,12 +9,15 @@ module tone_hold (
   input  logic         symbol_complete,
   input  logic         symbol_discard,
   input  logic [63:0]  pilot_tones,
+  input  logic         locked,
+  input  logic         window_start,
   input  logic         restart_arm,
   input  logic [1:0]   restart_sequence,
+  input  logic         lock_number,
   input  logic [1:0]   pilot_ack_toggle,
   output logic [1:0]   pilot_ready,
-  output logic [260:0] pilot_bank_0,
-  output logic [260:0] pilot_bank_1,
+  output logic [261:0] pilot_bank_0,
+  output logic [261:0] pilot_bank_1,
   output logic         pilot_overrun,
   output logic         readout_start,
   output logic [1:0]   readout_sequence,
@@ -44,10 +47,14 @@ module tone_hold (
   logic         bank_ready;
   logic         bank_write_0;
   logic         bank_write_1;
+  logic         first_tone;
+  logic [4:0]   in_flight;
+  logic [4:0]   in_flight_next;
+  logic [4:0]   first_left;
   logic         armed;
   logic [1:0]   armed_sequence;
   logic         restart_mark;
-  logic [260:0] bank_next;
+  logic [261:0] bank_next;
 
   logic [5:0]   cycle_count;
   logic [1:0]   pending_valid;
@@ -108,20 +115,46 @@ module tone_hold (
     end
   end
 
+  // windows in the fft
+  // The FFT returns every window in order with one type 1 beat, so the first
+  // tone beats count windows back. The count holds at both ends, so that a
+  // stray first beat or a missing FFT cannot wrap it.
+  assign first_tone = tone_valid && tone_beat == 5'd0;
+  assign in_flight_next = in_flight - 5'(first_tone && in_flight != 5'd0) + 5'(window_start && in_flight != 5'd31);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+    end
+  end
+
   // restart mark
+  // The lock's first window starts in the arming cycle, so first_left counts
+  // the first beats up to and including its own. From there the mark goes to
+  // the first complete symbol with its sequence, which is that window's symbol
+  // unless a framing error discarded it.
   always_ff @(posedge clk) begin
     if (rst) begin
       armed <= 1'b0;
       armed_sequence <= '0;
+      first_left <= '0;
     end else if (restart_arm) begin
       armed <= 1'b1;
       armed_sequence <= restart_sequence;
-    end else if (symbol_complete && tone_tag[1:0] == armed_sequence) begin
-      armed <= 1'b0;
+      first_left <= in_flight_next;
+    end else begin
+      if (!locked || (symbol_complete && restart_mark)) begin
+        armed <= 1'b0;
+      end
+      if (first_tone && first_left != 5'd0) begin
+        first_left <= first_left - 5'd1;
+      end
     end
   end
 
-  assign restart_mark = armed && tone_tag[1:0] == armed_sequence;
+  assign restart_mark = armed && first_left == 5'd0 && tone_tag[1:0] == armed_sequence;
 
   // pilot banks
   assign complete_bank = tone_tag[0];
@@ -130,6 +163,7 @@ module tone_hold (
   assign bank_write_1 = symbol_complete && complete_bank && !pilot_ready[1];
 
   always_comb begin
+    bank_next[261] = lock_number;
     bank_next[260] = restart_mark;
     bank_next[259:258] = tone_tag[1:0];
     bank_next[257] = tone_tag[3];
@@ -242,6 +276,12 @@ module tone_hold (
       assert (!symbol_complete || !pending_valid[pending_tail]);
       assert (!start_due || !read_active || read_row == 5'd31);
       assert (!symbol_discard || (tone_valid && tone_beat == 5'd0));
+      if (restart_arm) begin
+        arm_with_window: assert (window_start);
+      end
+      if (armed && first_tone && first_left == 5'd1) begin
+        first_symbol_sequence: assert (tone_tag[1:0] == armed_sequence);
+      end
     end
   end
 

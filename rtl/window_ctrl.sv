@@ -11,15 +11,18 @@ module window_ctrl (
   input  logic [1:0]  result_sequence,
   input  logic        result_slip,
   input  logic        result_restart,
+  input  logic        result_lock,
   output logic        read_enable,
   output logic [11:0] read_address,
   output logic        beat_valid,
+  output logic        window_start,
   output logic [3:0]  beat_tag,
   output logic        slip_in_flight,
   output logic        restart_pending,
   output logic        result_event,
   output logic        restart_arm,
   output logic [1:0]  restart_sequence,
+  output logic        lock_number,
   output logic [15:0] slips_later,
   output logic [15:0] slips_earlier,
   output logic        lag_error
@@ -61,6 +64,7 @@ module window_ctrl (
 
   logic [11:0] start_address;
   logic [7:0]  written_count;
+  logic [7:0]  start_count;
   logic [11:0] lag;
   logic        lag_small;
   logic        lag_bad;
@@ -80,8 +84,10 @@ module window_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       locked_seen <= 1'b0;
+      window_start <= 1'b0;
     end else begin
       locked_seen <= locked;
+      window_start <= launch;
     end
   end
 
@@ -145,7 +151,9 @@ module window_ctrl (
 
   // slip events from the estimator
   assign slip_event = slip_toggle ^ slip_toggle_seen;
-  assign slip_accept = slip_event & locked & ~restart_pending;
+  // restart_pending rises only at the end of the lock's first cycle, so that
+  // cycle is excluded through locked_seen
+  assign slip_accept = slip_event & locked & locked_seen & ~restart_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -178,7 +186,7 @@ module window_ctrl (
   // only when a window takes it
   assign result_event = result_toggle ^ result_toggle_seen;
   assign slip_result = result_event & result_slip & ~slip_pending & (result_sequence == slip_sequence);
-  assign restart_result = result_event & result_restart & (result_sequence == restart_sequence);
+  assign restart_result = result_event & result_restart & (result_lock == lock_number);
 
   // divided clock phase
   // the core reset is released at a rising edge of clk_qtr, so core_phase is
@@ -231,11 +239,13 @@ module window_ctrl (
       restart_pending <= 1'b0;
       restart_arm <= 1'b0;
       restart_sequence <= 2'd0;
+      lock_number <= 1'b0;
     end else begin
       restart_arm <= lock_rise;
       if (lock_rise) begin
         restart_pending <= 1'b1;
         restart_sequence <= window_count;
+        lock_number <= !lock_number;
       end else if (restart_result || !locked) begin
         restart_pending <= 1'b0;
       end
@@ -258,18 +268,22 @@ module window_ctrl (
   // lag at each window start
   // These stages run every cycle and are read three cycles after a start, so
   // they carry no enable.
+  // The count is taken in the launch cycle, while the lock still holds, and
+  // stepped by 16 to the first read. A REACQUIRE can reset write_row at the
+  // edge between the two.
   always_ff @(posedge clk) begin
     start_address <= read_address;
     written_count <= {write_row, ~half_phase};
-    lag <= {written_count, 4'd0} - start_address;
+    start_count <= written_count + 8'd1;
+    lag <= {start_count, 4'd0} - start_address;
     lag_small <= lag < 12'd112;
     lag_bad <= (lag < 12'd80) | (lag > 12'd3968);
   end
 
   // spacing to the next start
-  // The accumulator counts only from the window after the catch-up ends: the
+  // While catching up the accumulator takes each window's own slip alone. The
   // lag that ends the catch-up already holds every earlier slip, so the steady
-  // lag stays within 15 samples of it.
+  // lag stays within 16 samples of that lag before its own slip.
   assign decide = in_window & (cycle_count == 6'd3);
   assign catch_up_next = catch_up & ~lag_small;
   assign window_shift = {{5{window_direction}}, window_slip};
@@ -295,7 +309,7 @@ module window_ctrl (
       if (decide) begin
         if (catch_up) begin
           spacing_code <= catch_up_next ? 2'd0 : 2'd1;
-          accumulator <= 6'sd0;
+          accumulator <= window_shift;
         end else if (accumulator_next >= 6'sd16) begin
           spacing_code <= 2'd2;
           accumulator <= accumulator_next - 6'sd16;
@@ -353,6 +367,9 @@ module window_ctrl (
       end
       if (lock_rise) begin
         lock_after_window: assert (!in_window || last_beat);
+      end
+      if (restart_result && restart_pending && locked) begin
+        restart_own_window: assert (result_sequence == restart_sequence);
       end
     end
   end

@@ -99,6 +99,7 @@ module str_channel_tb;
   int  play_start = -1;
   int  play_word = -1;
   int  play_end = NEVER;
+  int  stream_skip = 0;
   bit  junk_valid = 0;
   int  capture_cycle [8192];
 
@@ -115,6 +116,10 @@ module str_channel_tb;
   int  epoch_catchup [EPOCHS];
   int  epoch_catchup_end [EPOCHS];
   int  epoch_marked [EPOCHS];
+  logic [1:0] epoch_mark_sequence [EPOCHS];
+  real epoch_offset [EPOCHS];
+  real epoch_drift [EPOCHS];
+  int  epoch_drift_from [EPOCHS];
   int  epoch_locked_before [EPOCHS];
   int  epoch_boundary [EPOCHS];
   bit  mark_pending = 0;
@@ -133,6 +138,7 @@ module str_channel_tb;
   bit         have_sequence = 0;
   logic [1:0] last_sequence = '0;
   int         previous_lag = 0;
+  int         previous_start_lag = 0;
   int         previous_start = 0;
 
   // symbols and slips of the era
@@ -147,6 +153,7 @@ module str_channel_tb;
 
   // fft neighbour
   Symbol fft_queue [$];
+  Symbol fft_backlog [$];
   Symbol fft_current;
   bit    fft_busy = 0;
   bit    fft_open_aborted = 0;
@@ -159,6 +166,9 @@ module str_channel_tb;
   int    fft_start_hold_until = -1;
   bit    hold_cycles [int];
   int    fft_delay = 4;
+  real   fft_offset = 0.0;
+  real   fft_drift = 0.0;
+  int    fft_drift_from = 0;
   bit    fft_varying = 0;
   int    orphan_request = 0;
   bit    idle_junk = 1;
@@ -274,6 +284,7 @@ module str_channel_tb;
 
   function automatic logic [7:0] play_sample(int index);
     int word;
+    index += stream_skip;
     if (index < 0) return 8'h00;
     word = index / 32;
     if (word >= stream_words) return 8'h00;
@@ -306,10 +317,22 @@ module str_channel_tb;
         sum_s += longint'(sample) * longint'($signed(twiddle[index][15:0]));
         index = (index + k) & 511;
       end
-      i_value = saturate12((sum_c + 4096) >>> 13);
-      q_value = saturate12((-sum_s + 4096) >>> 13);
+      if (s.delay == 0.0) begin
+        i_value = saturate12((sum_c + 4096) >>> 13);
+        q_value = saturate12((-sum_s + 4096) >>> 13);
+      end else begin
+        delay_tone(k, s.delay, real'(sum_c) / 8192.0, -real'(sum_s) / 8192.0, i_value, q_value);
+      end
       s.tones[k] = {q_value[11:0], i_value[11:0]};
     end
+  endfunction
+
+  // tone k of a window that lies delay samples late in the stream
+  function automatic void delay_tone(int k, real delay, real i_in, real q_in, output int i_out, output int q_out);
+    real angle;
+    angle = 2.0 * 3.141592653589793 * k * delay / 512.0;
+    i_out = saturate12(longint'(i_in * $cos(angle) + q_in * $sin(angle)));
+    q_out = saturate12(longint'(q_in * $cos(angle) - i_in * $sin(angle)));
   endfunction
 
   // core domain accepts a transfer presented in this cycle
@@ -654,6 +677,7 @@ module str_channel_tb;
     epoch_windows[epoch] = 0;
     epoch_catchup_end[epoch] = -1;
     epoch_marked[epoch] = -1;
+    epoch_mark_sequence[epoch] = '0;
     epoch_locked_before[epoch] = 0;
     if (epoch > 0 && epoch_era[epoch - 1] == era && (epoch_first_window[epoch - 1] >= 0 || epoch_locked_before[epoch - 1]))
       epoch_locked_before[epoch] = 1;
@@ -722,9 +746,16 @@ module str_channel_tb;
   endfunction
 
   task automatic open_window();
-    int e, slip, spacing, expected, lag;
+    int e, slip, spacing, expected, lag, start_lag;
     Symbol s;
     e = epoch;
+
+    // launched in the last locked cycles before a REACQUIRE
+    if (epoch_windows[e] == 0 && epoch_training[e] < 0 && e > 0 && epoch_era[e - 1] == era &&
+        epoch_first_window[e - 1] >= 0 && cycle <= epoch_start[e] + LOCK_DROP + 5) begin
+      e--;
+      $display("%0d: window of lock %0d starts %0d cycles after the REACQUIRE", cycle, e, cycle - epoch_start[e + 1]);
+    end
     slip = fft_tx_tag[2] ? (fft_tx_tag[3] ? -1 : 1) : 0;
     window_open = 1;
     window_beats = 0;
@@ -750,6 +781,10 @@ module str_channel_tb;
       epoch_catchup[e] = 1;
       mark_pending = 1;
       mark_sequence = fft_tx_tag[1:0];
+      epoch_mark_sequence[e] = fft_tx_tag[1:0];
+      epoch_offset[e] = fft_offset;
+      epoch_drift[e] = fft_drift;
+      epoch_drift_from[e] = fft_drift_from;
       $display("%0d: first window of lock %0d, sequence %0d, lag %0d", cycle, e, fft_tx_tag[1:0], lag - window_position);
     end else begin
       spacing = cycle - epoch_last_start[e];
@@ -761,9 +796,11 @@ module str_channel_tb;
         epoch_catchup_end[e] = epoch_windows[e] - 1;
         $display("%0d: catch-up ended at window %0d, lag %0d", cycle, epoch_windows[e] - 1, previous_lag);
         if (previous_lag >= 112 + 80) fail($sformatf("catch-up ended late: lag %0d at the window that ended it", previous_lag));
+        if (previous_start_lag >= 112) fail($sformatf("catch-up ended at a window start with a lag of %0d", previous_start_lag));
       end
       if (epoch_catchup[e]) begin
         if (previous_lag < 112 - 16) fail($sformatf("still catching up with a lag of %0d", previous_lag));
+        if (previous_start_lag < 112) fail($sformatf("still catching up after a window start with a lag of %0d", previous_start_lag));
       end else begin
         expected = expected_spacing(slip_accumulator);
         if (spacing == expected) begin
@@ -788,7 +825,15 @@ module str_channel_tb;
       slip_accumulator += slip;
       if (accumulator_other != NEVER) accumulator_other += slip;
     end
+    // The window reads its first row two cycles before its first beat, and a
+    // captured word reaches the buffer one clk_half cycle later.
+    start_lag = written_samples(cycle - 4) - window_position;
+    if (start_lag < 80 && play_word < 8192)
+      fail($sformatf("window %0d of lock %0d (start address %0d) starts %0d samples behind the writer, fewer than 80",
+                     epoch_windows[e], e, window_position % 4096, start_lag));
+
     previous_lag = lag - window_position;
+    previous_start_lag = start_lag;
     epoch_last_start[e] = cycle;
     epoch_position[e] = window_position;
 
@@ -796,6 +841,9 @@ module str_channel_tb;
     s.id = symbols.size();
     s.epoch = e;
     s.index = epoch_windows[e];
+    s.start_lag = start_lag;
+    s.delay = epoch_offset[e];
+    if (s.index > epoch_drift_from[e]) s.delay += epoch_drift[e] * (s.index - epoch_drift_from[e]);
     s.tag = fft_tx_tag;
     s.window_start = cycle;
     symbols.push_back(s);
@@ -853,10 +901,9 @@ module str_channel_tb;
       window_open = 0;
       last_window_end = cycle;
       window_symbol.window_end = cycle;
-      if (!fft_stop && !reset_request && window_symbol.index < fft_limit) begin
-        transform(window_symbol);
+      if (!reset_request) begin
         window_symbol.ready_cycle = cycle + 1 + fft_delay;
-        fft_queue.push_back(window_symbol);
+        fft_backlog.push_back(window_symbol);
       end
     end
   endtask
@@ -1111,14 +1158,15 @@ module str_channel_tb;
         waiting.push_back(candidate);
       end
 
-      for (int option = 0; option < 2; option++) begin
+      for (int option = 0; option < 3; option++) begin
         if (option == 0 && !allow_track) continue;
         if (option == 1 && !allow_cut) continue;
+        if (option == 2 && !(allow_track && s.mark_optional && !h.fresh)) continue;
         candidate = h.copy();
         if (option == 1) begin
           candidate.cut(s);
           candidate.restart_seen = a.index;
-        end else if (s.marked || h.fresh) begin
+        end else if (s.marked || h.fresh || option == 2) begin
           candidate.reference(s);
         end else begin
           candidate.track(s);
@@ -1318,17 +1366,36 @@ module str_channel_tb;
     s.last_cycle = cycle;
     s.kp_shift = model_kp;
     s.ki_shift = model_ki;
-    if (mark_pending && s.tag[1:0] == mark_sequence) begin
-      s.marked = 1;
-      mark_pending = 0;
-      epoch_marked[epoch] = s.id;
-    end
+    case (mark_outcome(s, s.epoch, s.epoch == epoch, epoch_first_window[s.epoch] >= 0 && epoch_marked[s.epoch] < 0,
+                       epoch_mark_sequence[s.epoch]))
+      1: begin
+        s.marked = 1;
+        mark_pending = 0;
+        epoch_marked[s.epoch] = s.id;
+      end
+      2: begin
+        s.mark_optional = 1;
+        epoch_marked[s.epoch] = s.id;
+      end
+      default: ;
+    endcase
     fft_last_last = cycle;
     slot_free[s.tag[1:0]] = cycle + 101;
     returns_completed++;
     eq_pending.push_back(s);
     fft_current = null;
     fft_busy = 0;
+  endtask
+
+  // The FFT returns every window in order. A window past the limit waits
+  // until its lock is lost, and windows cut while the FFT is stopped wait
+  // until it runs again.
+  task automatic release_windows();
+    while (fft_backlog.size() > 0 && !fft_stop &&
+           (fft_backlog[0].index < fft_limit || epoch_end[fft_backlog[0].epoch] >= 0)) begin
+      transform(fft_backlog[0]);
+      fft_queue.push_back(fft_backlog.pop_front());
+    end
   endtask
 
   function automatic int next_gap(Symbol s);
@@ -1461,6 +1528,7 @@ module str_channel_tb;
       cycle++;
       observe_phase();
       observe_windows();
+      release_windows();
       observe_equalizer();
       observe_tone_reads();
       decide_reads();
@@ -1629,6 +1697,7 @@ module str_channel_tb;
     while (rst_n) tick();
     while (cycle < reset_low + 1) tick();
     fft_queue.delete();
+    fft_backlog.delete();
     fft_current = null;
     fft_busy = 0;
     fft_open_aborted = 0;
@@ -1808,6 +1877,54 @@ module str_channel_tb;
     read_register(BOUNDARY);
   endtask
 
+  // relocks at a chosen cycle
+
+  // REACQUIRE at w. The stream plays on until the clk_half domain reset and
+  // then starts again from word 0, moved so that the new lock's boundary is
+  // the given sample.
+  task automatic relock_at(int w, int boundary, output int first_capture);
+    boundary_sample = boundary;
+    place_access(w, 1, CONTROL, 32'h3);
+    first_capture = capture_after(w);
+    wait_until(first_capture - 2);
+    stream_skip = int'(params[1]) - boundary;
+    play_word = -1;
+    play_start = first_capture - 2;
+  endtask
+
+  // first stream word after a REACQUIRE at w, at the fifth clk_half edge
+  function automatic int capture_after(int w);
+    return (w + 1 - phase_rise) % 2 == 0 ? w + 9 : w + 10;
+  endfunction
+
+  // Boundary whose lock has its first window at cycle first, or one cycle
+  // earlier, for a REACQUIRE at w. The training ends in word n, and the lock
+  // comes lock_delay cycles after that word.
+  function automatic int boundary_for(int w, int first, int lock_delay);
+    return 32 * ((first - lock_delay - capture_after(w)) / 2) - CORR_WINDOW + 16;
+  endfunction
+
+  function automatic int first_window_for(int w, int boundary, int lock_delay);
+    return capture_after(w) + 2 * ((boundary + CORR_WINDOW - 1) / 32) + lock_delay;
+  endfunction
+
+  // rotation R within limit of 0 that explains a symbol on the equalizer bus, NEVER for none
+  function automatic int rotation_seen(Symbol s, int limit);
+    int r;
+    bit ok;
+    for (int m = 0; m <= 2 * limit; m++) begin
+      r = m % 2 == 1 ? (m + 1) / 2 : -(m / 2);
+      ok = 1;
+      for (int b = 0; b < 32 && ok; b++) if (equalizer_beat(s, b, r & 16'hffff) !== s.eq_seen[b]) ok = 0;
+      if (ok) return r;
+    end
+    return NEVER;
+  endfunction
+
+  task automatic wait_symbol_out(Symbol s);
+    while (s.last_cycle < 0 || cycle < s.last_cycle + 60 + 32) tick();
+  endtask
+
   // runs
 
   task automatic run_stream();
@@ -1939,10 +2056,159 @@ module str_channel_tb;
              cycle, held.index, e, held.tag[1:0], offset, epoch, mark_sequence);
   endtask
 
+  // a LOOP_GAIN write well clear of the banks the estimator takes
+  task automatic write_gain(logic [31:0] gain);
+    drain_accesses();
+    while (cycle < fft_last_last + 8 || (fft_busy && fft_current.beats_sent > 20)) tick();
+    place_access(cycle + 1, 1, LOOP_GAIN, gain);
+    drain_accesses();
+  endtask
+
+  // no window of lock e carries a slip before the lock's first symbol has been measured
+  task automatic check_no_early_slip(int e, Symbol first, string what);
+    foreach (symbols[i])
+      if (symbols[i].epoch == e && symbols[i].slip() != 0 && symbols[i].window_start <= first.last_cycle + 43)
+        fail($sformatf("%s: window %0d of lock %0d (tag %h) takes a slip before the lock's first symbol has been measured",
+                       what, symbols[i].index, e, symbols[i].tag));
+  endtask
+
+  // Lock A is lost with its first symbol still in the FFT, which has a
+  // latency of 75 cycles. Lock B has its first window at A's sequence and
+  // starts before A's first result reaches the core, so only B's own first
+  // symbol may end B's pending restart. With restart set, a LOOP_RESTART
+  // comes after B's first symbol and before its result.
+  task automatic lost_first_symbol(bit restart, real drift);
+    Symbol lost, first;
+    int used [int];
+    int lock_delay, w, first_capture, e, restart_at, last;
+    string what;
+
+    what = restart ? "lost first symbol with a LOOP_RESTART" : "lost first symbol with a fast drift";
+    lock_delay = epoch_first_window[epoch] - epoch_training[epoch];
+    fft_delay = 74;
+    fft_drift = drift;
+
+    // lock A, then the REACQUIRE two cycles into its fourth window
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    w = cycle + 1;
+    relock_at(w, boundary_for(w, w + 68, lock_delay), first_capture);
+    wait_windows(epoch, 1);
+    lost = symbols[symbols.size() - 1];
+    wait_windows(epoch, 4);
+    w = epoch_last_start[epoch] + 2;
+    relock_at(w, boundary_for(w, lost.window_start + 164, lock_delay), first_capture);
+    e = epoch;
+    wait_windows(e, 1);
+    first = symbols[symbols.size() - 1];
+    if (!lost.mark_optional || lost.tag[1:0] != first.tag[1:0] || lost.last_cycle > epoch_first_window[e])
+      fail($sformatf("bench: %s: lock %0d's first symbol did not come back as planned", what, lost.epoch));
+    $display("%0d: %s: lock %0d lost at cycle %0d, its first symbol completes at cycle %0d, lock %0d starts at cycle %0d",
+             cycle, what, lost.epoch, w, lost.last_cycle, e, epoch_first_window[e]);
+
+    // reads show the restart waiting until B's first symbol has been measured
+    while (first.last_cycle < 0) tick();
+    last = first.last_cycle;
+    if (restart) begin
+      restart_at = last + 15;
+      used[restart_at] = 1;
+      used[restart_at + 2] = 2;
+      used[restart_at + 6] = 2;
+      used[restart_at + 10] = 2;
+      place_reads(last + 26, last + 45, used);
+      send_planned(used);
+      drain_accesses();
+      foreach (status_by_issue[c])
+        if (c >= restart_at + 2 && c <= last + 31 && !status_by_issue[c][2])
+          fail($sformatf("%s: STATUS read at cycle %0d returned RESTART_WAIT = 0 before the first symbol of lock %0d (last tone beat at cycle %0d) was measured",
+                         what, c, e, last));
+    end
+
+    wait_symbol_out(first);
+    if (rotation_seen(first, 0) != 0)
+      fail($sformatf("%s: first symbol of lock %0d does not leave as the new reference (R = 0)", what, e));
+    check_no_early_slip(e, first, what);
+    fft_delay = 4;
+    fft_drift = 0.0;
+  endtask
+
+  // Drift 0.4 sample per symbol while catching up. The symbol after a
+  // slip-tagged one is held so that its slip decision reaches the core around
+  // the first cycle of the next lock, delay cycles before that lock's first
+  // window starts. The decision must be dropped.
+  int first_cycle_decisions = 0;
+
+  task automatic slip_at_lock(int delay, int parity);
+    Symbol held, first, second;
+    logic [31:0] count_before, count_after;
+    int lock_delay, k, w, first_capture, target, e, id_before, id_after, boundary;
+
+    e = epoch;
+    k = slip_start.size();
+    while (slip_start.size() <= k || slip_epoch[slip_start.size() - 1] != e) tick();
+    k = slip_start.size() - 1;
+    lock_delay = epoch_first_window[e] - epoch_training[e];
+    while (symbols.size() <= slip_symbol[k] + 1) tick();
+    held = symbols[slip_symbol[k] + 1];
+    held.hold_last = 1;
+    while (!(window_open && window_symbol == held && window_beats >= 8)) tick();
+
+    w = cycle + 1;
+    boundary = boundary_for(w, w + 110 + 2 * parity, lock_delay);
+    target = first_window_for(w, boundary, lock_delay);
+    relock_at(w, boundary, first_capture);
+    id_before = place_read(cycle + 2, SLIP_COUNT);
+    while (held.beats_sent < 31) tick();
+    held.next_beat_cycle = target - 5 - delay;
+    if (held.next_beat_cycle <= cycle) fail("bench: held symbol released too late");
+
+    wait_windows(epoch, 2);
+    if (epoch_first_window[epoch] != target)
+      fail($sformatf("bench: first window of lock %0d at cycle %0d, planned %0d", epoch, epoch_first_window[epoch], target));
+    first = symbols[symbols.size() - 2];
+    second = symbols[symbols.size() - 1];
+    id_after = place_read(second.window_start + 4, SLIP_COUNT);
+    while (!response_by_id.exists(id_after)) tick();
+    count_before = response_by_id[id_before];
+    count_after = response_by_id[id_after];
+    $display("%0d: last tone beat of window %0d at cycle %0d, first window of lock %0d at cycle %0d (%0d after it), second window tag %h, SLIP_COUNT %08h then %08h",
+             cycle, held.index, held.last_cycle, epoch, first.window_start, first.window_start - held.last_cycle, second.tag,
+             count_before, count_after);
+    if (second.slip() != 0)
+      fail($sformatf("window 1 of lock %0d (tag %h) takes a slip decided %0d cycles after the last tone beat of window %0d of lock %0d, in the new lock's first cycles",
+                     epoch, second.tag, first.window_start - 5 - held.last_cycle, held.index, held.epoch));
+    if (count_after != count_before)
+      fail($sformatf("SLIP_COUNT went from %08h to %08h over the first windows of lock %0d", count_before, count_after, epoch));
+
+    wait_symbol_out(first);
+    check_no_early_slip(epoch, first, "slip decision at a lock");
+    foreach (hypotheses[0].bank_symbol[j])
+      if (hypotheses[0].bank_symbol[j] == held.id && threshold_direction(hypotheses[0].bank_tau[j]) != 0) first_cycle_decisions++;
+  endtask
+
   task automatic run_reacquire();
-    int k, w, e_old, lock_delay;
+    int k, w, e_old, lock_delay, first_capture;
+    watchdog_cycles = 60000;
     start_block(0, params[3], params[4], params[5]);
     wait_lock_and_check();
+
+    // relocks with symbols of the old lock still in the FFT
+    lost_first_symbol(1, 0.0);
+    write_gain(32'h0000_0401);
+    lost_first_symbol(0, 0.34);
+    fft_delay = 3;
+    fft_drift = 0.29;
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    relock_at(cycle + 1, int'(params[1]), first_capture);
+    for (int t = 0; t < 16; t++) slip_at_lock(30 + t / 2, t % 2);
+    $display("%0d of 16 relocks met a slip decision of the old lock", first_cycle_decisions);
+    if (first_cycle_decisions < 8) fail($sformatf("bench: only %0d relocks met a slip decision of the old lock", first_cycle_decisions));
+    fft_delay = 4;
+    fft_drift = 0.0;
+    write_gain(params[5]);
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    relock_at(cycle + 1, int'(params[1]), first_capture);
+    wait_windows(epoch, 1);
+
     wait_windows(epoch, 42);
     wait_slip(slip_start.size(), k);
     hold_starts(NEVER / 2);
@@ -2012,7 +2278,12 @@ module str_channel_tb;
     play_word = -1;
     play_start = NEVER;
     wait_until(w + 24);
-    play_start = w + 40;
+
+    // The windows cut past the limit come back first. The block counts the
+    // windows in the FFT to find the new lock's first symbol, and that count
+    // is exact up to 30 windows only, so a long backlog delays the stream.
+    while (fft_backlog.size() + fft_queue.size() > 4) tick();
+    play_start = cycle + 16 > w + 40 ? cycle + 16 : w + 40;
     wait_windows(epoch, 1);
   endtask
 
@@ -2271,6 +2542,68 @@ module str_channel_tb;
     finish_run();
   endtask
 
+  // The boundary lies on a multiple of 16 samples from the writer, so the
+  // catch-up ends at a window whose lag is 96 before its own slip. A drift
+  // that starts a few windows earlier puts the first slip +1 on that window,
+  // and 16 more slips +1 follow as fast as the loop can take them.
+  task automatic slips_after_catchup();
+    Symbol ending, previous;
+    logic [31:0] value;
+    int first_capture, e, probe, delay, lag, boundary, ending_index, slips, lowest;
+
+    fft_varying = 0;
+    fft_delay = 1;
+    write_register(PILOT_TONES_0, params[3]);
+    write_register(PILOT_TONES_1, params[4]);
+    write_gain(32'h0000_0401);
+    fft_drift = 0.35;
+
+    // probe: windows from the start of the drift to its first slip
+    probe = 8;
+    fft_drift_from = probe;
+    boundary = 32 * (int'(params[1]) / 32);
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    relock_at(cycle + 1, boundary, first_capture);
+    e = epoch;
+    wait_windows(e, 1);
+    lag = symbols[symbols.size() - 1].start_lag;
+    while (slip_start.size() == 0 || slip_epoch[slip_start.size() - 1] != e) tick();
+    delay = symbols[slip_symbol[slip_start.size() - 1]].index - probe;
+
+    // the case
+    ending_index = (lag - lag % 16 - 96) / 16;
+    fft_drift_from = ending_index - delay;
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    relock_at(cycle + 1, boundary + lag % 16, first_capture);
+    e = epoch;
+    wait_windows(e, 1);
+    fft_drift = 0.0;
+    fft_drift_from = 0;
+    while (epoch_catchup_end[e] < 0) tick();
+    ending = symbols[symbols.size() - 2];
+    previous = symbols[ending.id - 1];
+    $display("%0d: catch-up of lock %0d ended at window %0d, lag %0d, slip %0d; window before it lag %0d",
+             cycle, e, ending.index, ending.start_lag, ending.slip(), previous.start_lag);
+    if (ending.epoch != e || ending.index != epoch_catchup_end[e] || ending.slip() != 1 || previous.start_lag != 112)
+      fail("bench: the catch-up did not end with a slip at a lag of 96");
+
+    // 16 more slips the same way
+    slips = 0;
+    while (slips < 16 && epoch_windows[e] < fft_limit - 2) begin
+      tick();
+      slips = 0;
+      foreach (slip_start[k]) if (slip_epoch[k] == e && symbols[slip_symbol[k]].index > ending.index) slips++;
+    end
+    wait_windows(e, epoch_windows[e] + 2);
+    lowest = NEVER;
+    foreach (symbols[i]) if (symbols[i].epoch == e && symbols[i].index >= ending.index && symbols[i].start_lag < lowest) lowest = symbols[i].start_lag;
+    read_value(STATUS, value);
+    $display("%0d: %0d slips after the catch-up, lowest lag %0d, STATUS %08h", cycle, slips, lowest, value);
+    if (slips < 16) fail($sformatf("bench: only %0d slips after the catch-up", slips));
+    if (value[10]) fail($sformatf("LAG_ERROR set after %0d slips +1 that followed a slip on the window that ended the catch-up", slips));
+    write_gain(32'h0000_1007);
+  endtask
+
   task automatic run_cadence();
     start_block(0, 32'h03020100, 32'hfffefdfc, 32'h0000_1007);
     fft_delay = 2;
@@ -2283,6 +2616,7 @@ module str_channel_tb;
       read_register(STATUS);
       read_register(DRIFT);
     end
+    slips_after_catchup();
     finish_run_phases();
   endtask
 
@@ -2393,7 +2727,83 @@ module str_channel_tb;
     drain_accesses();
   endtask
 
+  // Relock with four windows of the old lock in the FFT. The old window with
+  // the new lock's first sequence number completes after the new mark is
+  // armed, and the new lock's pilots lie 0.35 sample away from the old ones.
+  task automatic relock_full_fft();
+    Symbol older, first;
+    int w, first_capture, lock_delay, r, e;
+
+    lock_delay = epoch_first_window[epoch] - epoch_training[epoch];
+    fft_delay = 148;
+    wait_windows(epoch, epoch_windows[epoch] + 6);
+    while (!(window_open && window_beats >= 4 && window_beats <= 20)) tick();
+    w = cycle + 1;
+    relock_at(w, boundary_for(w, w + 68, lock_delay), first_capture);
+    fft_offset = 0.35;
+    e = epoch;
+    wait_windows(e, 1);
+    first = symbols[symbols.size() - 1];
+    foreach (symbols[i]) if (symbols[i].epoch == e - 1 && symbols[i].tag[1:0] == first.tag[1:0]) older = symbols[i];
+    while (first.last_cycle < 0) tick();
+    fft_delay = 4;
+    fft_offset = 0.0;
+    if (!first.marked) fail($sformatf("bench: first symbol of lock %0d not marked", e));
+    if (older == null || older.last_cycle <= epoch_first_window[e] - 5)
+      fail("bench: no old window with the new lock's sequence came back after the new mark was armed");
+    $display("%0d: lock %0d starts at cycle %0d; window %0d of lock %0d with the same sequence %0d completes at cycle %0d",
+             cycle, e, epoch_first_window[e], older.index, older.epoch, older.tag[1:0], older.last_cycle);
+
+    // the new reference, then the loop holds still
+    wait_symbol_out(first);
+    if (rotation_seen(first, 0) != 0)
+      fail($sformatf("first symbol of lock %0d, with four old windows in the FFT, does not leave as the reference (R = 0)", e));
+    for (int i = 1; i <= 3; i++) begin
+      wait_symbol_out(symbols[first.id + i]);
+      r = rotation_seen(symbols[first.id + i], 8);
+      $display("%0d: window %0d of lock %0d leaves with R = %0d", cycle, i, e, r);
+      if (r == NEVER) fail($sformatf("window %0d of lock %0d, with no drift, leaves rotated by more than 8 from R = 0", i, e));
+    end
+  endtask
+
+  // REACQUIRE 7 cycles before the first beat of a steady window with a start
+  // address near 0. That window still starts and judges its lag.
+  function automatic int boundary_at(int address, int window);
+    return ((address - 544 * window) % 4096 + 4096) % 4096;
+  endfunction
+
+  task automatic lag_at_reacquire();
+    int addresses [8];
+    int window, start, first_capture, next, id, e;
+    Symbol s;
+
+    addresses = '{94, 16, 40, 112, 64, 28, 100, 52};
+    window = 46;
+    relock_at(cycle + 10, boundary_at(addresses[0], window), first_capture);
+    foreach (addresses[t]) begin
+      e = epoch;
+      wait_windows(e, window);
+      if (epoch_catchup[e]) fail("bench: window before the REACQUIRE is still catching up");
+      start = epoch_last_start[e] + 34;
+      next = t + 1 < $size(addresses) ? boundary_at(addresses[t + 1], window) : int'(params[1]);
+      relock_at(start - 7, next, first_capture);
+      id = place_read(start + 40, STATUS);
+      wait_until(start + 1);
+      s = symbols[symbols.size() - 1];
+      if (s.window_start != start || s.epoch != e) fail($sformatf("bench: no window of lock %0d at cycle %0d", e, start));
+      while (!response_by_id.exists(id)) tick();
+      $display("%0d: REACQUIRE at cycle %0d, window %0d of lock %0d starts at address %0d: STATUS %08h",
+               cycle, start - 7, s.index, e, epoch_position[e] % 4096, response_by_id[id]);
+      if (response_by_id[id][10])
+        fail($sformatf("LAG_ERROR set by window %0d of lock %0d (start address %0d), which started 7 cycles after a REACQUIRE",
+                       s.index, e, epoch_position[e] % 4096));
+      write_register(STATUS, 32'h400);
+    end
+    wait_windows(epoch, 1);
+  endtask
+
   task automatic run_half_reset();
+    watchdog_cycles = 40000;
     start_block(0, params[3], params[4], params[5]);
     wait_lock_and_check();
     wait_windows(epoch, 8);
@@ -2402,7 +2812,8 @@ module str_channel_tb;
     half_reset_at(1);
     wait_windows(epoch, 24);
     read_register(SLIP_COUNT);
-    fft_limit = 24;
+    relock_full_fft();
+    lag_at_reacquire();
     finish_run();
   endtask
 
@@ -2632,7 +3043,7 @@ module str_channel_tb;
     int trial, spacing, phase, next_not_before, later, earlier, slips_before, steady_cycles, steady_windows;
     logic [31:0] value;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 180000;
     start_block(0, params[3], params[4], params[5]);
     wait_lock_and_check();
     qtr_reset_sweep();

@@ -99,6 +99,7 @@ class Symbol;
   logic [3:0] tag;
   int window_start;
   int window_end;
+  int start_lag;
   logic [7:0] samples [512];
   logic [23:0] tones [256];
   int ready_cycle;
@@ -114,7 +115,9 @@ class Symbol;
   bit gap_is_write;
   bit discarded;
   bit marked;
+  bit mark_optional;
   bit restart_first;
+  real delay;
   logic [63:0] pilot_set;
   int kp_shift;
   int ki_shift;
@@ -128,6 +131,7 @@ class Symbol;
     tag = '0;
     window_start = 0;
     window_end = 0;
+    start_lag = 0;
     ready_cycle = 0;
     first_cycle = -1;
     last_cycle = -1;
@@ -141,7 +145,9 @@ class Symbol;
     gap_is_write = 0;
     discarded = 0;
     marked = 0;
+    mark_optional = 0;
     restart_first = 0;
+    delay = 0.0;
     pilot_set = '0;
     kp_shift = 0;
     ki_shift = 0;
@@ -153,6 +159,16 @@ class Symbol;
     return tag[3] ? -1 : 1;
   endfunction
 endclass
+
+// Restart mark of a symbol as it completes: 0 none, 1 taken, 2 either.
+// Only a symbol of the lock that armed the mark takes it, with that lock's
+// first sequence number, so an older symbol in the FFT never does. The first
+// symbol of a lock that was lost before it completed may or may not be a
+// reference, and a later lock's restart does not wait for it.
+function automatic int mark_outcome(Symbol s, int lock, bit lock_current, bit mark_open, logic [1:0] mark_sequence);
+  if (!mark_open || s.epoch != lock || s.tag[1:0] != mark_sequence) return 0;
+  return lock_current ? 1 : 2;
+endfunction
 
 // one equalizer beat: tones 8b to 8b+7 turned by k * r_applied
 function automatic logic [191:0] equalizer_beat(Symbol s, int beat, int r_applied);
