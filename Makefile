@@ -285,7 +285,7 @@ include flow/views.mk
 SIGNOFF_OUT := build/signoff/$(PRODUCT)
 SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
 SIGNOFF_THREADS ?= 7
-SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views
+SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views $(if $(GRADE),,bench-release-1.1)
 .PHONY: signoff signoff-1200 grade-json signoff-abstract $(SIGNOFF_PARTS)
 GRADE_PARTS := $(if $(GRADE),signoff-abstract)
 signoff: finish $(if $(GRADE),grade-json)
