@@ -55,7 +55,7 @@ PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flo
 CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/cts.tcl flow/hold.tcl flow/checks.tcl flow/scan_lib.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/route.tcl flow/route_hold.tcl flow/detail_route.tcl flow/reports.tcl flow/nets.tcl)
 ECO_KEY := $(call key,$(ROUTE_KEY),$(SETUP) $(SDC_FLOW) $(SDC_FUNC) flow/eco.tcl flow/eco_swap.tcl flow/nets.tcl scripts/clock_report.tcl)
-FINISH_KEY := $(call key,$(ECO_KEY),$(SETUP) $(SDC_FLOW) flow/finish.tcl flow/nets.tcl $(if $(GRADE),flow/tie_move.tcl eco/eco_lib.tcl))
+FINISH_KEY := $(call key,$(ECO_KEY),$(SETUP) $(SDC_FLOW) flow/finish.tcl flow/nets.tcl flow/tie_move.tcl eco/eco_lib.tcl)
 
 $(call forget,$(BUILD)/synth.v,synth)
 $(call forget,$(BUILD)/floorplan.odb,floorplan)
@@ -165,19 +165,17 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # the register files have no layout and stay empty cells in the GDS
-# a grade's tie cells that drive a pin over its slew limit are moved to
-# their loads first; the ECO's own database is kept as routed_eco_untied.odb,
-# so the step always starts from it
+# tie cells that drive a pin over its slew limit are moved to their loads
+# first; the ECO's own database is kept as routed_eco_untied.odb, so the
+# step always starts from it
 $(FINISH_STAMP): | $(ECO_STAMP)
 	@rm -f $(STAMPS)/finish-*
-ifneq ($(GRADE),)
 	@test -f $(BUILD)/routed_eco_untied.odb || cp $(BUILD)/routed_eco.odb $(BUILD)/routed_eco_untied.odb
 	@TIE_STEP=find TIE_INPUT=routed_eco_untied.odb $(RUN) tie_find $(LOGS) $(OPENROAD) flow/tie_move.tcl
 	@grep '^tie_find:' $(LOGS)/tie_find.log
 	@TIE_STEP=move TIE_INPUT=routed_eco_untied.odb TIE_OUTPUT=routed_eco.odb \
 		$(RUN) tie_move $(LOGS) $(OPENROAD) flow/tie_move.tcl
 	@grep '^tie_move' $(LOGS)/tie_move.log
-endif
 	@$(RUN) finish $(LOGS) $(OPENROAD) flow/finish.tcl
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(FINAL)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL)
