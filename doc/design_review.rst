@@ -4,10 +4,12 @@ Design review
 Release 1.1.1
 -------------
 
-Six faults were found in release 1.1 after its sign-off, four in the RTL and
-two in budgets held weaker than the requirements. Each row names the case,
-the fix and the check that covers it. Every bench check below fails on the
-RTL of release 1.1 (``make bench-release-1.1``) and passes on the release's.
+Six faults were found in release 1.1 after its sign-off. Four are in the RTL
+(F-1 to F-5, the restart mark's fault in two cases), and two are budgets held
+weaker than the requirements (F-6 and F-7). F-8 was found in the release's new
+layout. Each row names the case, the fix and the check that covers it. Every
+bench check below fails on the RTL of release 1.1 (``make bench-release-1.1``)
+and passes on the release's.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +82,16 @@ RTL of release 1.1 (``make bench-release-1.1``) and passes on the release's.
        block and the chip top add.
      - The block keeps 1.25% per rail and the top the other 1.25% (DR-09).
      - ``signoff`` ir against the locked 1.25% limit.
+   * - F-8
+     - serious
+     - In the new layout one TIELO drives three buffers far from it, at
+       353 ps against the 320 ps slew limit at SS. Repair leaves tie nets
+       alone, so no ECO step mended it.
+     - The release's finish moves such a tie cell to the centre of its
+       loads and routes its net again (``flow/tie_move.tcl``, as the grade
+       does since G-13).
+     - ``tie_find`` and ``tie_move`` in ``make finish``, and ``signoff``
+       electrical.
 
 Speed grade str_channel_1200
 ----------------------------
