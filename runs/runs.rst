@@ -35,6 +35,8 @@ release-1.1b   270c4ef   sign-off     +1.8 (worst of all clocks)      0.000     
 grade-plan     0b1efc8   release@833  -66.4 / -139.3 / -217.4         -30.550     --        --        --     --           --
 grade-1        b49f84a   detailed     -72.9 / +16.3 / +98.5           -3.068      -9.3      --        --     --           11,269
 grade-1        b49f84a   routed       -0.26 (worst of all clocks)     -0.000      -70.6     0         0      87,128       11,752
+release-1.1.1  ad24365   routed       +1.4 (worst of all clocks)      0.000       n/r       0         0      n/r          n/r
+release-1.1.1  16ffe69   sign-off     +5.5 (worst of all clocks)      0.000       +1.1      0         0      86,281       11,563
 =============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -58,3 +60,4 @@ Records:
 * release-1.1b (make signoff from an empty build folder: the release and its sign-off, the ECO and its sign-off, signoff run --release on the ECO, paths without an ECO cell, DRC windows of the new cells)
 * grade-plan (release 1.1 timed at 833 ps, the paths that set the grade's plan)
 * grade-1 (the 1.2 GHz grade from an empty build folder, to the routed database's ECO steps; the tie cell slew)
+* release-1.1.1 (the relock and lag fixes and the PHY edges laid out from an empty build folder, the tie step in the release's finish, sign-off with the sdc check's driver items open)
