@@ -183,7 +183,9 @@ simulations, the clock report, the floorplan check, the PHY transition
 check, the views) and `scripts/compare_abstract.py`, which compares the
 grade's abstract with the release's committed one (`handoff/str_channel.lef`,
 outline and every pin shape) and must fail on a copy with one pin moved.
-`SIGNOFF_ARGS="--release --record"` makes that run the release run.
+`SIGNOFF_ARGS=--record` records its figures, and the release run is then
+`signoff run signoff/str_channel_1200.toml --release`, since the sign-off
+takes `--record` and `--release` only in runs of their own.
 
 - `flow/grade_1200.tcl` holds the grade's settings, which `flow/grade.tcl`
   reads after the release's `setup.tcl` and `plan.tcl` in every stage: the
