@@ -103,6 +103,39 @@ Power on the workload       116.2 mW        116.5 mW
 constraints gave -9.2 ps at FF before any hold repair, so the flow's repair
 now pads the PHY capture paths.
 
+Report excerpts
+---------------
+
+Global route, final congestion (no overflow on any layer)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              640759        269873           42.12%             0 /  0 /  0
+    M3              848827        229712           27.06%             0 /  0 /  0
+    M4              654586        144846           22.13%             0 /  0 /  0
+    M6              441385         58390           13.23%             0 /  0 /  0
+
+Worst setup at SS in func, from the estimator's result to the phase
+accumulator across clk_qtr to clk_core, as in release 1.1::
+
+    Startpoint: u_pilot_est.result_offset[0] (clk_qtr)
+    Endpoint: u_phase_acc.latest_seven[15] (clk_core)
+                                            0.0055   slack (MET)
+
+Worst PHY input hold at FF, through four hold buffers that the flow added
+now that no driver delay is in the arrival::
+
+    Startpoint: phy_data[238] (input port clocked by clk_half)
+    Endpoint: u_phy_capture.word_data[238]
+                                            0.0089   slack (MET)
+
+Clock skew at SS on the final layout (``make signoff-clocks``)::
+
+    clock      sinks   min_ps  mean_ps   max_ps  skew_ps
+    clk_core    5450    267.0    293.2    327.4     60.4
+    clk_half     879    299.7    329.7    356.9     57.2
+    clk_qtr      582    344.4    351.0    360.4     15.9
+    clk_qtr  -> clk_core    631 pairs, worst skew   70.1 ps  u_pilot_est.result_slip -> u_window_ctrl.flight_state
+
 Bench
 -----
 
@@ -124,6 +157,11 @@ from 10.9 s to 12.3 s.
 
 Not run
 -------
+
+A scout run of the same flow on the RTL of release 1.1 with the new PHY
+edges ran beside this one to detailed routing and its first ECO step
+(setup +7.5 ps there), and was stopped once this run had caught up. No
+figure above comes from it.
 
 The DRC checked its own draw of 59 of the 294 windows. The grade
 ``str_channel_1200`` was not built on the new RTL and constraints. No flat
