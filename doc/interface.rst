@@ -119,10 +119,10 @@ Address  Name            Access  Fields
 =======  ==============  ======  ===============================================================
 
 A write takes effect in the cycle after its beat, so a read in the next cycle
-returns the new value. ACQ_ENABLE and TRAINING apply to the words captured from
-one cycle after the write takes effect, and ACQ_THRESHOLD also to the words
-captured up to three cycles before it. These settings matter only while the
-block is not locked. The pilot set is latched by the tone capture at each first
+returns the new value. ACQ_ENABLE and TRAINING apply to the PHY words
+captured after the edge that samples the write beat, and ACQ_THRESHOLD to
+those captured from the third core edge before that edge on. These settings
+matter only while the block is not locked. The pilot set is latched by the tone capture at each first
 tone beat, and LOOP_GAIN by the estimator when it takes a symbol.
 
 Where requests meet

@@ -315,9 +315,8 @@ at most one per cycle. ``config_regs`` holds the registers and a 4-entry read
 response queue. Responses leave in idle cycles of the equalizer bus, and a tone
 beat always wins. A read that meets a full queue is dropped and sets
 READ_DROPPED. Controls act at once. A setting that one unit uses applies at
-that unit's next symbol. ACQ_ENABLE and TRAINING apply to the PHY words
-captured from one cycle after the write takes effect, and ACQ_THRESHOLD also
-to the words captured up to three cycles before it.
+that unit's next symbol. The Interface chapter gives the first PHY word that
+each acquisition setting applies to (Registers).
 
 Throughput
 ----------
