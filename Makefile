@@ -376,6 +376,14 @@ bench-release-1.1:
 	done
 	@echo "the bench failed on release 1.1 in half_reset, reacquire and cadence, as it should"
 
+# a listed miss: an FFT that returns windows from before a block reset after
+# the next lock's first window has started, against its return rule; the run
+# fails on the current RTL
+BENCH_STALE := build/bench_stale_windows
+.PHONY: bench-stale-windows
+bench-stale-windows:
+	@TB_BUILD=$(BENCH_STALE) tb/run.sh stale_windows
+
 # continuous integration
 
 ci: ci-function ci-model ci-flow ci-early ci-phy ci-grade

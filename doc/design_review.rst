@@ -93,6 +93,46 @@ and passes on the release's.
      - ``tie_find`` and ``tie_move`` in ``make finish``, and ``signoff``
        electrical.
 
+Windows across a block reset
+----------------------------
+
+F-9 was found in release 1.1.1 after its layout. The block cannot tell a
+window that it sent before a block reset from one of its own, because every
+register is cleared by the reset and such windows can match the tags, order
+and spacing of its next windows exactly. The rule is therefore placed on the
+FFT, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 28 30
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Check
+   * - F-9
+     - serious
+     - The FFT holds nine windows over a block reset and returns them back to
+       back once the block runs, seven of their type 1 beats after the next
+       lock's first window has started. The old symbol with that window's
+       sequence number takes the restart mark, and the new lock's first
+       symbol leaves rotated by R = 19.
+     - No logic in the block can tell the old windows apart. The Interface
+       chapter (Return beats) now requires the FFT to drop every window sent
+       before a block reset, the cut one included, or to return its type 1
+       beat at least seven cycles before the first beat of the block's next
+       window, and the integration notes ask for the FFT to be reset with
+       the block. The plan's Resets section states what the block does with
+       windows that come back within the rule.
+     - The ``block_reset`` run returns nine old windows after a second block
+       reset, the last type 1 beat exactly seven cycles before the next
+       lock's first beat, and checks their rotations and that the new lock's
+       first symbol leaves with R = 0. It fails on a count that wraps below
+       0 and on a mark that ignores the count. The ``stale_windows`` run
+       (``make bench-stale-windows``) plays the failing case outside the rule
+       and fails with R = 19, a listed miss.
+
 Speed grade str_channel_1200
 ----------------------------
 

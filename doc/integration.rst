@@ -215,6 +215,12 @@ leave reset on the same core cycle. Each copy goes through these steps:
 3. The domain resets are released 16 core cycles later, at a rising edge of
    clk_qtr. From that edge on every port accepts transfers.
 
+The FFT must be reset with the block, or return every window sent before the
+block reset at least seven core cycles before the first beat of the block's
+next window. A window that comes back later can take the next lock's restart
+mark, and that lock's symbols then leave rotated against an older symbol
+(Interface, Return beats).
+
 ``phy_phase`` is 1 in each core cycle that begins with a rising edge of
 clk_half. The PHY launches each word at the end of a core cycle in which
 ``phy_phase`` is 0, and the block captures it at the next rising edge of

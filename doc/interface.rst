@@ -76,6 +76,14 @@ access types the register address is ``fft_rx_data[39:32]`` and, for a write,
 the data is ``fft_rx_data[31:0]``. Other bits and the tag of an access are
 ignored.
 
+A block reset cuts short a window that is being sent, and the FFT may drop
+that window or return it. The FFT must drop every window that the block sent
+before a block reset, the cut one included, or return its type 1 beat at least
+seven cycles before the first beat of the block's next window. The block counts
+windows from its reset on and cannot tell an older window from its own, so a
+later type 1 beat can give the next lock's restart mark to an older symbol.
+Resetting the FFT with the block meets this rule.
+
 Equalizer beats
 ---------------
 

@@ -426,6 +426,20 @@ The core domain is reset only by the block reset. No unit accepts a transfer
 while the logic behind it is in reset: PHY words are ignored while the clk_half
 domain is in reset, and the return bus is ignored while the core domain is.
 
+Windows that the block sent before a block reset and that come back after it
+are taken like any other. Their type 1 beats find the window count at 0 and
+leave it there. Their symbols are rotated and measured by the estimator, which
+the reset has cleared, so the first of them becomes its reference, and they
+leave on the equalizer bus. The next lock's first symbol then restarts the
+loop. Nothing that the block keeps through its reset tells such a window from
+one of its own, and a sequence of windows sent before the reset can match the
+tags, order and spacing of the block's next windows exactly. The block
+therefore relies on the Interface rule that every such window comes back at
+least seven cycles before the first beat of the next lock's first window, or
+is dropped. A type 1 beat that comes later lowers the count below the number
+of windows ahead of the lock's first window, and an older symbol with the same
+sequence number takes that lock's restart mark.
+
 Floorplan
 ---------
 
@@ -654,3 +668,10 @@ STATUS read that would show that acting cycle, and no read in the same case
 can tell whether the waiting restart acted one cycle earlier. The testbench
 takes that acting cycle from an earlier case with the same spacing and clk_qtr
 phase, in which it was shown by reads.
+
+The testbench returns windows from before a block reset only within the
+Interface rule, the last type 1 beat seven cycles before the next lock's first
+beat, and checks the lock's first symbol there. Its ``stale_windows`` run
+breaks the rule as an FFT that is not reset with the block might, and the new
+lock's first symbol then leaves rotated against an older symbol. That run
+fails and is kept outside the signed-off bench.

@@ -166,6 +166,7 @@ module str_channel_tb;
   int    fft_start_hold_until = -1;
   bit    hold_cycles [int];
   int    fft_delay = 4;
+  int    fft_spacing = 33;
   real   fft_offset = 0.0;
   real   fft_drift = 0.0;
   int    fft_drift_from = 0;
@@ -179,6 +180,7 @@ module str_channel_tb;
   int       eq_first [int];
   int       eq_symbols_done = 0;
   int       equalizer_checked = 0;
+  bit       judge_old_windows = 1;
 
   // tone hold reads of the symbol being read out
   Symbol    tone_readout;
@@ -1120,6 +1122,10 @@ module str_channel_tb;
     bit allow_track, allow_cut, allow_before, ok, kept;
     logic [191:0] expected, first_expected;
     bit match_by_rate [int];
+    int seen;
+
+    // old windows where the FFT breaks its return rule
+    if (!judge_old_windows && epoch_era[s.epoch] != era) return;
 
     last = s.last_cycle;
     update_groups();
@@ -1195,9 +1201,15 @@ module str_channel_tb;
     end
 
     if (next.size() == 0) begin
-      fail($sformatf("equalizer symbol (window %0d of lock %0d, tag %h, last tone beat at cycle %0d) beat %0d at cycle %0d: %048h, expected %048h",
+      seen = rotation_seen(s, 256);
+      if (s.marked) begin
+        fail($sformatf("first symbol of lock %0d (tag %h, type 1 beat at cycle %0d) leaves %s, not as the new reference (R = 0)",
+                       s.epoch, s.tag, s.first_cycle, seen == NEVER ? "with no R from -256 to 256" : $sformatf("with R = %0d", seen)));
+        return;
+      end
+      fail($sformatf("equalizer symbol (window %0d of lock %0d, tag %h, last tone beat at cycle %0d) beat %0d at cycle %0d: %048h, expected %048h (%s)",
                      s.index, s.epoch, s.tag, s.last_cycle, first_bad, s.last_cycle + 60 + first_bad,
-                     s.eq_seen[first_bad], first_expected));
+                     s.eq_seen[first_bad], first_expected, seen == NEVER ? "no R from -256 to 256" : $sformatf("R = %0d", seen)));
       return;
     end
     if (next.size() > 16) fail("bench: too many estimator hypotheses");
@@ -1380,7 +1392,7 @@ module str_channel_tb;
       default: ;
     endcase
     fft_last_last = cycle;
-    slot_free[s.tag[1:0]] = cycle + 101;
+    slot_free[s.tag[1:0]] = cycle + 4 * fft_spacing - 31;
     returns_completed++;
     eq_pending.push_back(s);
     fft_current = null;
@@ -1421,11 +1433,11 @@ module str_channel_tb;
       fft_rx_data = 0;
     end
     sent = 0;
-    held = cycle < fft_hold_until || hold_cycles.exists(cycle) || reset_request || !rst_n;
+    held = cycle < fft_hold_until || hold_cycles.exists(cycle) || reset_request || !rst_n || !core_running(cycle);
 
     if (!fft_busy && fft_queue.size() > 0 && !held && !fft_stop && cycle >= fft_start_hold_until) begin
       s = fft_queue[0];
-      if (cycle >= s.ready_cycle && cycle >= fft_last_first + 33 && cycle > fft_last_last && cycle >= slot_free[s.tag[1:0]]) begin
+      if (cycle >= s.ready_cycle && cycle >= fft_last_first + fft_spacing && cycle > fft_last_last && cycle >= slot_free[s.tag[1:0]]) begin
         fft_current = s;
         fft_busy = 1;
         void'(fft_queue.pop_front());
@@ -1686,16 +1698,26 @@ module str_channel_tb;
     while (phase_rise < 0 || cycle + 1 < phase_rise + 16) tick();
   endtask
 
-  // block reset in the middle of whatever is running
-  task automatic block_reset(int length);
+  // Block reset in the middle of whatever is running. With keep_windows the
+  // FFT keeps the windows it holds and returns them once the core domain has
+  // left reset; they join the new era's symbols. It must not be returning one.
+  task automatic block_reset(int length, bit keep_windows = 0);
+    Symbol kept_queue [$];
+    Symbol kept_backlog [$];
+
     drain_accesses();
     process_deferred(1);
     era_checks();
+    if (keep_windows && fft_busy) fail("bench: block reset while the FFT returns a window");
     reset_request = 1;
     reset_length = length;
     tick();
     while (rst_n) tick();
     while (cycle < reset_low + 1) tick();
+    if (keep_windows) begin
+      kept_queue = fft_queue;
+      kept_backlog = fft_backlog;
+    end
     fft_queue.delete();
     fft_backlog.delete();
     fft_current = null;
@@ -1739,7 +1761,20 @@ module str_channel_tb;
     era++;
     epoch_end[epoch] = cycle;
     start_epoch(cycle);
-    $display("%0d: rst_n low", cycle);
+
+    // kept windows in return order
+    foreach (kept_queue[i]) begin
+      kept_queue[i].id = symbols.size();
+      symbols.push_back(kept_queue[i]);
+      fft_queue.push_back(kept_queue[i]);
+    end
+    foreach (kept_backlog[i]) begin
+      kept_backlog[i].id = symbols.size();
+      symbols.push_back(kept_backlog[i]);
+      fft_backlog.push_back(kept_backlog[i]);
+    end
+    if (keep_windows) $display("%0d: rst_n low, %0d windows kept in the FFT", cycle, symbols.size());
+    else $display("%0d: rst_n low", cycle);
   endtask
 
   // checks over the whole era: slip decisions and drift reads
@@ -1982,11 +2017,111 @@ module str_channel_tb;
     finish_run();
   endtask
 
+  // Second block reset, with the FFT holding nine windows at a latency of 281
+  // cycles. It keeps them over the reset and returns them once the core
+  // domain runs, and the next lock's first beat comes seven cycles after the
+  // last old type 1 beat, the least that the FFT's return rule allows. That
+  // old symbol has the new lock's first sequence number and completes after
+  // the mark is armed. The old lock drifts by 0.02 sample a window and the
+  // new lock's samples lie 0.35 sample away from the old ones, so a symbol
+  // measured against the wrong reference shows.
+  task automatic reset_with_old_windows(int lock_offset);
+    Symbol old [$];
+    Symbol first, last_old;
+    int used [int];
+    int e, limit, start, last_first, restart_at, cleared;
+    string rotations;
+
+    // reset in a return gap
+    drain_accesses();
+    limit = cycle + 600;
+    while (!(window_open && window_tag[1:0] == 2'd1 && window_beats >= 4 && window_beats <= 28 && !fft_busy &&
+             fft_queue.size() + fft_backlog.size() >= 9) && cycle < limit) tick();
+    if (cycle >= limit) begin
+      fail("bench: no return gap with nine windows in the FFT and a window open");
+      return;
+    end
+    $display("%0d: block reset at beat %0d of window %0d, %0d windows in the FFT", cycle, window_beats, window_symbol.index,
+             fft_queue.size() + fft_backlog.size());
+    block_reset(20, 1);
+    foreach (symbols[i]) old.push_back(symbols[i]);
+    last_old = old[old.size() - 1];
+
+    // settings before the old windows
+    junk_valid = 0;
+    hold_returns(NEVER / 2);
+    while (phase_rise < 0) tick();
+    release_from_reset(20);
+    program_block(params[3], params[4], params[5]);
+    fft_hold_until = -1;
+
+    // Stream timed from the planned last old type 1 beat. The stream starts on
+    // a clk_half edge, so on the other parity that beat is held back a cycle.
+    while (old[0].first_cycle < 0) tick();
+    last_first = old[0].first_cycle + 33 * (old.size() - 1);
+    start = last_first + 7 - lock_offset;
+    if ((start - phase_rise) % 2 != 0) begin
+      start++;
+      hold_cycles[last_first] = 1;
+    end
+    play_start = start;
+    fft_offset = 0.35;
+    fft_drift = 0.0;
+    e = epoch;
+    wait_windows(e, 1);
+    fft_offset = 0.0;
+    first = symbols[symbols.size() - 1];
+    while (last_old.last_cycle < 0) tick();
+    if (epoch_first_window[e] - last_old.first_cycle != 7)
+      fail($sformatf("bench: first beat of lock %0d at cycle %0d, last old type 1 beat at cycle %0d, planned 7 cycles apart",
+                     e, epoch_first_window[e], last_old.first_cycle));
+    if (last_old.tag[1:0] != first.tag[1:0] || last_old.last_cycle <= epoch_first_window[e] - 5)
+      fail("bench: the last old symbol does not complete after the new mark is armed with its sequence");
+
+    // LOOP_RESTART after the old results
+    restart_at = last_old.last_cycle + 50;
+    used[restart_at] = 1;
+    used[restart_at + 2] = 2;
+    used[restart_at + 4] = 2;
+    for (int c = restart_at + 24; c < epoch_first_window[e] + 32 + fft_delay - 4; c += 24) used[c] = 2;
+    send_planned(used);
+    while (first.last_cycle < 0) tick();
+    used.delete();
+    place_reads(first.last_cycle + 20, first.last_cycle + 45, used);
+    send_planned(used);
+    drain_accesses();
+    foreach (status_by_issue[c])
+      if (c >= restart_at + 2 && c <= first.last_cycle + 29 && !status_by_issue[c][2])
+        fail($sformatf("STATUS read at cycle %0d shows no wait for the LOOP_RESTART at cycle %0d, before the first symbol of lock %0d (last tone beat at cycle %0d) was measured",
+                       c, restart_at, e, first.last_cycle));
+    cleared = clear_read(first.last_cycle + 30, first.last_cycle + 45);
+    if (cleared == NEVER)
+      fail($sformatf("LOOP_RESTART at cycle %0d still waits 45 cycles after the last tone beat of the first symbol of lock %0d",
+                     restart_at, e));
+
+    // old symbols, then the reference
+    rotations = "";
+    foreach (old[i]) begin
+      wait_symbol_out(old[i]);
+      rotations = {rotations, $sformatf(" %0d", rotation_seen(old[i], 64))};
+    end
+    $display("%0d: old symbols leave with R =%s", cycle, rotations);
+    wait_symbol_out(first);
+    if (!first.marked) fail($sformatf("bench: first symbol of lock %0d is not the marked one", e));
+    if (rotation_seen(first, 0) != 0)
+      fail($sformatf("first symbol of lock %0d, after %0d old windows came back, does not leave as the new reference (R = 0)", e, old.size()));
+    $display("%0d: %0d old windows back, type 1 beats from cycle %0d to %0d; lock %0d's first window starts at cycle %0d, first beat at %0d; its first symbol (last tone beat at %0d) leaves with R = %0d; RESTART_WAIT 0 from the read at cycle %0d",
+             cycle, old.size(), old[0].first_cycle, last_old.first_cycle, e, epoch_first_window[e] - 5, epoch_first_window[e],
+             first.last_cycle, rotation_seen(first, 256), cleared);
+    fft_delay = 4;
+  endtask
+
   task automatic run_block_reset();
-    int rise;
+    int rise, lock_offset;
     junk_valid = 1;
     start_block(1, params[3], params[4], params[5]);
     wait_lock_and_check();
+    lock_offset = epoch_first_window[epoch] - play_start;
     wait_windows(epoch, 12);
     wait_equalizer(2);
     while (!(window_open && window_beats > 8 && fft_busy)) tick();
@@ -2010,8 +2145,12 @@ module str_channel_tb;
     for (int i = 0; i < 4; i++) read_register(TRAINING + 8'(i));
     drain_accesses();
     if (reads_ignored != 1) fail($sformatf("%0d reads were sent while the core domain was in reset, expected 1", reads_ignored));
+    fft_delay = 280;
+    fft_drift = 0.02;
     program_block(params[3], params[4], params[5]);
     wait_lock_and_check();
+    wait_windows(epoch, 12);
+    reset_with_old_windows(lock_offset);
     wait_windows(epoch, 50);
     read_register(STATUS);
     read_register(SLIP_COUNT);
@@ -3995,6 +4134,174 @@ module str_channel_tb;
     finish_run();
   endtask
 
+  // stale windows
+
+  // Symbols of 544 samples with a 32-sample prefix: random QPSK with the
+  // pilots at one point, the training symbol's body from sample body_start,
+  // and the whole waveform delay samples late. The training bits are the
+  // signs of that body's first samples.
+  task automatic synthesize_stream(int words, int body_start, real delay, int tones [8]);
+    real cosine [512];
+    real sine [512];
+    real tone_re [256];
+    real tone_im [256];
+    real body [512];
+    real angle, re, im;
+    bit pilot [256];
+    int symbol, current, u, point, value;
+
+    for (int n = 0; n < 512; n++) begin
+      cosine[n] = $cos(2.0 * 3.141592653589793 * n / 512.0);
+      sine[n] = $sin(2.0 * 3.141592653589793 * n / 512.0);
+    end
+    foreach (pilot[k]) pilot[k] = 0;
+    foreach (tones[i]) pilot[tones[i]] = 1;
+
+    stream_words = words;
+    current = NEVER;
+    for (int n = 0; n < 32 * words; n++) begin
+      symbol = int'($floor((n - body_start - delay + 32.0) / 544.0));
+
+      // spectrum turned by the delay
+      if (symbol != current) begin
+        current = symbol;
+        for (int k = 0; k < 256; k++) begin
+          point = random_next() % 4;
+          re = pilot[k] ? 481.0 : 481.0 * (1 - 2 * (point % 2));
+          im = pilot[k] ? 481.0 : 481.0 * (1 - 2 * (point / 2));
+          if (k == 0) begin
+            re = 0.0;
+            im = 0.0;
+          end
+          angle = -2.0 * 3.141592653589793 * k * delay / 512.0;
+          tone_re[k] = re * $cos(angle) - im * $sin(angle);
+          tone_im[k] = re * $sin(angle) + im * $cos(angle);
+        end
+        for (int t = 0; t < 512; t++) begin
+          body[t] = 0.0;
+          for (int k = 0; k < 256; k++) body[t] += tone_re[k] * cosine[(k * t) % 512] - tone_im[k] * sine[(k * t) % 512];
+          body[t] = body[t] * 2.0 / 512.0;
+        end
+      end
+
+      u = ((n - body_start - 544 * symbol) % 512 + 512) % 512;
+      value = int'(body[u]);
+      if (value > 127) value = 127;
+      if (value < -128) value = -128;
+      stream[n / 32][8 * (n % 32) +: 8] = 8'(value);
+    end
+    for (int i = 0; i < CORR_WINDOW; i++) training_bits[i] = stream[(body_start + i) / 32][8 * ((body_start + i) % 32) + 7];
+  endtask
+
+  // The match counts hold 128 words, and the lock comes from the first ones.
+  task automatic check_stream_lock(int body_start, int span_words);
+    int words, boundary, span_end;
+    words = stream_words;
+    stream_words = 48;
+    count_matches();
+    boundary = predicted_boundary(7 * CORR_WINDOW / 8, span_end);
+    stream_words = words;
+    if (boundary != body_start || span_end != span_words)
+      fail($sformatf("bench: the stream locks at sample %0d with its span ending in word %0d, planned %0d and %0d",
+                     boundary, span_end, body_start, span_words));
+  endtask
+
+  task automatic place_stale_settings(int at, int tones [8]);
+    place_access(at, 1, PILOT_TONES_0, {8'(tones[3]), 8'(tones[2]), 8'(tones[1]), 8'(tones[0])});
+    place_access(at + 1, 1, PILOT_TONES_1, {8'(tones[7]), 8'(tones[6]), 8'(tones[5]), 8'(tones[4])});
+    place_access(at + 2, 1, LOOP_GAIN, 32'h0000_0602);
+    for (int i = 0; i < 4; i++) place_access(at + 3 + i, 1, TRAINING + 8'(i), training_bits[32*i +: 32]);
+    place_access(at + 8, 1, CONTROL, 32'h1);
+  endtask
+
+  // A listed miss, which fails on this RTL: the FFT breaks its return rule. It
+  // holds nine windows of a lock over a block reset and returns them back to
+  // back once the block runs, while the next lock's first window starts
+  // before the last of them is back. The block counts windows in the FFT from
+  // the reset, so the old window with the new lock's first sequence number
+  // takes the restart mark and the new lock's first symbol is measured against
+  // it. The second stream lies 0.45 sample later than the first, which shows
+  // in that symbol's rotation.
+  task automatic run_stale_windows();
+    int tones [8];
+    Symbol first;
+    int rotation;
+
+    watchdog_cycles = 4000;
+    tones = '{3, 29, 61, 95, 140, 171, 208, 241};
+
+    // first lock, first beat in 276
+    synthesize_stream(260, 336, 0.0, tones);
+    check_stream_lock(336, 30);
+    boundary_sample = 336;
+    epoch_boundary[0] = 336;
+    reset_length = 11;
+    while (phase_rise < 0) tick();
+    place_stale_settings(30, tones);
+    release_from_reset(11);
+    fft_delay = 299;
+    play_start = 203;
+    wait_windows(epoch, 1);
+    if (epoch_first_window[epoch] != 276) fail($sformatf("bench: first beat of lock 0 in cycle %0d, planned 276", epoch_first_window[epoch]));
+
+    // REACQUIRE in window 12's first beat
+    place_access(672, 1, CONTROL, 32'h3);
+    wait_until(680);
+    play_word = -1;
+    play_start = NEVER;
+
+    // block reset with nine windows
+    wait_until(738);
+    block_reset(4, 1);
+    if (reset_low != 738) fail($sformatf("bench: rst_n low in cycle %0d, planned 738", reset_low));
+    if (symbols.size() != 9) fail($sformatf("bench: %0d windows in the FFT at the block reset, planned 9", symbols.size()));
+    foreach (symbols[i])
+      if (symbols[i].tag[1:0] != 2'(i)) fail($sformatf("bench: old window %0d has tag %h", i, symbols[i].tag));
+
+    // Rotations of the old windows are not judged: the block cannot tell them
+    // from its own, so any reference among them is the case's outcome. Their
+    // equalizer beats are still checked. tone_hold's check of its window count
+    // fires at the first old type 1 beat after the lock's first window starts
+    // and would stop the run before the symbol that shows the miss leaves, so
+    // the block's assertions are off until the old windows are back.
+    judge_old_windows = 0;
+    $assertoff(0, dut);
+
+    // second lock, first beat in 831
+    synthesize_stream(260, 336, 0.45, tones);
+    check_stream_lock(336, 30);
+    while (phase_rise < 0) tick();
+    play_start = phase_rise + 14;
+    place_stale_settings(phase_rise + 16, tones);
+    fft_hold_until = phase_rise + 27;
+    fft_spacing = 32;
+    wait_windows(epoch, 1);
+    first = symbols[symbols.size() - 1];
+    if (epoch_first_window[epoch] != 831) fail($sformatf("bench: first beat of lock %0d in cycle %0d, planned 831", epoch, epoch_first_window[epoch]));
+    while (symbols[8].last_cycle < 0) tick();
+    wait_cycles(50);
+    $asserton(0, dut);
+    fft_spacing = 33;
+    $display("%0d: old type 1 beats in cycles %0d %0d %0d %0d %0d %0d %0d %0d %0d, lock %0d's first beat in cycle %0d",
+             cycle, symbols[0].first_cycle, symbols[1].first_cycle, symbols[2].first_cycle, symbols[3].first_cycle,
+             symbols[4].first_cycle, symbols[5].first_cycle, symbols[6].first_cycle, symbols[7].first_cycle,
+             symbols[8].first_cycle, epoch, epoch_first_window[epoch]);
+
+    // the new reference, then the loop holds still
+    wait_symbol_out(first);
+    rotation = rotation_seen(first, 256);
+    $display("%0d: first symbol of lock %0d (type 1 beat in cycle %0d) leaves with R = %0d", cycle, epoch, first.first_cycle, rotation);
+    if (rotation != 0)
+      fail($sformatf("first symbol of lock %0d (type 1 beat in cycle %0d) leaves with R = %0d, not as the new reference (R = 0)",
+                     epoch, first.first_cycle, rotation));
+    for (int i = 1; i <= 3; i++) begin
+      wait_symbol_out(symbols[first.id + i]);
+      rotation = rotation_seen(symbols[first.id + i], 8);
+      if (rotation == NEVER) fail($sformatf("window %0d of lock %0d, with no drift, leaves rotated by more than 8 from R = 0", i, epoch));
+    end
+    finish_run();
+  endtask
+
   initial begin
     string path;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -4047,6 +4354,7 @@ module str_channel_tb;
       "qtr_reset": run_qtr_reset();
       "double_restart": run_double_restart();
       "acquisition": run_acquisition();
+      "stale_windows": run_stale_windows();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
