@@ -37,6 +37,7 @@ grade-1        b49f84a   detailed     -72.9 / +16.3 / +98.5           -3.068    
 grade-1        b49f84a   routed       -0.26 (worst of all clocks)     -0.000      -70.6     0         0      87,128       11,752
 release-1.1.1  ad24365   routed       +1.4 (worst of all clocks)      0.000       n/r       0         0      n/r          n/r
 release-1.1.1  16ffe69   sign-off     +5.5 (worst of all clocks)      0.000       +1.1      0         0      86,281       11,563
+release-1.1.1b e6a7ec2   sign-off     +5.5 (worst of all clocks)      0.000       +1.1      0         0      86,281       11,563
 =============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:

@@ -22,17 +22,21 @@ tone hold and phase macros at the upper east edge.
 fixed and two budgets held to the requirements (design review F-1 to F-8),
 laid out once from its own RTL by the release's flow. Run release-1.1.1 is
 `make finish` from an empty build folder (stages on the inputs of commit
-`ad24365`, the finish on commit `473dd4a`), then `make signoff
-SIGNOFF_ARGS=--record` and `signoff run signoff/str_channel.toml --release`
-on the same build, on commit `16ffe69`. `make signoff` ended `SIGNOFF OPEN`
-(27 passed, the sdc check open) with every project script passing, and the
-`--release` run ended `SIGNOFF FAIL` (28 passed), failing only on the same
-open items, which a release run does not accept. The open items are the sdc
-check's demand for a driving cell on the PHY ports, which the requirements'
-stated edge rules out (a `tool:` row in `signoff/pending`, see Open items).
-The abstract is byte for byte that of release 1.1, so the four placements at
-the chip top need no change, and the timing models must be read again. Every
-figure below is from release-1.1.1.
+`ad24365`, the finish on commit `473dd4a`). Since then the Interface chapter
+also requires the FFT to drop the windows sent before a block reset or to
+return them before the next lock's first window (F-9), and the bench checks
+that case. The RTL and the layout are unchanged. Run release-1.1.1b is the
+sign-off of that layout on commit `e6a7ec2`: `make signoff
+SIGNOFF_ARGS=--record` ended `SIGNOFF OPEN` (27 passed, the sdc check open)
+with every project script passing, and `signoff run
+signoff/str_channel.toml --release` ended `SIGNOFF FAIL` (28 passed),
+failing only on the same open items, which a release run does not accept.
+The open items are the sdc check's demand for a driving cell on the PHY
+ports, which the requirements' stated edge rules out (a `tool:` row in
+`signoff/pending`, see Open items). The abstract is byte for byte that of
+release 1.1, so the four placements at the chip top need no change, and the
+timing models must be read again. Every figure below is from
+release-1.1.1b, and each layout figure equals release-1.1.1's.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -46,36 +50,37 @@ its reason: the read offset of `read_align` is held in four registers
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.1.1 |
-| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.1.1 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | signoff coverage, release-1.1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 75%, 5 survivors listed below | signoff mutants, release-1.1.1 |
-| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.1.1 |
-| Setup at SS, extracted | 0 ps | +5.5 ps | signoff slack, release-1.1.1 |
-| Hold at SS and FF, func and shift | 0 ps | +1.1 ps worst (shift at FF), +9.3 ps in func | signoff slack, release-1.1.1 |
-| PHY input hold, no driver delay | 0 ps at SS and FF | +16.0 ps at SS, +8.9 ps at FF | signoff slack, release-1.1.1 |
-| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.1.1 |
-| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.1.1 |
-| PHY input edge at SS | 60 ps | 60 ps at every PHY port (25 ps for hold), no driving cell | make signoff-phy, release-1.1.1; the sdc check's driver items are open (Open items) |
-| Skew within each domain | 80 ps | 60.4 / 57.2 / 15.9 ps | make signoff-clocks, release-1.1.1 |
-| Skew at core to divided crossings | 80 ps | 70.1 ps worst | make signoff-clocks, release-1.1.1 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 327.4 / 356.9 / 360.4 ps at most | make signoff-clocks, release-1.1.1 |
-| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.1.1 |
-| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.1.1 |
-| SLVT share | at most 35% of cells | 9.0% | make signoff-floorplan, release-1.1.1 |
-| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1.1.1 |
-| Utilization | 54% | 54.3% | make signoff-floorplan, release-1.1.1 |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.1.1 |
-| Static IR drop | 1.25% per rail for the block, 1.25% for the top's grid | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1.1 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1.1 |
-| Power on the workload | none | 116.5 mW (macros estimated) | signoff power, release-1.1.1 |
-| Cells | about 50,000 (an estimate) | 78,928 after synthesis | signoff size, release-1.1.1 |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.1.1 |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.1.1 |
-| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.1.1 |
-| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.1.1 |
-| Abstract | the outline and pins of release 1.1 | the committed `handoff/str_channel.lef`, byte for byte | make signoff-views, release-1.1.1 |
-| Relock and lag cases of release 1.1 | the bench fails on release 1.1's RTL | fails in half_reset, reacquire and cadence | make bench-release-1.1, release-1.1.1 |
+| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.1.1b |
+| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.1.1b |
+| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | signoff coverage, release-1.1.1b |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 75%, 5 survivors listed below | signoff mutants, release-1.1.1b |
+| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.1.1b |
+| Setup at SS, extracted | 0 ps | +5.5 ps | signoff slack, release-1.1.1b |
+| Hold at SS and FF, func and shift | 0 ps | +1.1 ps worst (shift at FF), +9.3 ps in func | signoff slack, release-1.1.1b |
+| PHY input hold, no driver delay | 0 ps at SS and FF | +16.0 ps at SS, +8.9 ps at FF | signoff slack, release-1.1.1b |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.1.1b |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.1.1b |
+| PHY input edge at SS | 60 ps | 60 ps at every PHY port (25 ps for hold), no driving cell | make signoff-phy, release-1.1.1b; the sdc check's driver items are open (Open items) |
+| Skew within each domain | 80 ps | 60.4 / 57.2 / 15.9 ps | make signoff-clocks, release-1.1.1b |
+| Skew at core to divided crossings | 80 ps | 70.1 ps worst | make signoff-clocks, release-1.1.1b |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 327.4 / 356.9 / 360.4 ps at most | make signoff-clocks, release-1.1.1b |
+| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.1.1b |
+| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.1.1b |
+| SLVT share | at most 35% of cells | 9.0% | make signoff-floorplan, release-1.1.1b |
+| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1.1.1b |
+| Utilization | 54% | 54.3% | make signoff-floorplan, release-1.1.1b |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.1.1b |
+| Static IR drop | 1.25% per rail for the block, 1.25% for the top's grid | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1.1b |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1.1b |
+| Power on the workload | none | 116.5 mW (macros estimated) | signoff power, release-1.1.1b |
+| Cells | about 50,000 (an estimate) | 78,928 after synthesis | signoff size, release-1.1.1b |
+| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.1.1b |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.1.1b |
+| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.1.1b |
+| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.1.1b |
+| Abstract | the outline and pins of release 1.1 | the committed `handoff/str_channel.lef`, byte for byte | make signoff-views, release-1.1.1b |
+| Relock and lag cases of release 1.1 | the bench fails on release 1.1's RTL | fails in half_reset, reacquire and cadence | make bench-release-1.1, release-1.1.1b |
+| Windows sent before a block reset | the next lock's first symbol is the reference (R = 0) within the Interface rule | pass, nine old windows, the last type 1 beat 7 cycles before the lock's first beat | signoff bench (`block_reset`), release-1.1.1b |
 
 The cell count is against the first estimate of about 50,000 cells. The
 block at full size with `CORR_WINDOW` at 128 maps to about 79,000, which
@@ -113,7 +118,8 @@ run beside each other. The release's synthesis and global placement (about
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make finish` (to GDS), `make check-floorplan`, `make picture`,
-`make picture-final`, `make views`, `make bench-release-1.1`, and
+`make picture-final`, `make views`, `make bench-release-1.1`, `make
+bench-stale-windows` (a listed miss, which fails), and
 `make signoff`, which builds the block from a clean checkout to GDS and runs
 `signoff run` beside the project's own checks (scan shift, four-state and
 clock-phase simulations on the final netlist, the clock report, the
@@ -163,6 +169,18 @@ The patch of release 1.1 (`eco/loop_restart.patch`) is now part of the
 release's files. The ECO's scripts, make file and method
 (`eco/eco.rst`) stay in `eco/`, outside the build and CI, and run at commit
 `0fb0aa3`, where `make signoff` rebuilds release 1.1 as released.
+
+A block reset clears the window count, while the FFT, which the block
+does not reset, may still hold windows sent before it. Nothing that the
+block keeps through its reset tells those windows from its own, so the
+Interface chapter (Return beats) now requires the FFT to drop them or return
+each type 1 beat at least seven cycles before the first beat of the block's
+next window, and the integration notes ask for the FFT to be reset with the
+block (design review F-9). The `block_reset` run returns nine such windows at
+that limit and checks that the next lock's first symbol leaves with R = 0.
+`make bench-stale-windows` plays the case outside the rule, where an old
+symbol takes the restart mark and the new lock's first symbol leaves with
+R = 19. It fails, as the Open items list.
 
 The run's record is `runs/release-1.1.1.rst`. Against release 1.1
 (release-1.1b), setup at SS is +5.5 ps (+1.8 ps), the worst hold is +1.1 ps
@@ -320,7 +338,15 @@ These limits remain open:
   in `signoff/pending`, for the release and the grade and for their early
   runs, and the project's PHY port check stands in for them: it holds every
   PHY port to exactly those two edges at SS and fails on a driving cell and
-  on a slower hold edge. A `--release` run fails on these open items.
+  on a slower hold edge. A `--release` run fails on these open items. The
+  check was run again with signoff 1.6d on release-1.1.1b and still fails
+  these items.
+- `make bench-stale-windows` fails: an FFT that returns windows from
+  before a block reset after the next lock's first window has started gives
+  that lock's restart mark to an old symbol, and the new lock's first symbol
+  leaves rotated by R = 19. The case breaks the Interface chapter's rule for
+  such windows, which no logic in the block can enforce, and it is kept
+  outside the signed-off bench (design review F-9).
 - Five control mutants survive (91, 92, 96, 102 and 108). Mutant 91 inverts
   the reset value of the lock number, which is only compared with copies
   of itself, and mutant 92 delays the tone hold's copy of the restart
