@@ -249,6 +249,20 @@ on the commit named in the README.
        pin over its slew limit to the centre of its loads and routes its
        net again (``flow/tie_move.tcl``).
      - signoff electrical on the grade's final layout.
+   * - G-14
+     - serious
+     - Found in run grade-2, not by the review. Sign-off found hold at FF
+       on seven PHY capture paths at -2.8 ps, which the ECO steps had timed
+       at +10.5 ps. The ECO steps read the constraints before extraction, so
+       ``at_mean_arrival`` chose its reference register for the PHY input
+       delay from latencies without wire parasitics, a register whose
+       extracted latency is about 13 ps later than that of sign-off's
+       choice.
+     - The grade's finish stage first times PHY hold at FF with the
+       constraints read after the parasitics, as sign-off does, and swaps
+       the first fast buffer of each PHY path under 3 ps to its RVT flavour
+       of the same footprint (``flow/hold_swap.tcl``). No wire moves.
+     - signoff slack on the grade's final layout.
 
 Release
 -------

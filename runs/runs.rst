@@ -38,6 +38,8 @@ grade-1        b49f84a   routed       -0.26 (worst of all clocks)     -0.000    
 release-1.1.1  ad24365   routed       +1.4 (worst of all clocks)      0.000       n/r       0         0      n/r          n/r
 release-1.1.1  16ffe69   sign-off     +5.5 (worst of all clocks)      0.000       +1.1      0         0      86,281       11,563
 release-1.1.1b e6a7ec2   sign-off     +5.5 (worst of all clocks)      0.000       +1.1      0         0      86,281       11,563
+grade-2        29a9828   routed       +8.2 (worst of all clocks)      0.000       -15.8     0         0      n/r          n/r
+grade-2        5741335   sign-off     +0.3 (worst of all clocks)      0.000       +1.5      0         0      88,094       11,700
 =============  ========  ===========  ==============================  ==========  ========  ========  =====  ===========  ========
 
 Records:
@@ -62,3 +64,5 @@ Records:
 * grade-plan (release 1.1 timed at 833 ps, the paths that set the grade's plan)
 * grade-1 (the 1.2 GHz grade from an empty build folder, to the routed database's ECO steps; the tie cell slew)
 * release-1.1.1 (the relock and lag fixes and the PHY edges laid out from an empty build folder, the tie step in the release's finish, sign-off with the sdc check's driver items open)
+* release-1.1.1b (the release-1.1.1 layout signed off again with the block reset rule and its bench case)
+* grade-2 (the 1.2 GHz grade on the release 1.1.1 RTL from an empty build folder, the PHY hold step in the grade's finish, sign-off with only the sdc check's driver items open)

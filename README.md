@@ -190,6 +190,9 @@ the driving cell used to give.
 
 ## Release 1.2: str_channel_1200 (not signed off)
 
+**The grade is not signed off**, for the same sdc items as release 1.1.1.
+Every other check passes on run grade-2.
+
 The grade is built and signed off from a clean checkout by
 
     make signoff-1200 THREADS=7 SIGNOFF_THREADS=7
@@ -218,22 +221,42 @@ takes `--record` and `--release` only in runs of their own.
 - `signoff/str_channel_1200.limits.toml` holds the locked limits, and the
   grade's constraints are `constraints/str_channel_1200.*.sdc`.
 
-The figures below are of run grade-1, which laid out the RTL of release 1.1
-with the PHY's driving cell of that release (stages on commit `b49f84a`). No
-grade run has been made on the RTL and constraints of release 1.1.1.
+The figures below are of run grade-2, which laid out the RTL and PHY edges
+of release 1.1.1 from an empty build folder (stages on commit `29a9828`,
+the finish on commit `5741335`). `make signoff-1200 SIGNOFF_ARGS=--record`
+ended `SIGNOFF OPEN` (27 passed, the sdc check open) with every project
+script passing, and `signoff run signoff/str_channel_1200.toml --release`
+ended `SIGNOFF FAIL` (28 passed), failing only on the sdc check's driver
+items, as the release does. The record is `runs/grade-2.rst`, and the
+picture of the routed grade is `runs/layout_1200.png`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bench at 833 ps | 34 core cycles per symbol, every run passes | 34, 16 of 16 | signoff bench on the grade's design JSON, commit `b49f84a` |
-| Constraints against the locked limits | pass | sdc, constrained, exceptions pass on the grade's netlist | `make ci-grade` in the CI pre-check of commit `a749848` |
-| Setup at SS | 0 ps | -0.26 ps routed, +3.4 ps after the first ECO step, -7.0 ps after the SS hold step; not signed off | grade-1 |
-| Hold at FF and SS | 0 ps | +8.5 ps at FF after the FF hold step, +8.2 ps at SS after the SS hold step; not signed off | grade-1 |
-| Skew within each domain, at crossings | 80 ps | 48.9 / 41.9 / 14.8 ps, crossings 70.2 ps worst, after the FF hold step | grade-1 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 314.7 / 342.1 / 354.2 ps, after the FF hold step | grade-1 |
-| SLVT share | at most 35% of cells | 7.1% after routing | grade-1 |
-| Utilization against the release's core | reported | 55% after routing | grade-1 |
-| Outline and pins | the release's abstract | equal on a trial abstract of the placed grade | `make GRADE=1200 views` trial, grade-1 |
-| Every other target | as for the release | not measured | none yet |
+| Throughput, bench at 833 ps | 34 core cycles per symbol, every run passes | 34, 16 of 16, gate level 24 of 24 | signoff bench and gatesim, grade-2 |
+| Coverage, mutants | as for the release | 99.1% / 98.6%, 100% / 75% | signoff, grade-2 |
+| Setup at SS, extracted | 0 ps | +0.3 ps | signoff slack, grade-2 |
+| Hold at SS and FF, func and shift | 0 ps | +1.5 ps worst (`phy_data[31]` at FF), +2.8 ps in shift | signoff slack, grade-2 |
+| PHY input edge at SS | 60 ps | 60 ps at every PHY port (25 ps for hold), no driving cell | make signoff-phy, grade-2; the sdc check's driver items are open |
+| Skew within each domain | 80 ps | 56.2 / 49.4 / 14.2 ps | make signoff-clocks, grade-2 |
+| Skew at core to divided crossings | 80 ps | 64.6 ps worst | make signoff-clocks, grade-2 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 326.4 / 347.7 / 349.4 ps at most | make signoff-clocks, grade-2 |
+| Static IR drop | 1.25% per rail | VDD 1.20%, VSS 1.15% | signoff ir, grade-2 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, grade-2 |
+| Power on the workload | none | 129.3 mW (macros estimated) | signoff power, grade-2 |
+| SLVT share | at most 35% of cells | 7.2% | make signoff-floorplan, grade-2 |
+| Utilization against the release's core | reported | 54.9% | make signoff-floorplan, grade-2 |
+| Outline and pins | the release's abstract | equal in outline and every pin shape | `scripts/compare_abstract.py` in make signoff-1200, grade-2 |
+| Timing models against the block's slack | within 0.5 ps | within 0.01 ps, no arc missing, SS and FF | make views, grade-2 |
+
+The grade's finish first runs `flow/hold_swap.tcl` (design review G-14).
+The ECO steps read the SDC before extraction, so `at_mean_arrival` chose
+the PHY input delay's reference register without wire parasitics, and
+put the PHY arrivals about 13 ps later than sign-off does. Grade-2's first
+sign-off found 7 PHY capture paths at -2.8 ps at FF that the ECO had timed
+at +10.5 ps. The step times FF in sign-off's order and swaps the first
+LVT or SLVT buffer of each PHY path under 3 ps to its RVT flavour, which
+moves no wire (48 swaps, +1.5 ps). The release's steps are unchanged,
+since its sign-off gives +8.9 ps on those paths.
 
 ## Release 1.1
 
@@ -327,8 +350,9 @@ Changes from 1.0:
 ## Open items
 
 `signoff/pending` holds four `tool:` rows, one fault of the sign-off's sdc
-check seen in the release, the grade and their early runs. Release 1.1.1 is
-not signed off at `--release` because of it, and every other check passes.
+check seen in the release, the grade and their early runs. Release 1.1.1 and
+the grade are not signed off at `--release` because of it, and every other
+check passes on both.
 These limits remain open:
 
 - The sign-off's sdc check demands a `set_driving_cell` on every input,
@@ -395,9 +419,10 @@ These limits remain open:
   budgets (`fft_rx_data[123]` in shift mode at FF), and +8.9 ps on the PHY
   inputs at FF, so the top must hold its neighbours to those budgets
   (`doc/integration.rst`).
-- The 1.2 GHz grade is not signed off. Run grade-1 laid out the RTL of
-  release 1.1 and stopped in its ECO steps (runs/grade-1.rst, picture in
-  `runs/grade-1_routed.png`), and no grade run has been made on the RTL and
-  constraints of release 1.1.1. Each of its hold steps routes every net
-  again (about 50 minutes), and the two hold steps' reroutes moved setup at
-  SS from +3.4 to -7.0 ps, which its threshold step must still recover.
+- The 1.2 GHz grade is signed off only up to the same sdc items as the
+  release (run grade-2). Its setup at SS is +0.3 ps and its worst hold
+  +1.5 ps, so the grade has almost no margin left for a later change.
+- The ECO steps (`flow/eco.tcl`) read the SDC before extraction, so their
+  PHY input arrivals differ from sign-off's by the reference register that
+  `at_mean_arrival` picks. The release passes with +8.9 ps at FF and its
+  steps are unchanged. The grade mends it in its finish (G-14).
