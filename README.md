@@ -389,7 +389,9 @@ These limits remain open:
   not, although the Interface chapter now says that it carries no mark.
   The relock cases of the bench get their drift as a phase ramp on the
   returned tones, not from a drifting stream, and no run discards a lock's
-  first symbol by a framing error.
+  first symbol by a framing error. The block reset case with old windows has
+  the FFT drop the window that the reset cut short. An FFT that returns
+  that window is allowed and is not simulated.
 - The Interface chapter now fixes the first PHY word that an acquisition
   setting applies to, and no bench run checks that word.
 - The release's own ECO steps (`flow/eco.tcl`) route every signal net
