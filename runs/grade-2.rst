@@ -98,3 +98,7 @@ abstract equals ``handoff/str_channel.lef`` in outline and every pin shape,
 and the timing models are within 0.01 ps of the block's slack. The sdc
 items are the driving-cell demand on the PHY ports, open under the grade's
 ``tool:`` rows. The DRC checked 59 of the die's 294 windows.
+
+One more DRC draw, ``signoff run signoff/str_channel_1200.toml --only drc
+--seed 11``, passed on 59 windows. The windows outside both draws were not
+checked.

@@ -80,3 +80,8 @@ same five survivors, IR drop 1.10% and 1.06%, and timing models within
 0.01 ps of the block's slack. The sdc items are the driving-cell demand on
 the PHY ports, open under the ``tool:`` rows of ``signoff/pending``. The
 DRC drew the same 59 of 294 windows.
+
+Three more DRC draws on the same layout, ``signoff run
+signoff/str_channel.toml --only drc --seed N`` for N = 11, 12 and 13,
+passed on 59 windows each. Draws can overlap, and the windows outside every draw were not
+checked.

@@ -71,7 +71,7 @@ its reason: the read offset of `read_align` is held in four registers
 | Utilization | 54% | 54.3% | make signoff-floorplan, release-1.1.1b |
 | Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.1.1b |
 | Static IR drop | 1.25% per rail for the block, 1.25% for the top's grid | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1.1b |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1.1b |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows, and three more draws of 59) | signoff drc and lvs, release-1.1.1b |
 | Power on the workload | none | 116.5 mW (macros estimated) | signoff power, release-1.1.1b |
 | Cells | about 50,000 (an estimate) | 78,928 after synthesis | signoff size, release-1.1.1b |
 | Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.1.1b |
@@ -241,7 +241,7 @@ picture of the routed grade is `runs/layout_1200.png`.
 | Skew at core to divided crossings | 80 ps | 64.6 ps worst | make signoff-clocks, grade-2 |
 | Insertion delay at SS | 350 ps core, 420 ps divided | 326.4 / 347.7 / 349.4 ps at most | make signoff-clocks, grade-2 |
 | Static IR drop | 1.25% per rail | VDD 1.20%, VSS 1.15% | signoff ir, grade-2 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, grade-2 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows, and one more draw of 59) | signoff drc and lvs, grade-2 |
 | Power on the workload | none | 129.3 mW (macros estimated) | signoff power, grade-2 |
 | SLVT share | at most 35% of cells | 7.2% | make signoff-floorplan, grade-2 |
 | Utilization against the release's core | reported | 54.9% | make signoff-floorplan, grade-2 |
@@ -410,8 +410,10 @@ These limits remain open:
   testbench. No model check combines a REACQUIRE with a first search word
   other than 0.
 - The sign-off DRC checks a sample of the die's windows, 59 of 294 in each
-  run, and the layout of release-1.1.1 is new. Windows outside its draw
-  were not checked on it.
+  run. Three more draws on the release's layout (`signoff run
+  signoff/str_channel.toml --only drc --seed 11`, `12` and `13`) and one
+  on the grade's (`--seed 11`) passed as well. Draws can overlap, and the
+  windows outside every draw were not checked.
 - The timing models hold single input constraints at the PHY's stated
   edges (60 ps for setup, 25 ps for hold), assume the BUFx4 edge at
   `clk_core`, cover the functional mode only, and rest on the register
