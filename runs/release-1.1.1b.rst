@@ -83,5 +83,5 @@ DRC drew the same 59 of 294 windows.
 
 Three more DRC draws on the same layout, ``signoff run
 signoff/str_channel.toml --only drc --seed N`` for N = 11, 12 and 13,
-passed on 59 windows each. Draws can overlap, and the windows outside every draw were not
-checked.
+passed on 59 windows each. Draws can overlap, and the windows outside
+every draw were not checked.
