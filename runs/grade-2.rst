@@ -93,6 +93,30 @@ SLVT share                         7.2% of 88,094 cells
 Utilization                        54.9% of the release's core
 =================================  ===========================================
 
+Worst setup path at SS (func), from sign-off's report::
+
+    Startpoint: u_pilot_est.result_offset[0] (clk_qtr)
+    Endpoint: u_phase_acc.latest_seven[15] (clk_core)
+                                            1.0490   data required time
+                                           -1.0486   data arrival time
+                                            0.0003   slack (MET)
+
+Clock skew at SS on the final layout (``make signoff-clocks``)::
+
+    clock      sinks   min_ps  mean_ps   max_ps  skew_ps
+    clk_core    5450    270.2    288.4    326.4     56.2
+    clk_half     879    298.3    328.1    347.7     49.4
+    clk_qtr      582    335.2    340.7    349.4     14.2
+    clk_qtr  -> clk_core    631 pairs, worst skew   64.6 ps  u_pilot_est.tau[4] -> u_config_regs.queue_entry[3][4]
+
+Global route congestion before detailed routing::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              640783        266838           41.64%             0 /  0 /  0
+    M3              848827        234046           27.57%             0 /  0 /  0
+    M4              654586        136679           20.88%             0 /  0 /  0
+    Total          3464839        725164           20.93%             0 /  0 /  0
+
 Every project script passed, and each fault case failed as it should. The
 abstract equals ``handoff/str_channel.lef`` in outline and every pin shape,
 and the timing models are within 0.01 ps of the block's slack. The sdc

@@ -350,7 +350,8 @@ Changes from 1.0:
 ## Open items
 
 `signoff/pending` holds four `tool:` rows, one fault of the sign-off's sdc
-check seen in the release, the grade and their early runs. Release 1.1.1 and
+check seen in the release, the grade and their early runs, and a row of
+the project's own for the listed miss of `make bench-stale-windows`. Release 1.1.1 and
 the grade are not signed off at `--release` because of it, and every other
 check passes on both.
 These limits remain open:
