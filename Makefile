@@ -55,7 +55,7 @@ PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flo
 CTS_KEY := $(call key,$(PLACE_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/cts.tcl flow/hold.tcl flow/checks.tcl flow/scan_lib.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(SETUP) $(SDC_FUNC) $(SDC_FLOW) flow/route.tcl flow/route_hold.tcl flow/detail_route.tcl flow/reports.tcl flow/nets.tcl)
 ECO_KEY := $(call key,$(ROUTE_KEY),$(SETUP) $(SDC_FLOW) $(SDC_FUNC) flow/eco.tcl flow/eco_swap.tcl flow/nets.tcl scripts/clock_report.tcl)
-FINISH_KEY := $(call key,$(ECO_KEY),$(SETUP) $(SDC_FLOW) flow/finish.tcl flow/nets.tcl flow/tie_move.tcl eco/eco_lib.tcl $(if $(GRADE),flow/hold_swap.tcl flow/eco_swap.tcl))
+FINISH_KEY := $(call key,$(ECO_KEY),$(SETUP) $(SDC_FLOW) flow/finish.tcl flow/nets.tcl flow/tie_move.tcl eco/eco_lib.tcl flow/hold_swap.tcl flow/eco_swap.tcl)
 
 $(call forget,$(BUILD)/synth.v,synth)
 $(call forget,$(BUILD)/floorplan.odb,floorplan)
@@ -168,19 +168,14 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 # tie cells that drive a pin over its slew limit are moved to their loads
 # first; the ECO's own database is kept as routed_eco_untied.odb, so the
 # step always starts from it
-# a grade first times PHY hold at FF as sign-off does and slows the buffers
-# of the paths that miss (flow/hold_swap.tcl)
-TIE_INPUT := routed_eco_untied.odb
-ifneq ($(GRADE),)
+# PHY hold at FF is first timed as sign-off does, and the buffers of the
+# paths that miss are slowed (flow/hold_swap.tcl)
 TIE_INPUT := routed_eco_held.odb
-endif
 $(FINISH_STAMP): | $(ECO_STAMP)
 	@rm -f $(STAMPS)/finish-*
 	@test -f $(BUILD)/routed_eco_untied.odb || cp $(BUILD)/routed_eco.odb $(BUILD)/routed_eco_untied.odb
-ifneq ($(GRADE),)
 	@HOLD_INPUT=routed_eco_untied.odb HOLD_OUTPUT=$(TIE_INPUT) $(RUN) hold_swap $(LOGS) $(OPENROAD) flow/hold_swap.tcl
 	@grep '^hold_swap' $(LOGS)/hold_swap.log
-endif
 	@TIE_STEP=find TIE_INPUT=$(TIE_INPUT) $(RUN) tie_find $(LOGS) $(OPENROAD) flow/tie_move.tcl
 	@grep '^tie_find:' $(LOGS)/tie_find.log
 	@TIE_STEP=move TIE_INPUT=$(TIE_INPUT) TIE_OUTPUT=routed_eco.odb \
@@ -385,14 +380,6 @@ bench-release-1.1:
 		grep -q "^$$test *FAIL" $(BENCH_RELEASE)/bench.log || { echo "release 1.1 passed $$test"; exit 1; }; \
 	done
 	@echo "the bench failed on release 1.1 in half_reset, reacquire and cadence, as it should"
-
-# a listed miss: an FFT that returns windows from before a block reset after
-# the next lock's first window has started, against its return rule; the run
-# fails on the current RTL
-BENCH_STALE := build/bench_stale_windows
-.PHONY: bench-stale-windows
-bench-stale-windows:
-	@TB_BUILD=$(BENCH_STALE) tb/run.sh stale_windows
 
 # continuous integration
 

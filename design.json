@@ -40,6 +40,13 @@
     "active": "low",
     "sync": true
   },
+  "more_resets": [
+    {
+      "port": "por_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "str_channel_tb",
     "files": [

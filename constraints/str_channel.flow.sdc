@@ -22,7 +22,7 @@ set_clock_groups -physically_exclusive -group scan_clk -group {clk_core clk_half
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set shift_inputs [get_ports {scan_in[*] rst_n phy_data[*] phy_valid fft_rx_*}]
+set shift_inputs [get_ports {scan_in[*] rst_n por_n phy_data[*] phy_valid fft_rx_*}]
 set_input_delay {*}$outside -max 3000 -add_delay $shift_inputs
 set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
 set shift_outputs [get_ports {scan_out[*] phy_phase fft_tx_* eq_*}]

@@ -25,7 +25,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
-  [get_ports {clk_core rst_n fft_rx_* scan_clk scan_mode scan_en scan_in[*]}]
+  [get_ports {clk_core rst_n por_n fft_rx_* scan_clk scan_mode scan_en scan_in[*]}]
 # the PHY's edge as in functional mode
 set_input_transition -max 60 [get_ports {phy_data[*] phy_valid}]
 set_input_transition -min 25 [get_ports {phy_data[*] phy_valid}]
@@ -43,7 +43,7 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
-set_input_delay {*}$outside -max 3000 [get_ports {rst_n phy_data[*] phy_valid fft_rx_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n phy_data[*] phy_valid fft_rx_*}]
+set_input_delay {*}$outside -max 3000 [get_ports {rst_n por_n phy_data[*] phy_valid fft_rx_*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n por_n phy_data[*] phy_valid fft_rx_*}]
 set_output_delay {*}$outside -max 3000 [get_ports {phy_phase fft_tx_* eq_*}]
 set_output_delay {*}$outside -min 0 [get_ports {phy_phase fft_tx_* eq_*}]

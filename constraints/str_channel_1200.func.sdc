@@ -43,7 +43,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
-  [get_ports {clk_core rst_n fft_rx_* scan_clk scan_mode scan_en scan_in[*]}]
+  [get_ports {clk_core rst_n por_n fft_rx_* scan_clk scan_mode scan_en scan_in[*]}]
 # The PHY's edge is given at the pins with no driving cell, so that no driver
 # delay adds to the arrival. Setup takes the stated 60 ps. Hold takes 25 ps,
 # the edge at FF, at SS too, since set_input_transition has no corner and the
@@ -69,8 +69,8 @@ set_output_delay {*}$outside -max 417.08 [get_ports eq_*]
 set_output_delay {*}$outside -min 0 [get_ports eq_*]
 
 # reset and phase
-set_input_delay {*}$outside -max 412.50 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 412.50 [get_ports {rst_n por_n}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n por_n}]
 set_output_delay {*}$outside -max 412.50 [get_ports phy_phase]
 set_output_delay {*}$outside -min 0 [get_ports phy_phase]
 

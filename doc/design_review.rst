@@ -96,11 +96,11 @@ and passes on the release's.
 Windows across a block reset
 ----------------------------
 
-F-9 was found in release 1.1.1 after its layout. The block cannot tell a
-window that it sent before a block reset from one of its own, because every
-register is cleared by the reset and such windows can match the tags, order
-and spacing of its next windows exactly. The rule is therefore placed on the
-FFT, and the RTL is unchanged.
+F-9 was found in release 1.1.1 after its layout, and release 1.1.2 mends it.
+The count of windows in the FFT is now kept through ``rst_n`` and cleared only
+by the new power-on reset ``por_n``. The change was reviewed against the
+requirements and the plan alone, by working cases through it, which gave
+F-10 to F-15.
 
 .. list-table::
    :header-rows: 1
@@ -110,28 +110,73 @@ FFT, and the RTL is unchanged.
      - Severity
      - Failing case
      - Fix or reason for none
-     - Check
+     - Covered by
    * - F-9
      - serious
      - The FFT holds nine windows over a block reset and returns them back to
        back once the block runs, seven of their type 1 beats after the next
-       lock's first window has started. The old symbol with that window's
-       sequence number takes the restart mark, and the new lock's first
-       symbol leaves rotated by R = 19.
-     - No logic in the block can tell the old windows apart. The Interface
-       chapter (Return beats) now requires the FFT to drop every window sent
-       before a block reset, the cut one included, or to return its type 1
-       beat at least seven cycles before the first beat of the block's next
-       window, and the integration notes ask for the FFT to be reset with
-       the block. The plan's Resets section states what the block does with
-       windows that come back within the rule.
-     - The ``block_reset`` run returns nine old windows after a second block
-       reset, the last type 1 beat exactly seven cycles before the next
-       lock's first beat, and checks their rotations and that the new lock's
-       first symbol leaves with R = 0. It fails on a count that wraps below
-       0 and on a mark that ignores the count. The ``stale_windows`` run
-       (``make bench-stale-windows``) plays the failing case outside the rule
-       and fails with R = 19, a listed miss.
+       lock's first window has started. The block reset had cleared the
+       window count, so the old symbol with that window's sequence number
+       took the restart mark, and the new lock's first symbol left rotated by
+       R = 19.
+     - ``tone_hold`` keeps the count of windows in the FFT through ``rst_n``.
+       ``por_n`` clears it and must be low whenever the FFT is reset
+       (Interface, Ports and Return beats).
+     - ``block_reset`` run, stale windows case: the new lock's first symbol
+       leaves with R = 0 and ``first_symbol_sequence`` holds. It fails on the
+       RTL of release 1.1.1 (``make bench-release-1.1.1``).
+   * - F-10
+     - serious
+     - After ``rst_n`` the sequence restarted at 0 while the FFT still held
+       older windows. An old window with sequence 0 returned just before the
+       new lock's first window shares its tone slot and pilot bank, and the
+       new symbol overwrites the old one before its readout.
+     - After ``rst_n`` alone the next window takes the sequence after the
+       last window sent whole, so returned windows keep consecutive
+       sequences. ``por_n`` restarts it at 0.
+     - ``block_reset`` run: windows after each block reset carry the next
+       sequence, and old symbols returned back to back with the new lock's
+       first window leave with their own tones.
+   * - F-11
+     - serious
+     - The plan counted a window from its start, and the Resets section from
+       its last beat. A reset in mid-window would leave the count one too
+       high, and every later mark four windows late.
+     - The plan's tone hold section states one rule: a window counts from its
+       last beat, and a second count, cleared by the reset, holds the windows
+       still being sent.
+     - ``block_reset`` run: resets before a window's first beat, in
+       mid-window and right after its last beat.
+   * - F-12
+     - serious
+     - The FFT does not see the core domain reset. A type 1 beat that
+       arrived during it was dropped, the FFT no longer held the window, and
+       the count stayed one too high.
+     - A type 1 beat leaves the count at any core edge, in reset too
+       (``window_returned`` in ``fft_rx``). The Interface gives the outcome
+       of beats at the reset edges.
+     - ``block_reset`` run: a type 1 beat during the block reset.
+   * - F-13
+     - serious
+     - A return cut by a reset (type 1 beat before it, type 0 beats after)
+       had three readings, one of which gives an old window the next mark.
+     - The Interface says such a window is not sent again, and its later type
+       0 beats are dropped and set FRAME_ERROR.
+     - ``block_reset`` run: a return cut by a block reset.
+   * - F-14
+     - minor
+     - ``por_n`` had no stated cycles against the FFT's own reset.
+     - The FFT must hold no window of the block when ``por_n`` is first
+       sampled high, and ``por_n`` stays high while the FFT keeps windows.
+     - ``block_reset`` run: ``por_n`` alone in mid-traffic with the FFT
+       emptied, then a register access in the first cycle after it.
+   * - F-15
+     - minor
+     - An FFT fault that loses or adds a type 1 beat leaves the count wrong
+       until the next ``por_n``, and no register shows it.
+     - None in the block. The count relies on the Interface rule of one type
+       1 beat for every window taken, and the plan states the limit.
+     - Not covered, a listed limit.
 
 Speed grade str_channel_1200
 ----------------------------

@@ -3,7 +3,7 @@ Integration notes
 
 ``str_channel`` is one flat hardened level. It is placed four times at the
 chip top, once for each receive channel, and is signed off once. Each copy
-takes one 1.1 GHz clock, a synchronous reset and its supplies from the top,
+takes one 1.1 GHz clock, two synchronous resets and its supplies from the top,
 and connects to its channel's PHY to the south, its FFT to the east and its
 equalizer to the north. Ports and registers are specified in the Interface
 chapter. Every figure below names the run that produced it.
@@ -185,7 +185,7 @@ Ports                 Clock     Budget (ps)  Driver assumed         Load
 ``fft_rx_*``          clk_core  in 410       BUFx4_ASAP7_75t_R      --
 ``fft_tx_*``          clk_core  out 365      --                     4 fF
 ``eq_*``              clk_core  out 455      --                     4 fF
-``rst_n``             clk_core  in 450       BUFx4_ASAP7_75t_R      --
+``rst_n``, ``por_n``  clk_core  in 450       BUFx4_ASAP7_75t_R      --
 ``phy_phase``         clk_core  out 450      --                     4 fF
 ``scan_in``           clk_core  in 450       BUFx4_ASAP7_75t_R      --
 ``scan_out``          clk_core  out 450      --                     4 fF
@@ -203,23 +203,26 @@ for hold, each at both corners.
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk_core``. There are no
-asynchronous resets, so ``clk_core`` must run while ``rst_n`` is low. The top
-releases ``rst_n`` to the four copies on one ``clk_core`` edge, and they then
-leave reset on the same core cycle. Each copy goes through these steps:
+``rst_n`` (block reset) and ``por_n`` (power-on reset) are active low and
+synchronous to ``clk_core``. There are no asynchronous resets, so ``clk_core``
+must run while either is low. The top releases them to the four copies on one
+``clk_core`` edge, and the copies then leave reset on the same core cycle.
+Each copy goes through these steps:
 
-1. ``rst_n`` is registered once. While the registered value is 0, both
+1. The AND of ``rst_n`` and ``por_n`` is registered once. While the registered value is 0, both
    dividers are held at 0, ``phy_phase`` is 0 and every domain is in reset.
 2. At the first core edge after the registered value is 1, clk_half and
    clk_qtr rise together with clk_core and ``phy_phase`` becomes 1.
 3. The domain resets are released 16 core cycles later, at a rising edge of
    clk_qtr. From that edge on every port accepts transfers.
 
-The FFT must be reset with the block, or return every window sent before the
-block reset at least seven core cycles before the first beat of the block's
-next window. A window that comes back later can take the next lock's restart
-mark, and that lock's symbols then leave rotated against an older symbol
-(Interface, Return beats).
+``por_n`` must come from the reset that empties the channel's FFT, the
+chip's power-on reset included, because it clears the block's count of the
+windows that the FFT holds. ``rst_n`` resets the block alone, and the FFT
+keeps and returns the windows that it holds then (Interface, Return beats).
+An FFT reset without ``por_n``, or ``por_n`` low while the FFT keeps its
+windows, leaves that count wrong, and the next lock's symbols then leave
+rotated against the wrong symbol.
 
 ``phy_phase`` is 1 in each core cycle that begins with a rising edge of
 clk_half. The PHY launches each word at the end of a core cycle in which

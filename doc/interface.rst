@@ -13,6 +13,7 @@ Port                  Dir  Bits  Edge    Clock       Function
 ====================  ===  ====  ======  ==========  ==============================================
 ``clk_core``          in   1     south   (clock)     1.1 GHz core clock from the receive PHY
 ``rst_n``             in   1     south   clk_core    block reset, active low, synchronous
+``por_n``             in   1     south   clk_core    power-on reset, active low, synchronous
 ``phy_data``          in   256   south   clk_half    32 samples, sample ``j`` in bits ``8j+7:8j``
 ``phy_valid``         in   1     south   clk_half    ``phy_data`` holds a word
 ``phy_phase``         out  1     south   clk_core    1 in each core cycle that begins with a
@@ -62,8 +63,10 @@ LOCKED reads 1 from the start of the lock's first window, and a window whose
 first beat comes up to eight cycles after a REACQUIRE beat may still belong to
 the old lock. Window starts are 33, 34 or 35 cycles apart (Window controller,
 in the specification), so there is at least one idle cycle between windows. The
-tag's sequence field counts windows modulo 4. ``fft_tx_data`` is 0 in idle
-cycles.
+tag's sequence field counts windows modulo 4. After ``por_n`` the first window
+has sequence 0. After a block reset by ``rst_n`` alone the first window has
+the sequence that follows the last window whose 32 beats all left before the
+reset. ``fft_tx_data`` is 0 in idle cycles.
 
 Return beats
 ------------
@@ -76,13 +79,20 @@ access types the register address is ``fft_rx_data[39:32]`` and, for a write,
 the data is ``fft_rx_data[31:0]``. Other bits and the tag of an access are
 ignored.
 
-A block reset cuts short a window that is being sent, and the FFT may drop
-that window or return it. The FFT must drop every window that the block sent
-before a block reset, the cut one included, or return its type 1 beat at least
-seven cycles before the first beat of the block's next window. The block counts
-windows from its reset on and cannot tell an older window from its own, so a
-later type 1 beat can give the next lock's restart mark to an older symbol.
-Resetting the FFT with the block meets this rule.
+The FFT takes a window once all its 32 beats have arrived. A window that a
+reset cuts short is dropped by the FFT. ``rst_n`` does not reach the FFT, which
+keeps every window that it has taken and returns each of them, in order, at any
+time. The block keeps its count of those windows through ``rst_n``, so the type
+1 beats of older windows never move the next lock's restart mark. A beat that
+arrives while the core domain is in reset is dropped, and its type 1 beat still
+leaves the count, because the FFT no longer holds that window. A window whose
+return a reset interrupts is not sent again, and its later type 0 beats are
+dropped and set FRAME_ERROR.
+
+``por_n`` does all that ``rst_n`` does and also clears that count. It must be
+low while the FFT is reset, so that the FFT holds no window of the block when
+``por_n`` is first sampled high, and it must stay high while the FFT keeps its
+windows.
 
 Equalizer beats
 ---------------
@@ -183,6 +193,14 @@ REACQUIRE and LOOP_RESTART in one write             Both act. A wait for a slip 
 Register access during the block reset              Ignored. An access in the cycle that ends at
                                                     the edge where the domain resets are first
                                                     seen released is answered.
+Window beats at a block reset                       ``fft_tx`` carries beats up to the cycle
+                                                    that ends at the second core edge after the
+                                                    edge that first samples ``rst_n`` or
+                                                    ``por_n`` low. A window whose 32nd beat is
+                                                    among them is whole, and the FFT drops a
+                                                    shorter one.
+Tone beat during the block reset                    Dropped. A type 1 beat sampled at any core
+                                                    edge leaves the count of windows in the FFT.
 PHY word during a clk_half domain reset             Ignored.
 REACQUIRE and the PHY words around it               The clk_half domain is in reset at the third
                                                     and fourth rising edges of clk_half after

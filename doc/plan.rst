@@ -139,8 +139,11 @@ and 128 samples, so the reader never comes within two rows of the writer and
 no macro ever reads and writes one row at once.
 
 The tag of a window is ``{direction, slip, sequence[1:0]}``. Sequence counts
-windows modulo 4, is 0 for the first window after the block reset and is never
-reset by a lock. Slip is 1 on the first window taken after a slip, and
+windows modulo 4 and is never reset by a lock. ``por_n`` sets it to 0 for the
+next window. After a block reset by ``rst_n`` alone the next window takes the
+sequence that follows the last window sent whole, since the FFT keeps and
+returns that window, and returned windows then keep consecutive sequences for
+the tone slots and pilot banks. Slip is 1 on the first window taken after a slip, and
 direction is 0 when that window moved one sample later (``slip = +1``), 1
 when it moved one sample earlier and 0 on a window without a slip.
 
@@ -194,14 +197,21 @@ whose bank is still ready is not captured and sets PILOT_OVERRUN. With the
 rates above this never happens.
 
 The first window after every lock carries the restart mark. ``tone_hold``
-counts the windows that have started on ``fft_tx`` and whose type 1 beat has
-not come back. When the lock's first window starts, that count, the window
-itself included, is the number of type 1 beats up to the one that opens the
-lock's first symbol. From that beat on, the first complete symbol with the
-window's sequence number marks its pilot bank. This is the lock's first
-symbol, or the next symbol of the lock with the same sequence number when a
-framing error has discarded it. The count has 5 bits and holds at 31, so it is
-exact for an FFT that holds up to 30 windows (about 1000 core cycles).
+counts the windows that the FFT holds: a window counts from its last beat on
+``fft_tx`` and leaves the count at the edge that samples its type 1 beat at
+``fft_rx``, also while the core domain is in reset. Only ``por_n`` clears the
+count. A second count holds the windows that have started and not yet sent
+their last beat, at most two, and the block reset clears it, because the FFT
+drops a window cut short. When the lock's first window starts, the sum of both
+counts, the window itself included, is the number of type 1 beats up to the
+one that opens the lock's first symbol. From that beat on, the first complete
+symbol with the window's sequence number marks its pilot bank. This is the
+lock's first symbol, or the next symbol of the lock with the same sequence
+number when a framing error has discarded it. The count has 5 bits and holds
+at 0 and at 31, so it is exact for an FFT that holds up to 30 windows (about
+1000 core cycles). It relies on exactly one type 1 beat for every window that
+the FFT took, and an FFT that loses or adds one moves every later mark until
+the next ``por_n``.
 
 The mark also carries the lock number, a bit that toggles at every lock. Until
 the estimator has delivered a result with the restart mark and the current
@@ -373,10 +383,11 @@ behind a closed gate.
 Resets
 ------
 
-``rst_n`` is synchronous to clk_core and active low. It is registered once in
-``clock_reset``. While the registered value is 0, both dividers are held at 0,
-``phy_phase`` is 0 and all three domain resets are asserted. At the first core
-edge after the registered ``rst_n`` is 1, clk_half and clk_qtr rise together
+``rst_n`` and ``por_n`` are synchronous to clk_core and active low. Their AND
+is registered once in ``clock_reset``, and ``por_n`` alone once more for the
+count of windows in the FFT. While the registered AND is 0, both dividers are
+held at 0, ``phy_phase`` is 0 and all three domain resets are asserted. At the
+first core edge after it is 1, clk_half and clk_qtr rise together
 and ``phy_phase`` becomes 1. All three domain resets stay asserted with every
 clock running, and every domain sees them released for the first time at the
 core edge 16 core cycles later, which is a rising edge of clk_qtr. From that
@@ -385,7 +396,10 @@ edge on every port accepts transfers. There are no asynchronous resets.
 ========================  =====================  =================================================
 Reset                     Cause                  Effect
 ========================  =====================  =================================================
-block reset               ``rst_n`` low          every register, every status bit, all settings
+block reset               ``rst_n`` or           every register but the count of windows in the
+                          ``por_n`` low          FFT, every status bit, all settings
+power-on reset            ``por_n`` low          the count of windows in the FFT, with the block
+                                                 reset
 clk_half domain reset     REACQUIRE, or block    capture, write pointer, correlator and peak
                                                  search. The lock is lost.
 clk_qtr domain reset      LOOP_RESTART, or       estimator state and pipeline. The slip toggle
@@ -426,19 +440,15 @@ The core domain is reset only by the block reset. No unit accepts a transfer
 while the logic behind it is in reset: PHY words are ignored while the clk_half
 domain is in reset, and the return bus is ignored while the core domain is.
 
-Windows that the block sent before a block reset and that come back after it
-are taken like any other. Their type 1 beats find the window count at 0 and
-leave it there. Their symbols are rotated and measured by the estimator, which
-the reset has cleared, so the first of them becomes its reference, and they
-leave on the equalizer bus. The next lock's first symbol then restarts the
-loop. Nothing that the block keeps through its reset tells such a window from
-one of its own, and a sequence of windows sent before the reset can match the
-tags, order and spacing of the block's next windows exactly. The block
-therefore relies on the Interface rule that every such window comes back at
-least seven cycles before the first beat of the next lock's first window, or
-is dropped. A type 1 beat that comes later lowers the count below the number
-of windows ahead of the lock's first window, and an older symbol with the same
-sequence number takes that lock's restart mark.
+``tone_hold`` counts the windows held by the FFT in a register that only
+``por_n`` clears. A window counts from its last beat on ``fft_tx``, since the
+FFT drops a window that a reset cuts short, and leaves the count at its type 1
+beat. Windows that the block sent before a block reset and that come back after
+it are therefore taken like any other and keep their place in the count. Their
+symbols are rotated and measured by the estimator, which the reset has
+cleared, so the first of them becomes its reference, and they leave on the
+equalizer bus. The next lock's first window is armed with every window ahead of
+it, so the mark goes only to its own symbol, and that symbol restarts the loop.
 
 Floorplan
 ---------
@@ -529,6 +539,7 @@ fft_rx_*     clk_core  909     in 410    909 - 410 - 27 = 472 ps to the input re
 fft_tx_*     clk_core  909     out 365   909 - 365 - 27 = 517 ps from the output register
 eq_*         clk_core  909     out 455   909 - 455 - 27 = 427 ps from the output register
 rst_n        clk_core  909     in 450    432 ps to the reset register
+por_n        clk_core  909     in 450    432 ps to the reset registers
 phy_phase    clk_core  909     out 450   432 ps from its register
 scan_in      scan_clk  10000   in 3000   6700 ps
 scan_out     scan_clk  10000   out 3000  6700 ps

@@ -51,7 +51,7 @@ set pin_plan {
   east 0.02 0.48 {fft_tx_data[0:127] fft_tx_tag[0:3] fft_tx_valid}
   east 0.52 0.98 {fft_rx_data[0:191] fft_rx_tag[0:3] fft_rx_type[0:1] fft_rx_valid}
   south 0.02 0.47 {phy_data[0:127]}
-  south 0.485 0.515 {clk_core rst_n phy_phase}
+  south 0.485 0.515 {clk_core rst_n por_n phy_phase}
   south 0.53 0.98 {phy_data[128:255] phy_valid}
   west 0.05 0.95 {scan_clk scan_mode scan_en scan_in[0:23] scan_out[0:23]}
 }

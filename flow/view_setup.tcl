@@ -136,6 +136,7 @@ set interfaces {
   phy {phy_data[*] phy_valid} input
   fft_rx {fft_rx_*} input
   rst_n {rst_n} input
+  por_n {por_n} input
   scan_in {scan_in[*]} input
   scan_en {scan_en} input
   fft_tx {fft_tx_*} output

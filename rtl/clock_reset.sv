@@ -3,6 +3,7 @@ module clock_reset (
   input  logic scan_clk,
   input  logic scan_mode,
   input  logic rst_n,
+  input  logic por_n,
   input  logic reacquire,
   input  logic loop_restart,
   input  logic slip_in_flight,
@@ -12,6 +13,7 @@ module clock_reset (
   output logic clk_half_root,
   output logic clk_qtr_root,
   output logic rst_core,
+  output logic rst_power_on,
   output logic rst_half,
   output logic rst_qtr,
   output logic half_phase,
@@ -20,6 +22,7 @@ module clock_reset (
 );
 
   logic       rst_n_seen;
+  logic       por_n_seen;
   logic       half_divider;
   logic       quarter_divider;
   logic       half_clk;
@@ -47,8 +50,10 @@ module clock_reset (
     .clk            (clk_core_root)
   );
 
+  // the power-on reset is also a block reset
   always_ff @(posedge clk_core_root) begin
-    rst_n_seen <= rst_n;
+    rst_n_seen <= rst_n & por_n;
+    por_n_seen <= por_n;
   end
 
   // dividers
@@ -172,6 +177,7 @@ module clock_reset (
 
   always_ff @(posedge clk_core_root) begin
     rst_core <= block_reset;
+    rst_power_on <= ~por_n_seen;
     rst_half <= block_reset | reacquire_start | (reacquire_count != 2'd0);
     rst_qtr <= block_reset | restart_start | (restart_count != 3'd0);
   end

@@ -5,6 +5,7 @@ module fft_rx (
   input  logic [3:0]   fft_rx_tag,
   input  logic [1:0]   fft_rx_type,
   input  logic         fft_rx_valid,
+  output logic         window_returned,
   output logic         tone_valid,
   output logic [4:0]   tone_beat,
   output logic [191:0] tone_data,
@@ -84,6 +85,13 @@ module fft_rx (
     if (first_beat) begin
       symbol_tag <= port_tag;
     end
+  end
+
+  // returned windows
+  // A type 1 beat counts even when a reset drops it, because the FFT no
+  // longer holds that window.
+  always_ff @(posedge clk) begin
+    window_returned <= port_valid && port_type == 2'd1;
   end
 
   // beat outputs

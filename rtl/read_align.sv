@@ -1,19 +1,24 @@
 module read_align (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_power_on,
   input  logic [255:0] read_data,
   // only the offset within a row matters once the banks have been read
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]  read_address,
   // verilator lint_on UNUSEDSIGNAL
   input  logic         beat_valid,
+  input  logic         beat_last,
   input  logic [3:0]  beat_tag,
   output logic [127:0] fft_tx_data,
   output logic [3:0]   fft_tx_tag,
-  output logic         fft_tx_valid
+  output logic         fft_tx_valid,
+  output logic         window_sent,
+  output logic [1:0]   resume_sequence
 );
 
   logic       read_valid;
+  logic       read_last;
   logic [3:0] read_tag;
   // one copy of the offset per quarter of each rotate stage, so that each
   // drives about 60 select inputs in place of 250; keep stops synthesis from
@@ -34,8 +39,10 @@ module read_align (
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
+      read_last <= 1'b0;
     end else begin
       read_valid <= beat_valid;
+      read_last <= beat_last;
     end
   end
 
@@ -80,8 +87,21 @@ module read_align (
   always_ff @(posedge clk) begin
     if (rst) begin
       fft_tx_valid <= 1'b0;
+      window_sent <= 1'b0;
     end else begin
       fft_tx_valid <= read_valid;
+      window_sent <= read_last;
+    end
+  end
+
+  // sequence after the last window sent whole
+  // the FFT keeps that window through a block reset, so the next window
+  // after the reset carries the following sequence
+  always_ff @(posedge clk) begin
+    if (rst_power_on) begin
+      resume_sequence <= 2'd0;
+    end else if (read_last && !rst) begin
+      resume_sequence <= read_tag[1:0] + 2'd1;
     end
   end
 

@@ -3,6 +3,7 @@ module str_channel #(
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         por_n,
 
   input  logic [255:0] phy_data,
   input  logic         phy_valid,
@@ -37,6 +38,7 @@ module str_channel #(
   logic                   clk_qtr_root;
   logic                   clk_lane;
   logic                   rst_core;
+  logic                   rst_power_on;
   logic                   rst_half;
   logic                   rst_qtr;
   logic                   half_phase;
@@ -61,6 +63,9 @@ module str_channel #(
   logic [11:0]            read_address;
   logic [255:0]           read_data;
   logic                   beat_valid;
+  logic                   beat_last;
+  logic                   window_sent;
+  logic [1:0]             resume_sequence;
   logic                   window_start;
   logic [3:0]             beat_tag;
   logic                   slip_in_flight;
@@ -74,6 +79,7 @@ module str_channel #(
   logic                   lag_error;
 
   // fft return
+  logic                   window_returned;
   logic                   tone_valid;
   logic [4:0]             tone_beat;
   logic [191:0]           tone_data;
@@ -135,6 +141,7 @@ module str_channel #(
     .scan_clk        (scan_clk),
     .scan_mode       (scan_mode),
     .rst_n           (rst_n),
+    .por_n           (por_n),
     .reacquire       (reacquire),
     .loop_restart    (loop_restart),
     .slip_in_flight  (slip_in_flight),
@@ -144,6 +151,7 @@ module str_channel #(
     .clk_half_root   (clk_half_root),
     .clk_qtr_root    (clk_qtr_root),
     .rst_core        (rst_core),
+    .rst_power_on    (rst_power_on),
     .rst_half        (rst_half),
     .rst_qtr         (rst_qtr),
     .half_phase      (half_phase),
@@ -217,6 +225,7 @@ module str_channel #(
     .locked           (locked),
     .boundary         (boundary),
     .write_row        (write_row),
+    .resume_sequence  (resume_sequence),
     .half_phase       (half_phase),
     .slip_toggle      (slip_toggle),
     .slip_direction   (slip_direction),
@@ -228,6 +237,7 @@ module str_channel #(
     .read_enable      (read_enable),
     .read_address     (read_address),
     .beat_valid       (beat_valid),
+    .beat_last        (beat_last),
     .window_start     (window_start),
     .beat_tag         (beat_tag),
     .slip_in_flight   (slip_in_flight),
@@ -242,15 +252,19 @@ module str_channel #(
   );
 
   read_align u_read_align (
-    .clk          (clk_core_root),
-    .rst          (rst_core),
-    .read_data    (read_data),
-    .read_address (read_address),
-    .beat_valid   (beat_valid),
-    .beat_tag     (beat_tag),
-    .fft_tx_data  (fft_tx_data),
-    .fft_tx_tag   (fft_tx_tag),
-    .fft_tx_valid (fft_tx_valid)
+    .clk             (clk_core_root),
+    .rst             (rst_core),
+    .rst_power_on    (rst_power_on),
+    .read_data       (read_data),
+    .read_address    (read_address),
+    .beat_valid      (beat_valid),
+    .beat_last       (beat_last),
+    .beat_tag        (beat_tag),
+    .fft_tx_data     (fft_tx_data),
+    .fft_tx_tag      (fft_tx_tag),
+    .fft_tx_valid    (fft_tx_valid),
+    .window_sent     (window_sent),
+    .resume_sequence (resume_sequence)
   );
 
   // return path
@@ -261,6 +275,7 @@ module str_channel #(
     .fft_rx_tag      (fft_rx_tag),
     .fft_rx_type     (fft_rx_type),
     .fft_rx_valid    (fft_rx_valid),
+    .window_returned (window_returned),
     .tone_valid      (tone_valid),
     .tone_beat       (tone_beat),
     .tone_data       (tone_data),
@@ -310,7 +325,9 @@ module str_channel #(
   tone_hold u_tone_hold (
     .clk              (clk_core_root),
     .rst              (rst_core),
+    .rst_power_on     (rst_power_on),
     .scan_en          (scan_en),
+    .window_returned  (window_returned),
     .tone_valid       (tone_valid),
     .tone_beat        (tone_beat),
     .tone_data        (tone_data),
@@ -320,6 +337,7 @@ module str_channel #(
     .pilot_tones      (pilot_tones),
     .locked           (locked),
     .window_start     (window_start),
+    .window_sent      (window_sent),
     .restart_arm      (restart_arm),
     .restart_sequence (restart_sequence),
     .lock_number      (lock_number),

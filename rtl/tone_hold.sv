@@ -1,7 +1,9 @@
 module tone_hold (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_power_on,
   input  logic         scan_en,
+  input  logic         window_returned,
   input  logic         tone_valid,
   input  logic [4:0]   tone_beat,
   input  logic [191:0] tone_data,
@@ -11,6 +13,7 @@ module tone_hold (
   input  logic [63:0]  pilot_tones,
   input  logic         locked,
   input  logic         window_start,
+  input  logic         window_sent,
   input  logic         restart_arm,
   input  logic [1:0]   restart_sequence,
   input  logic         lock_number,
@@ -48,9 +51,11 @@ module tone_hold (
   logic         bank_write_0;
   logic         bank_write_1;
   logic         first_tone;
-  logic [4:0]   in_flight;
-  logic [4:0]   in_flight_next;
-  logic [4:0]   first_left;
+  logic [4:0]   in_fft;
+  logic [4:0]   in_fft_next;
+  logic [1:0]   in_send;
+  logic [1:0]   in_send_next;
+  logic [5:0]   first_left;
   logic         armed;
   logic [1:0]   armed_sequence;
   logic         restart_mark;
@@ -116,17 +121,30 @@ module tone_hold (
   end
 
   // windows in the fft
-  // The FFT returns every window in order with one type 1 beat, so the first
-  // tone beats count windows back. The count holds at both ends, so that a
+  // The FFT returns every window that it took whole, in order, with one type
+  // 1 beat. It keeps its windows through a block reset, so only the power-on
+  // reset clears in_fft, and it drops a window that a reset cut short, so a
+  // window counts from its last beat. The count holds at both ends, so that a
   // stray first beat or a missing FFT cannot wrap it.
   assign first_tone = tone_valid && tone_beat == 5'd0;
-  assign in_flight_next = in_flight - 5'(first_tone && in_flight != 5'd0) + 5'(window_start && in_flight != 5'd31);
+  assign in_fft_next = in_fft - 5'(window_returned && in_fft != 5'd0) + 5'(window_sent && in_fft != 5'd31);
+
+  always_ff @(posedge clk) begin
+    if (rst_power_on) begin
+      in_fft <= '0;
+    end else begin
+      in_fft <= in_fft_next;
+    end
+  end
+
+  // windows started and not yet sent whole, two at most
+  assign in_send_next = in_send + 2'(window_start) - 2'(window_sent);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_flight <= '0;
+      in_send <= '0;
     end else begin
-      in_flight <= in_flight_next;
+      in_send <= in_send_next;
     end
   end
 
@@ -143,18 +161,18 @@ module tone_hold (
     end else if (restart_arm) begin
       armed <= 1'b1;
       armed_sequence <= restart_sequence;
-      first_left <= in_flight_next;
+      first_left <= 6'(in_fft_next) + 6'(in_send_next);
     end else begin
       if (!locked || (symbol_complete && restart_mark)) begin
         armed <= 1'b0;
       end
-      if (first_tone && first_left != 5'd0) begin
-        first_left <= first_left - 5'd1;
+      if (window_returned && first_left != 6'd0) begin
+        first_left <= first_left - 6'd1;
       end
     end
   end
 
-  assign restart_mark = armed && first_left == 5'd0 && tone_tag[1:0] == armed_sequence;
+  assign restart_mark = armed && first_left == 6'd0 && tone_tag[1:0] == armed_sequence;
 
   // pilot banks
   assign complete_bank = tone_tag[0];
@@ -279,7 +297,7 @@ module tone_hold (
       if (restart_arm) begin
         arm_with_window: assert (window_start);
       end
-      if (armed && first_tone && first_left == 5'd1) begin
+      if (armed && first_tone && first_left == 6'd1) begin
         first_symbol_sequence: assert (tone_tag[1:0] == armed_sequence);
       end
     end

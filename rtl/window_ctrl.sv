@@ -4,6 +4,7 @@ module window_ctrl (
   input  logic        locked,
   input  logic [11:0] boundary,
   input  logic [6:0]  write_row,
+  input  logic [1:0]  resume_sequence,
   input  logic        half_phase,
   input  logic        slip_toggle,
   input  logic        slip_direction,
@@ -15,6 +16,7 @@ module window_ctrl (
   output logic        read_enable,
   output logic [11:0] read_address,
   output logic        beat_valid,
+  output logic        beat_last,
   output logic        window_start,
   output logic [3:0]  beat_tag,
   output logic        slip_in_flight,
@@ -135,7 +137,7 @@ module window_ctrl (
       window_slip <= 1'b0;
       window_direction <= 1'b0;
       window_sequence <= 2'd0;
-      window_count <= 2'd0;
+      window_count <= resume_sequence;
     end else if (launch) begin
       window_slip <= take;
       window_direction <= take & pending_direction;
@@ -147,6 +149,7 @@ module window_ctrl (
   assign read_address = window_base + {{11{window_direction}}, window_slip};
   assign read_enable = in_window;
   assign beat_valid = in_window;
+  assign beat_last = in_window & last_beat;
   assign beat_tag = {window_direction, window_slip, window_sequence};
 
   // slip events from the estimator

@@ -39,7 +39,7 @@ reason = "scan chains are stitched by placement after global placement"
 
 # port budgets and neighbour models that the specification chooses
 [[timing.port]]
-name = ["rst_n"]
+name = ["rst_n", "por_n"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 

@@ -42,7 +42,7 @@ reason = "scan chains are stitched by placement after global placement"
 # port budgets and neighbour models that the specification chooses, each
 # budget at its share of the grade's period (450 ps at 909 ps is 412.5 ps)
 [[timing.port]]
-name = ["rst_n"]
+name = ["rst_n", "por_n"]
 modes = ["func"]
 input_ns = [0.0, 0.4125]
 

@@ -4,6 +4,7 @@ module clock_phase_tb;
 
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b0;
+  logic         por_n = 1'b0;
   logic [255:0] phy_data = '0;
   logic         phy_valid = 1'b0;
   logic         phy_phase;
@@ -57,6 +58,7 @@ module clock_phase_tb;
   string probe_name [4];
 
   // reset schedule
+  // the first reset holds both pins, the second only por_n
   function automatic int reset_start(int i);
     case (i)
       0: return 0;
@@ -96,7 +98,7 @@ module clock_phase_tb;
       rose[i] = level[i] === 1'b0 && probe[i] === 1'b1;
     end
 
-    // registered rst_n
+    // registered AND of rst_n and por_n
     was_running = edge_count >= 2 && registered[edge_count - 1] === 1'b1;
     starting = was_running && registered[edge_count - 2] !== 1'b1;
 
@@ -111,16 +113,16 @@ module clock_phase_tb;
 
       if (!was_running) begin
         for (int i = 0; i < 4; i++) begin
-          if (probe[i] !== 1'b0) fail($sformatf("%s is not held at 0 while the registered rst_n is 0", probe_name[i]));
+          if (probe[i] !== 1'b0) fail($sformatf("%s is not held at 0 while the registered reset is 0", probe_name[i]));
         end
-        if (phy_phase !== 1'b0) fail("phy_phase is not 0 while the registered rst_n is 0");
+        if (phy_phase !== 1'b0) fail("phy_phase is not 0 while the registered reset is 0");
       end else if (starting) begin
         starts++;
         for (int i = 0; i < 4; i++) begin
-          if (!rose[i]) fail($sformatf("%s does not rise at the first core edge after the registered rst_n is 1", probe_name[i]));
+          if (!rose[i]) fail($sformatf("%s does not rise at the first core edge after the registered reset is 1", probe_name[i]));
         end
-        if (phy_phase !== 1'b1) fail("phy_phase does not become 1 at the first core edge after the registered rst_n is 1");
-        $display("ok    edge %0d: clk_half and clk_qtr rise together, phy_phase 1, rst_n rose after edge %0d",
+        if (phy_phase !== 1'b1) fail("phy_phase does not become 1 at the first core edge after the registered reset is 1");
+        $display("ok    edge %0d: clk_half and clk_qtr rise together, phy_phase 1, reset released after edge %0d",
           edge_count, edge_count - 2);
       end else begin
         for (int i = 0; i < 2; i++) begin
@@ -165,12 +167,16 @@ module clock_phase_tb;
     while (edge_count < CYCLES) begin
       @(posedge clk_core);
       edge_count++;
-      registered[edge_count] = rst_n;
+      registered[edge_count] = rst_n & por_n;
       #0.3;
       check_edge();
       for (int i = 0; i < RESETS; i++) begin
-        if (edge_count == reset_start(i)) rst_n = 1'b0;
-        if (edge_count == reset_start(i) + reset_length(i)) rst_n = 1'b1;
+        if (edge_count == reset_start(i) && i != 1) rst_n = 1'b0;
+        if (edge_count == reset_start(i) && i != 2) por_n = 1'b0;
+        if (edge_count == reset_start(i) + reset_length(i)) begin
+          rst_n = 1'b1;
+          por_n = 1'b1;
+        end
       end
     end
     // summary

@@ -4,6 +4,7 @@ module four_state_tb;
 
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b0;
+  logic         por_n = 1'b0;
   logic [255:0] phy_data = '0;
   logic         phy_valid = 1'b1;
   logic         phy_phase;
@@ -189,7 +190,10 @@ module four_state_tb;
       // positive samples match the training bits at reset, so the block
       // locks and sends windows
       if (rise >= 0 && edge_count >= rise + 15 + 2 * READS) phy_data = phy_data & {32{8'h7f}};
-      if (edge_count == RESET_CYCLES) rst_n = 1'b1;
+      if (edge_count == RESET_CYCLES) begin
+        rst_n = 1'b1;
+        por_n = 1'b1;
+      end
 
       idle_return();
       if (rise >= 0) begin

@@ -4,6 +4,7 @@ module scan_shift_tb;
 
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b0;
+  logic         por_n = 1'b0;
   logic [255:0] phy_data = '0;
   logic         phy_valid = 1'b0;
   logic         phy_phase;
