@@ -7,7 +7,7 @@ cd "$root"
 
 build="${TB_BUILD:-$root/build/tb}"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
-period_ns=0.90909
+period_ns="${TB_PERIOD_NS:-0.90909}"
 all_tests=(workload drift_later drift_earlier block_reset reacquire loop_restart config cadence frames acquisition half_reset qtr_reset double_restart)
 
 if [ "$#" -gt 0 ]; then
@@ -16,7 +16,12 @@ else
   tests=("${all_tests[@]}")
 fi
 
-read -r -a rtl_files <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+# TB_RTL replaces the design's file list, for another release or a changed copy
+if [ -n "${TB_RTL:-}" ]; then
+  read -r -a rtl_files <<< "$TB_RTL"
+else
+  read -r -a rtl_files <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+fi
 
 # build
 mkdir -p "$build"

@@ -23,6 +23,7 @@ module str_channel_tb;
   // ports
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b0;
+  logic         por_n = 1'b0;
   logic [255:0] phy_data = '0;
   logic         phy_valid = 1'b0;
   logic         phy_phase;
@@ -45,6 +46,7 @@ module str_channel_tb;
   str_channel dut (
     .clk_core     (clk_core),
     .rst_n        (rst_n),
+    .por_n        (por_n),
     .phy_data     (phy_data),
     .phy_valid    (phy_valid),
     .phy_phase    (phy_phase),
@@ -91,6 +93,7 @@ module str_channel_tb;
   int  blank_until = 1;
   int  quiet_from = 4;
   bit  reset_request = 0;
+  bit  reset_power_on = 0;
   int  reset_length = 0;
   bit  previous_phase = 0;
   int  era = 0;
@@ -136,6 +139,7 @@ module str_channel_tb;
   int         window_position = 0;
   int         last_window_end = -10;
   bit         have_sequence = 0;
+  logic [1:0] resume_sequence = '0;
   logic [1:0] last_sequence = '0;
   int         previous_lag = 0;
   int         previous_start_lag = 0;
@@ -163,6 +167,7 @@ module str_channel_tb;
   int    fft_limit = NEVER;
   bit    fft_stop = 0;
   int    fft_hold_until = -1;
+  int    fft_most_held = 0;
   int    fft_start_hold_until = -1;
   bit    hold_cycles [int];
   int    fft_delay = 4;
@@ -770,8 +775,8 @@ module str_channel_tb;
 
     if (have_sequence && fft_tx_tag[1:0] != last_sequence + 2'd1)
       fail($sformatf("window sequence %0d follows %0d", fft_tx_tag[1:0], last_sequence));
-    if (!have_sequence && fft_tx_tag[1:0] != 2'd0)
-      fail($sformatf("first window after the block reset has sequence %0d", fft_tx_tag[1:0]));
+    if (!have_sequence && fft_tx_tag[1:0] != resume_sequence)
+      fail($sformatf("first window after the block reset has sequence %0d, expected %0d", fft_tx_tag[1:0], resume_sequence));
     have_sequence = 1;
     last_sequence = fft_tx_tag[1:0];
 
@@ -864,14 +869,42 @@ module str_channel_tb;
     end
   endtask
 
+  task automatic take_window();
+    resume_sequence = window_symbol.tag[1:0] + 2'd1;
+    window_open = 0;
+    last_window_end = cycle;
+    window_symbol.window_end = cycle;
+    window_symbol.ready_cycle = cycle + 1 + fft_delay;
+    fft_backlog.push_back(window_symbol);
+  endtask
+
   task automatic observe_windows();
     bit stale;
     logic [7:0] expected;
-    if (cycle >= blank_from && cycle <= blank_until) begin
-      window_open = 0;
+
+    // Beats still leave up to the second edge after the one that samples the
+    // reset. The FFT takes the open window if all 32 arrive and drops it
+    // otherwise.
+    if (cycle < quiet_from) begin
+      if (cycle > reset_low + 2 && fft_tx_valid === 1'b1) fail("window beat more than two cycles after the block reset");
+      if (window_open && cycle <= reset_low + 2 && fft_tx_valid !== 1'b1)
+        fail($sformatf("window beat %0d missing %0d cycles after the block reset", window_beats, cycle - reset_low));
+      if (window_open && cycle > reset_low) begin
+        if (fft_tx_valid === 1'b1) begin
+          for (int j = 0; j < 16; j++) window_symbol.samples[16 * window_beats + j] = fft_tx_data[8*j +: 8];
+          window_beats++;
+          if (window_beats == 32) begin
+            take_window();
+            $display("%0d: window %0d of lock %0d ends in the reset, whole", cycle, window_symbol.index, window_symbol.epoch);
+          end
+        end else begin
+          window_open = 0;
+          $display("%0d: window %0d of lock %0d cut by the reset after %0d beats", cycle, window_symbol.index,
+                   window_symbol.epoch, window_beats);
+        end
+      end
       return;
     end
-    if (cycle < quiet_from) return;
 
     if (fft_tx_valid !== 1'b1) begin
       if (fft_tx_valid !== 1'b0) fail("fft_tx_valid unknown");
@@ -899,15 +932,7 @@ module str_channel_tb;
     end
     window_beats++;
 
-    if (window_beats == 32) begin
-      window_open = 0;
-      last_window_end = cycle;
-      window_symbol.window_end = cycle;
-      if (!reset_request) begin
-        window_symbol.ready_cycle = cycle + 1 + fft_delay;
-        fft_backlog.push_back(window_symbol);
-      end
-    end
+    if (window_beats == 32) take_window();
   endtask
 
   function automatic int expected_spacing(int accumulator);
@@ -1285,7 +1310,7 @@ module str_channel_tb;
     end
 
     // a reset may cut a readout short, so nothing is judged until it has acted
-    if ((reset_request && rst_n) || cycle < quiet_from) begin
+    if ((reset_request && rst_n && por_n) || cycle < quiet_from) begin
       if (tone_readout != null && cycle > tone_readout.last_cycle + 80) close_tone_readout();
       tone_readout = null;
       return;
@@ -1309,8 +1334,9 @@ module str_channel_tb;
   // drivers
 
   task automatic drive_reset();
-    if (reset_request && rst_n) begin
-      rst_n = 0;
+    if (reset_request && rst_n && por_n) begin
+      if (reset_power_on) por_n = 0;
+      else rst_n = 0;
       reset_low = cycle;
       blank_from = cycle + 2;
       blank_until = cycle + 3;
@@ -1318,8 +1344,9 @@ module str_channel_tb;
       phase_rise = -1;
       return;
     end
-    if (!rst_n && cycle - reset_low >= reset_length && reset_length > 0) begin
+    if ((!rst_n || !por_n) && cycle - reset_low >= reset_length && reset_length > 0) begin
       rst_n = 1;
+      por_n = 1;
       reset_high = cycle;
       phase_rise = cycle + 2;
       reset_request = 0;
@@ -1433,7 +1460,7 @@ module str_channel_tb;
       fft_rx_data = 0;
     end
     sent = 0;
-    held = cycle < fft_hold_until || hold_cycles.exists(cycle) || reset_request || !rst_n || !core_running(cycle);
+    held = cycle < fft_hold_until || hold_cycles.exists(cycle) || reset_request || !rst_n || !por_n || !core_running(cycle);
 
     if (!fft_busy && fft_queue.size() > 0 && !held && !fft_stop && cycle >= fft_start_hold_until) begin
       s = fft_queue[0];
@@ -1462,6 +1489,22 @@ module str_channel_tb;
           a.id = access_serial++;
           send_access(a);
           sent = 1;
+        end
+      end else if (s.discarded) begin
+        // rest of a window whose return a block reset cut: no symbol is open
+        fft_rx_valid = 1;
+        fft_rx_type = 2'd0;
+        fft_rx_tag = s.tag;
+        for (int j = 0; j < 8; j++) fft_rx_data[24*j +: 24] = s.tones[8 * beat + j];
+        frame_set_low.push_back(cycle);
+        frame_set_high.push_back(cycle + 6);
+        sent = 1;
+        s.beats_sent++;
+        s.next_beat_cycle = cycle + 1;
+        if (s.beats_sent == 32) begin
+          fft_last_last = cycle;
+          fft_current = null;
+          fft_busy = 0;
         end
       end else begin
         fft_rx_valid = 1;
@@ -1548,6 +1591,7 @@ module str_channel_tb;
       drive_reset();
       drive_phy();
       drive_return();
+      if (fft_queue.size() + fft_backlog.size() > fft_most_held) fft_most_held = fft_queue.size() + fft_backlog.size();
       if (cycle > watchdog_cycles) begin
         fail("watchdog: the run did not finish");
         finished = 1;
@@ -1698,30 +1742,47 @@ module str_channel_tb;
     while (phase_rise < 0 || cycle + 1 < phase_rise + 16) tick();
   endtask
 
-  // Block reset in the middle of whatever is running. With keep_windows the
-  // FFT keeps the windows it holds and returns them once the core domain has
-  // left reset; they join the new era's symbols. It must not be returning one.
-  task automatic block_reset(int length, bit keep_windows = 0);
+  // Block reset in the middle of whatever is running, by rst_n or with
+  // power_on by por_n. On rst_n the FFT keeps every whole window and returns
+  // them in order once the core domain runs, and they join the new era's
+  // symbols. The rest of a window that it was returning goes first, as beats
+  // that find no open symbol. On por_n the FFT is reset too and drops them all.
+  task automatic block_reset(int length, bit power_on = 0);
     Symbol kept_queue [$];
     Symbol kept_backlog [$];
+    Symbol tail;
+    int dropped;
 
     drain_accesses();
     process_deferred(1);
     era_checks();
-    if (keep_windows && fft_busy) fail("bench: block reset while the FFT returns a window");
     reset_request = 1;
+    reset_power_on = power_on;
     reset_length = length;
     tick();
-    while (rst_n) tick();
-    while (cycle < reset_low + 1) tick();
-    if (keep_windows) begin
+    while (rst_n && por_n) tick();
+
+    // the last beats that can still leave
+    while (cycle < reset_low + 3) tick();
+    tail = null;
+    dropped = fft_queue.size() + fft_backlog.size() + fft_busy;
+    if (!power_on) begin
       kept_queue = fft_queue;
       kept_backlog = fft_backlog;
+      if (fft_busy && fft_current.beats_sent == 0) begin
+        kept_queue.push_front(fft_current);
+      end else if (fft_busy) begin
+        tail = fft_current;
+        tail.discarded = 1;
+        tail.gap_beat = -1;
+        tail.hold_last = 0;
+        tail.next_beat_cycle = 0;
+      end
     end
     fft_queue.delete();
     fft_backlog.delete();
-    fft_current = null;
-    fft_busy = 0;
+    fft_current = tail;
+    fft_busy = tail != null;
     fft_open_aborted = 0;
     eq_pending.delete();
     undecided.delete();
@@ -1773,8 +1834,14 @@ module str_channel_tb;
       symbols.push_back(kept_backlog[i]);
       fft_backlog.push_back(kept_backlog[i]);
     end
-    if (keep_windows) $display("%0d: rst_n low, %0d windows kept in the FFT", cycle, symbols.size());
-    else $display("%0d: rst_n low", cycle);
+    if (power_on) resume_sequence = '0;
+    if (power_on)
+      $display("%0d: por_n low, the FFT is reset with the block and drops the %0d windows that it holds", reset_low, dropped);
+    else if (tail != null)
+      $display("%0d: rst_n low, %0d windows kept in the FFT, the rest of window %0d of lock %0d goes out first",
+               reset_low, symbols.size(), tail.index, tail.epoch);
+    else
+      $display("%0d: rst_n low, %0d windows kept in the FFT", reset_low, symbols.size());
   endtask
 
   // checks over the whole era: slip decisions and drift reads
@@ -2020,11 +2087,11 @@ module str_channel_tb;
   // Second block reset, with the FFT holding nine windows at a latency of 281
   // cycles. It keeps them over the reset and returns them once the core
   // domain runs, and the next lock's first beat comes seven cycles after the
-  // last old type 1 beat, the least that the FFT's return rule allows. That
-  // old symbol has the new lock's first sequence number and completes after
-  // the mark is armed. The old lock drifts by 0.02 sample a window and the
-  // new lock's samples lie 0.35 sample away from the old ones, so a symbol
-  // measured against the wrong reference shows.
+  // last old type 1 beat. That old symbol completes after the mark is armed,
+  // and the new lock's first window takes the sequence after it, because it
+  // was the last window sent whole. The old lock drifts by 0.02 sample a
+  // window and the new lock's samples lie 0.35 sample away from the old ones,
+  // so a symbol measured against the wrong reference shows.
   task automatic reset_with_old_windows(int lock_offset);
     Symbol old [$];
     Symbol first, last_old;
@@ -2043,7 +2110,7 @@ module str_channel_tb;
     end
     $display("%0d: block reset at beat %0d of window %0d, %0d windows in the FFT", cycle, window_beats, window_symbol.index,
              fft_queue.size() + fft_backlog.size());
-    block_reset(20, 1);
+    block_reset(20);
     foreach (symbols[i]) old.push_back(symbols[i]);
     last_old = old[old.size() - 1];
 
@@ -2075,8 +2142,8 @@ module str_channel_tb;
     if (epoch_first_window[e] - last_old.first_cycle != 7)
       fail($sformatf("bench: first beat of lock %0d at cycle %0d, last old type 1 beat at cycle %0d, planned 7 cycles apart",
                      e, epoch_first_window[e], last_old.first_cycle));
-    if (last_old.tag[1:0] != first.tag[1:0] || last_old.last_cycle <= epoch_first_window[e] - 5)
-      fail("bench: the last old symbol does not complete after the new mark is armed with its sequence");
+    if (first.tag[1:0] != last_old.tag[1:0] + 2'd1 || last_old.last_cycle <= epoch_first_window[e] - 5)
+      fail("bench: the last old symbol does not complete after the new mark is armed, or its sequence is not the one before the mark's");
 
     // LOOP_RESTART after the old results
     restart_at = last_old.last_cycle + 50;
@@ -2154,8 +2221,115 @@ module str_channel_tb;
     wait_windows(epoch, 50);
     read_register(STATUS);
     read_register(SLIP_COUNT);
-    fft_limit = 50;
-    finish_run();
+    drain_accesses();
+
+    // more block resets with whole windows in the FFT
+    watchdog_cycles = cycle + 16000;
+    fft_limit = NEVER;
+    fft_drift = 0.0;
+    fft_offset = 0.0;
+    junk_valid = 0;
+    reset_holding(30, 32, 33, "30 windows in the FFT, rst_n low in the cycle after the last beat of the 30th");
+    reset_holding(5, 12, 40, "5 windows in the FFT, rst_n low 9 cycles after the first beat of the next window");
+    reset_holding(3, 0, 40, "3 windows in the FFT, rst_n low after the next window starts and before its first beat");
+
+    // por_n in mid-traffic, then the nine old windows of the stale case
+    fft_delay = 280;
+    wait_windows(epoch, epoch_windows[epoch] + 10);
+    stale_windows(0);
+  endtask
+
+  // Four reads at most, because the equalizer can be busy with symbols back
+  // to back and a fifth read waiting would be dropped.
+  task automatic status_after(Symbol s);
+    place_access(s.last_cycle + 24, 0, STATUS, '0);
+    place_access(s.last_cycle + 32, 0, STATUS, '0);
+    place_access(s.last_cycle + 38, 0, STATUS, '0);
+    place_access(s.last_cycle + 44, 0, STATUS, '0);
+    drain_accesses();
+  endtask
+
+  // The FFT holds count whole windows of a lock at a block reset and returns
+  // them once the next lock's first window has started, spacing cycles apart.
+  // cut places the reset: 32 in the cycle after the last beat of window count,
+  // 0 after the next window starts and before its first beat, and 1 to 28 so
+  // that that many beats of the next window leave. A LOOP_RESTART written after the first
+  // window starts must wait until the lock's first symbol has been measured.
+  task automatic reset_holding(int count, int cut, int spacing, string what);
+    Symbol first;
+    int used [int];
+    int e, start, write_at, cleared, rotation, returned_from;
+
+    // Each case starts from an empty FFT, since the windows of the one before
+    // would leave no room for count more.
+    fft_stop = 1;
+    block_reset(20, 1);
+    while (phase_rise < 0) tick();
+    play_start = phase_rise + 14;
+    release_from_reset(20);
+    program_block(params[3], params[4], params[5]);
+
+    // windows pile up in the FFT
+    if (cut == 32) begin
+      while (fft_queue.size() + fft_backlog.size() < count) tick();
+      if (last_window_end != cycle) fail("bench: the last held window did not just end");
+    end else begin
+      while (!(window_open && window_beats == 1 && fft_queue.size() + fft_backlog.size() == (cut == 0 ? count - 1 : count))) tick();
+      start = cycle;
+      wait_until(cut == 0 ? start + 30 : start + cut - 3);
+    end
+    $display("%0d: block reset, %s", cycle + 1, what);
+    block_reset(20);
+    if (symbols.size() != count) fail($sformatf("bench: %0d windows kept in the FFT, planned %0d", symbols.size(), count));
+
+    // relock, the old windows wait for the first window
+    while (phase_rise < 0) tick();
+    play_start = phase_rise + 14;
+    release_from_reset(20);
+    program_block(params[3], params[4], params[5]);
+    e = epoch;
+    wait_windows(e, 1);
+    first = symbols[symbols.size() - 1];
+    write_at = cycle + 2;
+    place_access(write_at, 1, CONTROL, 32'h5);
+    place_access(write_at + 2, 0, STATUS, '0);
+    fft_hold_until = write_at + 3;
+    fft_most_held = 0;
+    fft_spacing = spacing;
+    fft_stop = 0;
+
+    // the first symbol's restart
+    while (first.last_cycle < 0) tick();
+    fft_spacing = 33;
+    returned_from = symbols[0].first_cycle;
+    if (returned_from < epoch_first_window[e] - 5)
+      fail($sformatf("bench: old window returned at cycle %0d, before lock %0d's first window starts", returned_from, e));
+    status_after(first);
+    foreach (status_by_issue[c])
+      if (c >= write_at + 2 && c <= first.last_cycle + 29 && !status_by_issue[c][2])
+        fail($sformatf("STATUS read at cycle %0d shows no wait for the LOOP_RESTART at cycle %0d, before the first symbol of lock %0d (last tone beat at cycle %0d) was measured",
+                       c, write_at, e, first.last_cycle));
+    cleared = clear_read(first.last_cycle + 30, first.last_cycle + 45);
+    if (cleared == NEVER)
+      fail($sformatf("LOOP_RESTART at cycle %0d still waits 45 cycles after the last tone beat of the first symbol of lock %0d",
+                     write_at, e));
+
+    // the new reference, then the loop holds still
+    wait_symbol_out(first);
+    rotation = rotation_seen(first, 256);
+    if (!first.marked) fail($sformatf("bench: first symbol of lock %0d is not the marked one", e));
+    if (rotation != 0)
+      fail($sformatf("first symbol of lock %0d, after %0d old windows came back, leaves with R = %0d, not as the new reference (R = 0)",
+                     e, count, rotation));
+    for (int i = 1; i <= 3; i++) begin
+      wait_symbol_out(symbols[first.id + i]);
+      if (rotation_seen(symbols[first.id + i], 8) == NEVER)
+        fail($sformatf("window %0d of lock %0d, with no drift, leaves rotated by more than 8 from R = 0", i, e));
+    end
+    if (fft_most_held > 30) fail($sformatf("bench: the FFT held %0d windows, more than 30", fft_most_held));
+    $display("%0d: %0d old windows back, type 1 beats from cycle %0d to %0d, at most %0d in the FFT; lock %0d's first window starts at cycle %0d; its first symbol (last tone beat at %0d) leaves with R = %0d; RESTART_WAIT 0 from the read at cycle %0d",
+             cycle, count, returned_from, symbols[count - 1].first_cycle, fft_most_held, e, epoch_first_window[e] - 5,
+             first.last_cycle, rotation, cleared);
   endtask
 
   // A symbol of the current lock with its first window's sequence holds its
@@ -3813,7 +3987,8 @@ module str_channel_tb;
     after_lock = '{2, 16, 28};
     for (int part = 0; part < 13; part++) begin
       while (fft_queue.size() > 0 || fft_busy || eq_pending.size() > 0) tick();
-      block_reset(20 + part % 4);
+      // each case times its writes from an empty FFT
+      block_reset(20 + part % 4, 1);
       while (phase_rise < 0) tick();
       play_start = phase_rise + 14;
       if (part == 3) reset_writes();
@@ -4214,58 +4389,75 @@ module str_channel_tb;
     place_access(at + 8, 1, CONTROL, 32'h1);
   endtask
 
-  // A listed miss, which fails on this RTL: the FFT breaks its return rule. It
-  // holds nine windows of a lock over a block reset and returns them back to
-  // back once the block runs, while the next lock's first window starts
-  // before the last of them is back. The block counts windows in the FFT from
-  // the reset, so the old window with the new lock's first sequence number
-  // takes the restart mark and the new lock's first symbol is measured against
-  // it. The second stream lies 0.45 sample later than the first, which shows
-  // in that symbol's rotation.
-  task automatic run_stale_windows();
+  // Nine windows of a lock wait in the FFT over a block reset and come back
+  // back to back once the block runs, while the next lock's first window
+  // starts before the last of them is back. The old windows with the new
+  // lock's first sequence number must not take the restart mark. The second stream
+  // lies 0.45 sample later than the first, which would show in the rotation of
+  // a first symbol measured against an old one. Cycles are given for a run
+  // that starts here, from the power-on reset. Otherwise the case starts with
+  // por_n low in mid-traffic, which empties the FFT, and every cycle moves by
+  // the cycle of that reset.
+  task automatic stale_windows(bit standalone);
     int tones [8];
-    Symbol first;
-    int rotation;
+    Symbol first, own;
+    int base, rotation, write_at, cleared;
+    string reset_kind;
 
-    watchdog_cycles = 4000;
     tones = '{3, 29, 61, 95, 140, 171, 208, 241};
+    boundary_sample = 336;
 
     // first lock, first beat in 276
-    synthesize_stream(260, 336, 0.0, tones);
-    check_stream_lock(336, 30);
-    boundary_sample = 336;
-    epoch_boundary[0] = 336;
-    reset_length = 11;
+    if (standalone) begin
+      watchdog_cycles = 4000;
+      epoch_boundary[0] = 336;
+      reset_length = 11;
+      synthesize_stream(260, 336, 0.0, tones);
+      check_stream_lock(336, 30);
+    end else begin
+      block_reset(11, 1);
+      watchdog_cycles = reset_low + 4000;
+      synthesize_stream(260, 336, 0.0, tones);
+      check_stream_lock(336, 30);
+      epoch_boundary[epoch] = 336;
+      stream_skip = 0;
+    end
     while (phase_rise < 0) tick();
-    place_stale_settings(30, tones);
+    base = phase_rise - 13;
+
+    // writes around the end of the reset: the first is ignored, the next is read back
+    place_access(phase_rise + 14, 1, PILOT_TONES_0, 32'h0f0e_0d0c);
+    place_access(phase_rise + 15, 1, PILOT_TONES_0, 32'h0b0a_0908);
+    place_access(phase_rise + 16, 0, PILOT_TONES_0, '0);
+    place_stale_settings(30 + base, tones);
     release_from_reset(11);
     fft_delay = 299;
-    play_start = 203;
+    play_start = 203 + base;
     wait_windows(epoch, 1);
-    if (epoch_first_window[epoch] != 276) fail($sformatf("bench: first beat of lock 0 in cycle %0d, planned 276", epoch_first_window[epoch]));
+    own = symbols[symbols.size() - 1];
+    if (epoch_first_window[epoch] != 276 + base)
+      fail($sformatf("bench: first beat of lock %0d in cycle %0d, planned %0d", epoch, epoch_first_window[epoch], 276 + base));
 
     // REACQUIRE in window 12's first beat
-    place_access(672, 1, CONTROL, 32'h3);
-    wait_until(680);
+    place_access(672 + base, 1, CONTROL, 32'h3);
+    wait_until(680 + base);
     play_word = -1;
     play_start = NEVER;
+    wait_symbol_out(own);
+    rotation = rotation_seen(own, 256);
+    reset_kind = standalone ? "power-on" : "por_n";
+    $display("%0d: first symbol of lock %0d after the %s reset leaves with R = %0d", cycle, own.epoch, reset_kind, rotation);
+    if (rotation != 0)
+      fail($sformatf("first symbol of lock %0d after the reset leaves with R = %0d, not as the new reference (R = 0)",
+                     own.epoch, rotation));
 
     // block reset with nine windows
-    wait_until(738);
-    block_reset(4, 1);
-    if (reset_low != 738) fail($sformatf("bench: rst_n low in cycle %0d, planned 738", reset_low));
+    wait_until(738 + base);
+    block_reset(4);
+    if (reset_low != 738 + base) fail($sformatf("bench: rst_n low in cycle %0d, planned %0d", reset_low, 738 + base));
     if (symbols.size() != 9) fail($sformatf("bench: %0d windows in the FFT at the block reset, planned 9", symbols.size()));
     foreach (symbols[i])
       if (symbols[i].tag[1:0] != 2'(i)) fail($sformatf("bench: old window %0d has tag %h", i, symbols[i].tag));
-
-    // Rotations of the old windows are not judged: the block cannot tell them
-    // from its own, so any reference among them is the case's outcome. Their
-    // equalizer beats are still checked. tone_hold's check of its window count
-    // fires at the first old type 1 beat after the lock's first window starts
-    // and would stop the run before the symbol that shows the miss leaves, so
-    // the block's assertions are off until the old windows are back.
-    judge_old_windows = 0;
-    $assertoff(0, dut);
 
     // second lock, first beat in 831
     synthesize_stream(260, 336, 0.45, tones);
@@ -4277,20 +4469,39 @@ module str_channel_tb;
     fft_spacing = 32;
     wait_windows(epoch, 1);
     first = symbols[symbols.size() - 1];
-    if (epoch_first_window[epoch] != 831) fail($sformatf("bench: first beat of lock %0d in cycle %0d, planned 831", epoch, epoch_first_window[epoch]));
-    while (symbols[8].last_cycle < 0) tick();
-    wait_cycles(50);
-    $asserton(0, dut);
+    if (epoch_first_window[epoch] != 831 + base)
+      fail($sformatf("bench: first beat of lock %0d in cycle %0d, planned %0d", epoch, epoch_first_window[epoch], 831 + base));
+    while (symbols[8].first_cycle < 0) tick();
     fft_spacing = 33;
+    for (int i = 0; i < 9; i++)
+      if (symbols[i].first_cycle != 771 + base + 32 * i)
+        fail($sformatf("bench: old type 1 beat %0d in cycle %0d, planned %0d", i, symbols[i].first_cycle, 771 + base + 32 * i));
+
+    // LOOP_RESTART once the old windows are back, in the FFT's idle cycles
+    while (symbols[8].last_cycle < 0) tick();
+    write_at = cycle + 2;
+    place_access(write_at, 1, CONTROL, 32'h5);
+    place_access(write_at + 2, 0, STATUS, '0);
     $display("%0d: old type 1 beats in cycles %0d %0d %0d %0d %0d %0d %0d %0d %0d, lock %0d's first beat in cycle %0d",
              cycle, symbols[0].first_cycle, symbols[1].first_cycle, symbols[2].first_cycle, symbols[3].first_cycle,
              symbols[4].first_cycle, symbols[5].first_cycle, symbols[6].first_cycle, symbols[7].first_cycle,
              symbols[8].first_cycle, epoch, epoch_first_window[epoch]);
+    while (first.last_cycle < 0) tick();
+    status_after(first);
+    foreach (status_by_issue[c])
+      if (c >= write_at + 2 && c <= first.last_cycle + 29 && !status_by_issue[c][2])
+        fail($sformatf("STATUS read at cycle %0d shows no wait for the LOOP_RESTART at cycle %0d, before the first symbol of lock %0d (last tone beat at cycle %0d) was measured",
+                       c, write_at, epoch, first.last_cycle));
+    cleared = clear_read(first.last_cycle + 30, first.last_cycle + 45);
+    if (cleared == NEVER)
+      fail($sformatf("LOOP_RESTART at cycle %0d still waits 45 cycles after the last tone beat of the first symbol of lock %0d",
+                     write_at, epoch));
 
     // the new reference, then the loop holds still
     wait_symbol_out(first);
     rotation = rotation_seen(first, 256);
-    $display("%0d: first symbol of lock %0d (type 1 beat in cycle %0d) leaves with R = %0d", cycle, epoch, first.first_cycle, rotation);
+    $display("%0d: first symbol of lock %0d (type 1 beat in cycle %0d) leaves with R = %0d; RESTART_WAIT 0 from the read at cycle %0d",
+             cycle, epoch, first.first_cycle, rotation, cleared);
     if (rotation != 0)
       fail($sformatf("first symbol of lock %0d (type 1 beat in cycle %0d) leaves with R = %0d, not as the new reference (R = 0)",
                      epoch, first.first_cycle, rotation));
@@ -4354,7 +4565,7 @@ module str_channel_tb;
       "qtr_reset": run_qtr_reset();
       "double_restart": run_double_restart();
       "acquisition": run_acquisition();
-      "stale_windows": run_stale_windows();
+      "stale_windows": stale_windows(1);
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
