@@ -288,7 +288,7 @@ include flow/views.mk
 SIGNOFF_OUT := build/signoff/$(PRODUCT)
 SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
 SIGNOFF_THREADS ?= 7
-SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views $(if $(GRADE),,bench-release-1.1)
+SIGNOFF_PARTS := signoff-run signoff-netsim signoff-clocks signoff-parasitics signoff-floorplan signoff-phy signoff-views $(if $(GRADE),,bench-release-1.1 bench-release-1.1.1)
 .PHONY: signoff signoff-1200 grade-json signoff-abstract $(SIGNOFF_PARTS)
 GRADE_PARTS := $(if $(GRADE),signoff-abstract)
 signoff: finish $(if $(GRADE),grade-json)
@@ -364,22 +364,40 @@ signoff-abstract:
 signoff-phy:
 	PHY_DB=$(FINAL)/$(DESIGN).odb PHY_SDC=$(SDC_FUNC) $(OPENROAD) scripts/phy_port_transition.tcl
 
-# the bench on release 1.1's RTL (commit 1f18948) must fail in each of the
-# three runs that hold the relock and lag cases
+# the bench on an earlier release's RTL: that RTL has no por_n, so its top is
+# renamed and tb/release_wrapper.sv puts a str_channel with por_n around it
+# $(1) commit, $(2) folder, $(3) runs that must fail
+define old_bench
+	@rm -rf $(2); mkdir -p $(2)
+	@git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(2)
+	@for file in $$(git ls-tree --name-only $(1) rtl/); do git show $(1):$$file > $(2)/$$file; done
+	@sed -i 's/^module str_channel #(/module str_channel_release #(/' $(2)/rtl/str_channel.sv
+	@cd $(2) && TB_BUILD=$(abspath $(2))/tb \
+		TB_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/release_wrapper.sv" \
+		tb/run.sh $(3) > $(abspath $(2))/bench.log 2>&1 || true
+	@cat $(2)/bench.log
+	@for test in $(3); do \
+		grep -q "^$$test *FAIL" $(2)/bench.log || { echo "the RTL of $(1) passed $$test"; exit 1; }; \
+	done
+endef
+
+# release 1.1 must fail in each of the three runs that hold the relock and
+# lag cases
 RELEASE_1_1 := 1f18948
 BENCH_RELEASE := build/bench_release_1.1
 .PHONY: bench-release-1.1
 bench-release-1.1:
-	@rm -rf $(BENCH_RELEASE); mkdir -p $(BENCH_RELEASE)
-	@git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(BENCH_RELEASE)
-	@for file in $$(git ls-tree --name-only $(RELEASE_1_1) rtl/); do git show $(RELEASE_1_1):$$file > $(BENCH_RELEASE)/$$file; done
-	@cd $(BENCH_RELEASE) && TB_BUILD=$(abspath $(BENCH_RELEASE))/tb tb/run.sh half_reset reacquire cadence \
-		> $(abspath $(BENCH_RELEASE))/bench.log 2>&1 || true
-	@cat $(BENCH_RELEASE)/bench.log
-	@for test in half_reset reacquire cadence; do \
-		grep -q "^$$test *FAIL" $(BENCH_RELEASE)/bench.log || { echo "release 1.1 passed $$test"; exit 1; }; \
-	done
+	$(call old_bench,$(RELEASE_1_1),$(BENCH_RELEASE),half_reset reacquire cadence)
 	@echo "the bench failed on release 1.1 in half_reset, reacquire and cadence, as it should"
+
+# release 1.1.1 must fail in block_reset, which holds the block resets with
+# whole windows in the FFT
+RELEASE_1_1_1 := 55f9251
+BENCH_RELEASE_1_1_1 := build/bench_release_1.1.1
+.PHONY: bench-release-1.1.1
+bench-release-1.1.1:
+	$(call old_bench,$(RELEASE_1_1_1),$(BENCH_RELEASE_1_1_1),block_reset)
+	@echo "the bench failed on release 1.1.1 in block_reset, as it should"
 
 # continuous integration
 

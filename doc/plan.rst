@@ -680,9 +680,9 @@ can tell whether the waiting restart acted one cycle earlier. The testbench
 takes that acting cycle from an earlier case with the same spacing and clk_qtr
 phase, in which it was shown by reads.
 
-The testbench returns windows from before a block reset only within the
-Interface rule, the last type 1 beat seven cycles before the next lock's first
-beat, and checks the lock's first symbol there. Its ``stale_windows`` run
-breaks the rule as an FFT that is not reset with the block might, and the new
-lock's first symbol then leaves rotated against an older symbol. That run
-fails and is kept outside the signed-off bench.
+The testbench's FFT model holds its beats while the core domain is in reset,
+apart from the case that sends type 1 beats then. The bench cannot show at
+the ports whether the arming counts the windows still being sent. Under the
+sequence rule the window before the lock's first never carries its sequence,
+and a count one short still marks the right symbol. Only the assertion
+``first_symbol_sequence`` in ``tone_hold`` catches it.

@@ -178,6 +178,8 @@ module str_channel_tb;
   bit    fft_varying = 0;
   int    orphan_request = 0;
   bit    idle_junk = 1;
+  Symbol script_window [int];
+  int    script_beat [int];
 
   // equalizer expectations
   Symbol    eq_pending [$];
@@ -1437,6 +1439,24 @@ module str_channel_tb;
     end
   endtask
 
+  // A beat placed at a fixed cycle goes out even while the block is in reset,
+  // because rst_n does not reach the FFT. Its type 0 beats find no open
+  // symbol once the core domain runs if the type 1 beat was dropped or a
+  // reset came after it.
+  task automatic send_script_beat(Symbol s, int beat);
+    fft_rx_valid = 1;
+    fft_rx_type = beat == 0 ? 2'd1 : 2'd0;
+    fft_rx_tag = s.tag;
+    for (int j = 0; j < 8; j++) fft_rx_data[24*j +: 24] = s.tones[8 * beat + j];
+    if (beat == 0) begin
+      s.first_cycle = cycle;
+      s.discarded = !core_running(cycle);
+    end else if (core_running(cycle) && (s.discarded || reset_low >= s.first_cycle)) begin
+      frame_set_low.push_back(cycle);
+      frame_set_high.push_back(cycle + 6);
+    end
+  endtask
+
   function automatic int next_gap(Symbol s);
     if (!fft_varying) return 0;
     if (s.beats_sent == 31) return 0;
@@ -1461,6 +1481,14 @@ module str_channel_tb;
     end
     sent = 0;
     held = cycle < fft_hold_until || hold_cycles.exists(cycle) || reset_request || !rst_n || !por_n || !core_running(cycle);
+
+    if (script_window.exists(cycle)) begin
+      send_script_beat(script_window[cycle], script_beat[cycle]);
+      script_window.delete(cycle);
+      script_beat.delete(cycle);
+      held = 1;
+      sent = 1;
+    end
 
     if (!fft_busy && fft_queue.size() > 0 && !held && !fft_stop && cycle >= fft_start_hold_until) begin
       s = fft_queue[0];
@@ -2233,6 +2261,12 @@ module str_channel_tb;
     reset_holding(5, 12, 40, "5 windows in the FFT, rst_n low 9 cycles after the first beat of the next window");
     reset_holding(3, 0, 40, "3 windows in the FFT, rst_n low after the next window starts and before its first beat");
 
+    // tone beats while the core domain is in reset
+    watchdog_cycles = cycle + 12000;
+    returns_in_reset(6);
+    reset_in_return(5, -3);
+    reset_in_return(5, 1);
+
     // por_n in mid-traffic, then the nine old windows of the stale case
     fft_delay = 280;
     wait_windows(epoch, epoch_windows[epoch] + 10);
@@ -2249,47 +2283,29 @@ module str_channel_tb;
     drain_accesses();
   endtask
 
-  // The FFT holds count whole windows of a lock at a block reset and returns
-  // them once the next lock's first window has started, spacing cycles apart.
-  // cut places the reset: 32 in the cycle after the last beat of window count,
-  // 0 after the next window starts and before its first beat, and 1 to 28 so
-  // that that many beats of the next window leave. A LOOP_RESTART written after the first
-  // window starts must wait until the lock's first symbol has been measured.
-  task automatic reset_holding(int count, int cut, int spacing, string what);
+  // stream from word 0 at the release, settings once the core domain runs
+  task automatic program_after_reset();
+    while (phase_rise < 0) tick();
+    play_start = phase_rise + 14;
+    release_from_reset(20);
+    program_block(params[3], params[4], params[5]);
+  endtask
+
+  // The windows still in the FFT wait for the next lock's first window and
+  // then come back spacing cycles apart. A LOOP_RESTART written after that
+  // start must wait until the lock's first symbol has been measured. offset
+  // moves the new lock's samples away from the old ones, so that a first
+  // symbol measured against an old window shows in its rotation.
+  task automatic first_lock_after_reset(int spacing, real offset);
     Symbol first;
-    int used [int];
-    int e, start, write_at, cleared, rotation, returned_from;
+    int e, old, write_at, cleared, rotation, returned_from;
 
-    // Each case starts from an empty FFT, since the windows of the one before
-    // would leave no room for count more.
-    fft_stop = 1;
-    block_reset(20, 1);
-    while (phase_rise < 0) tick();
-    play_start = phase_rise + 14;
-    release_from_reset(20);
-    program_block(params[3], params[4], params[5]);
-
-    // windows pile up in the FFT
-    if (cut == 32) begin
-      while (fft_queue.size() + fft_backlog.size() < count) tick();
-      if (last_window_end != cycle) fail("bench: the last held window did not just end");
-    end else begin
-      while (!(window_open && window_beats == 1 && fft_queue.size() + fft_backlog.size() == (cut == 0 ? count - 1 : count))) tick();
-      start = cycle;
-      wait_until(cut == 0 ? start + 30 : start + cut - 3);
-    end
-    $display("%0d: block reset, %s", cycle + 1, what);
-    block_reset(20);
-    if (symbols.size() != count) fail($sformatf("bench: %0d windows kept in the FFT, planned %0d", symbols.size(), count));
-
-    // relock, the old windows wait for the first window
-    while (phase_rise < 0) tick();
-    play_start = phase_rise + 14;
-    release_from_reset(20);
-    program_block(params[3], params[4], params[5]);
     e = epoch;
+    fft_offset = offset;
     wait_windows(e, 1);
+    fft_offset = 0.0;
     first = symbols[symbols.size() - 1];
+    old = first.id;
     write_at = cycle + 2;
     place_access(write_at, 1, CONTROL, 32'h5);
     place_access(write_at + 2, 0, STATUS, '0);
@@ -2320,7 +2336,7 @@ module str_channel_tb;
     if (!first.marked) fail($sformatf("bench: first symbol of lock %0d is not the marked one", e));
     if (rotation != 0)
       fail($sformatf("first symbol of lock %0d, after %0d old windows came back, leaves with R = %0d, not as the new reference (R = 0)",
-                     e, count, rotation));
+                     e, old, rotation));
     for (int i = 1; i <= 3; i++) begin
       wait_symbol_out(symbols[first.id + i]);
       if (rotation_seen(symbols[first.id + i], 8) == NEVER)
@@ -2328,8 +2344,132 @@ module str_channel_tb;
     end
     if (fft_most_held > 30) fail($sformatf("bench: the FFT held %0d windows, more than 30", fft_most_held));
     $display("%0d: %0d old windows back, type 1 beats from cycle %0d to %0d, at most %0d in the FFT; lock %0d's first window starts at cycle %0d; its first symbol (last tone beat at %0d) leaves with R = %0d; RESTART_WAIT 0 from the read at cycle %0d",
-             cycle, count, returned_from, symbols[count - 1].first_cycle, fft_most_held, e, epoch_first_window[e] - 5,
+             cycle, old, returned_from, symbols[old - 1].first_cycle, fft_most_held, e, epoch_first_window[e] - 5,
              first.last_cycle, rotation, cleared);
+  endtask
+
+  // The FFT holds count whole windows of a lock at a block reset and returns
+  // them once the next lock's first window has started, spacing cycles apart.
+  // cut places the reset: 32 in the cycle after the last beat of window count,
+  // 0 after the next window starts and before its first beat, and 1 to 28 so
+  // that that many beats of the next window leave.
+  task automatic reset_holding(int count, int cut, int spacing, string what);
+    int start;
+
+    // Each case starts from an empty FFT, since the windows of the one before
+    // would leave no room for count more.
+    fft_stop = 1;
+    block_reset(20, 1);
+    program_after_reset();
+
+    // windows pile up in the FFT
+    if (cut == 32) begin
+      while (fft_queue.size() + fft_backlog.size() < count) tick();
+      if (last_window_end != cycle) fail("bench: the last held window did not just end");
+    end else begin
+      while (!(window_open && window_beats == 1 && fft_queue.size() + fft_backlog.size() == (cut == 0 ? count - 1 : count))) tick();
+      start = cycle;
+      wait_until(cut == 0 ? start + 30 : start + cut - 3);
+    end
+    $display("%0d: block reset, %s", cycle + 1, what);
+    block_reset(20);
+    if (symbols.size() != count) fail($sformatf("bench: %0d windows kept in the FFT, planned %0d", symbols.size(), count));
+
+    program_after_reset();
+    first_lock_after_reset(spacing, 0.0);
+  endtask
+
+  // oldest window in the FFT, taken from its queue to go out at fixed cycles
+  function automatic Symbol take_held();
+    Symbol s;
+    if (fft_queue.size() > 0) return fft_queue.pop_front();
+    s = fft_backlog.pop_front();
+    transform(s);
+    return s;
+  endfunction
+
+  task automatic place_beats(Symbol s, int beat, int count, int at);
+    for (int b = 0; b < count; b++) begin
+      if (at + b <= cycle || script_window.exists(at + b)) fail($sformatf("bench: beat %0d placed in cycle %0d, taken or past", beat + b, at + b));
+      script_window[at + b] = s;
+      script_beat[at + b] = beat + b;
+    end
+  endtask
+
+  // The FFT holds count whole windows at a block reset by rst_n. The first
+  // comes back from the cycle after the edge that samples rst_n low, with a
+  // gap after beat 7, and the type 1 beat of the second comes in the last
+  // reset cycle. Both are dropped and still leave the block's count, and the
+  // second's type 0 beats find no open symbol once the core domain runs. The
+  // others wait for the next lock's first window.
+  task automatic returns_in_reset(int count);
+    Symbol early, late;
+    logic [31:0] value;
+    int low, last;
+
+    fft_stop = 1;
+    block_reset(20, 1);
+    program_after_reset();
+    while (fft_queue.size() + fft_backlog.size() < count) tick();
+
+    // rst_n low in cycle low, domains released after cycle last
+    low = cycle + 6;
+    last = low + 36;
+    early = take_held();
+    late = take_held();
+    place_beats(early, 0, 8, low + 1);
+    place_beats(early, 8, 24, low + 11);
+    place_beats(late, 0, 32, last);
+    wait_until(low);
+    $display("%0d: block reset with %0d windows in the FFT, type 1 beats of the first two in cycles %0d and %0d",
+             low, count, low + 1, last);
+    block_reset(20);
+    if (reset_low != low) fail($sformatf("bench: rst_n low in cycle %0d, planned %0d", reset_low, low));
+    if (symbols.size() != count - 2) fail($sformatf("bench: %0d windows kept in the FFT, planned %0d", symbols.size(), count - 2));
+
+    program_after_reset();
+    if (phase_rise + 14 != last) fail($sformatf("bench: last reset cycle %0d, planned %0d", phase_rise + 14, last));
+    read_value(STATUS, value);
+    if (!value[9])
+      fail($sformatf("STATUS reads FRAME_ERROR = 0 after the type 0 beats of window %0d of lock %0d, whose type 1 beat came in the last reset cycle (%0d)",
+                     late.index, late.epoch, last));
+    first_lock_after_reset(33, 0.35);
+  endtask
+
+  // The FFT is returning the first of count whole windows when rst_n goes
+  // low, with its type 1 beat offset cycles from the cycle in which rst_n
+  // falls and five type 0 beats after it. It does not send that window
+  // again, and its other 26 type 0 beats come once the core domain runs and
+  // find no open symbol. The others wait for the next lock's first window.
+  // The core domain takes a beat up to the cycle in which rst_n falls, so
+  // offset 1 is the first type 1 beat that the reset drops.
+  task automatic reset_in_return(int count, int offset);
+    Symbol cut;
+    logic [31:0] value;
+    int low;
+
+    fft_stop = 1;
+    block_reset(20, 1);
+    program_after_reset();
+    while (fft_queue.size() + fft_backlog.size() < count) tick();
+
+    low = cycle + 6;
+    cut = take_held();
+    place_beats(cut, 0, 6, low + offset);
+    place_beats(cut, 6, 26, low + 37);
+    wait_until(low);
+    $display("%0d: block reset with %0d windows in the FFT, the first returning from its type 1 beat in cycle %0d",
+             low, count, low + offset);
+    block_reset(20);
+    if (reset_low != low) fail($sformatf("bench: rst_n low in cycle %0d, planned %0d", reset_low, low));
+    if (symbols.size() != count - 1) fail($sformatf("bench: %0d windows kept in the FFT, planned %0d", symbols.size(), count - 1));
+
+    program_after_reset();
+    read_value(STATUS, value);
+    if (!value[9])
+      fail($sformatf("STATUS reads FRAME_ERROR = 0 after the last type 0 beats of window %0d of lock %0d, whose return the reset cut",
+                     cut.index, cut.epoch));
+    first_lock_after_reset(33, 0.35);
   endtask
 
   // A symbol of the current lock with its first window's sequence holds its
