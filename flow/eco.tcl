@@ -225,7 +225,11 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
+# The incremental pass reroutes only the touched nets and can leave a few
+# edges over capacity (38 on M2, at most 2 on one edge, after 1,175 hold
+# buffers at FF in release-1.1.2). The detailed router clears them, and its
+# violations are counted below.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 set drc_report $report_dir/${eco_name}_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
