@@ -176,8 +176,10 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 	@test -f $(BUILD)/routed_eco_untied.odb || cp $(BUILD)/routed_eco.odb $(BUILD)/routed_eco_untied.odb
 	@HOLD_INPUT=routed_eco_untied.odb HOLD_OUTPUT=$(TIE_INPUT) $(RUN) hold_swap $(LOGS) $(OPENROAD) flow/hold_swap.tcl
 	@grep '^hold_swap' $(LOGS)/hold_swap.log
-	@TIE_STEP=find TIE_INPUT=$(TIE_INPUT) $(RUN) tie_find $(LOGS) $(OPENROAD) flow/tie_move.tcl
-	@grep '^tie_find:' $(LOGS)/tie_find.log
+	@for corner in ss ff; do \
+		TIE_STEP=find TIE_CORNER=$$corner TIE_INPUT=$(TIE_INPUT) $(RUN) tie_find_$$corner $(LOGS) $(OPENROAD) flow/tie_move.tcl || exit 1; \
+		grep '^tie_find:' $(LOGS)/tie_find_$$corner.log; \
+	done
 	@TIE_STEP=move TIE_INPUT=$(TIE_INPUT) TIE_OUTPUT=routed_eco.odb \
 		$(RUN) tie_move $(LOGS) $(OPENROAD) flow/tie_move.tcl
 	@grep '^tie_move' $(LOGS)/tie_move.log
@@ -272,7 +274,7 @@ picture-final: finish
 
 times:
 	@for stage in synth floorplan global_place check_shift place cts hold_ff hold_ss global_route route_hold_ff route_hold_ss route \
-		eco_setup_ss eco_hold_ff_first eco_hold_ff eco_hold_ss eco_threshold_ss hold_swap tie_find tie_move finish gds clock_report check_floorplan gate_faults; do \
+		eco_setup_ss eco_hold_ff_first eco_hold_ff eco_hold_ss eco_threshold_ss hold_swap tie_find_ss tie_find_ff tie_move finish gds clock_report check_floorplan gate_faults; do \
 		test -f $(LOGS)/$$stage.seconds && echo "$$stage $$(cat $(LOGS)/$$stage.seconds) s"; \
 	done; true
 

@@ -3,13 +3,15 @@ source $flow_dir/views.tcl
 source $project_dir/eco/eco_lib.tcl
 
 # Synthesis shares one tie cell between far loads, and repair leaves tie
-# nets alone, so a tie cell that drives a pin over its slew limit at SS is
-# moved to the centre of its loads. The cells are found in a session of
-# their own (TIE_STEP=find), since extraction drops the router's patches.
+# nets alone, so a tie cell that drives a pin over its slew limit is moved
+# to the centre of its loads. The cells are found in a session of their own
+# (TIE_STEP=find), since extraction drops the router's patches, once at each
+# corner (TIE_CORNER): a tie net can pass at SS and miss at FF, as one did
+# by 0.9 ps in grade-3.
 set tie_step $::env(TIE_STEP)
 set tie_input $build_dir/$::env(TIE_INPUT)
-set tie_list $build_dir/tie_moves.txt
-set corners [list $slow_corner [dict get $corners $slow_corner]]
+set tie_corner [expr {$tie_step eq "find" ? $::env(TIE_CORNER) : $slow_corner}]
+set corners [list $tie_corner [dict get $corners $tie_corner]]
 
 read_libraries
 read_db $tie_input
@@ -29,10 +31,10 @@ proc tie_driver {net} {
 }
 
 if {$tie_step eq "find"} {
-  define_process_corner -ext_model_index 0 $slow_corner
+  define_process_corner -ext_model_index 0 $tie_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/tie_find.spef
-  read_parasitics $build_dir/tie_find.spef
+  write_spef $build_dir/tie_find_$tie_corner.spef
+  read_parasitics $build_dir/tie_find_$tie_corner.spef
   tee -quiet -variable violators {report_check_types -max_slew -violators}
   set ties {}
   set other 0
@@ -50,12 +52,12 @@ if {$tie_step eq "find"} {
     }
     dict set ties [$tie getName] 1
   }
-  set handle [open $tie_list w]
+  set handle [open $build_dir/tie_moves_$tie_corner.txt w]
   foreach name [dict keys $ties] {
     puts $handle $name
   }
   close $handle
-  puts "tie_find: [dict size $ties] tie cells over the slew limit, $other other pins over it"
+  puts "tie_find: [dict size $ties] tie cells over the slew limit at $tie_corner, $other other pins over it"
   if {$other > 0} {
     puts $violators
   }
@@ -63,9 +65,13 @@ if {$tie_step eq "find"} {
 }
 
 # move
-set handle [open $tie_list]
-set names [lsearch -all -inline -not [split [read $handle] \n] {}]
-close $handle
+set names {}
+foreach corner [list $slow_corner $fast_corner] {
+  set handle [open $build_dir/tie_moves_$corner.txt]
+  lappend names {*}[lsearch -all -inline -not [split [read $handle] \n] {}]
+  close $handle
+}
+set names [lsort -unique $names]
 set tie_output $build_dir/$::env(TIE_OUTPUT)
 if {[llength $names] == 0} {
   file copy -force $tie_input $tie_output
