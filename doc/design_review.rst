@@ -134,9 +134,9 @@ F-10 to F-15.
      - After ``rst_n`` alone the next window takes the sequence after the
        last window sent whole, so returned windows keep consecutive
        sequences. ``por_n`` restarts it at 0.
-     - ``block_reset`` run: windows after each block reset carry the next
-       sequence, and old symbols returned back to back with the new lock's
-       first window leave with their own tones.
+     - ``block_reset`` run: the first window after each block reset carries
+       the next sequence, and 30 old symbols returned one idle cycle apart
+       just ahead of the new lock's first symbol leave with their own tones.
    * - F-11
      - serious
      - The plan counted a window from its start, and the Resets section from
@@ -290,9 +290,10 @@ on the commit named in the README.
        their buffers 257 um away at the north-east corner, at 362 ps
        against their 320 ps slew limit at SS. Repair leaves tie nets
        alone, so every ECO step left it.
-     - The grade's finish stage first moves each tie cell that drives a
-       pin over its slew limit to the centre of its loads and routes its
-       net again (``flow/tie_move.tcl``).
+     - The finish stage first moves each tie cell that drives a pin over
+       its slew limit at SS or at FF to the centre of its loads and routes
+       its net again (``flow/tie_move.tcl``). The FF pass was added after
+       grade-3, where a tie net missed by 0.9 ps at FF alone.
      - signoff electrical on the grade's final layout.
    * - G-14
      - serious

@@ -17,7 +17,7 @@ The core is 203.904 x 127.44 um, set in by 2.16 um east and west and by
 
 Signal pins lie on the die edge, 0.024 um wide and 0.192 um deep, on M5 along
 the north and south edges and on M4 along the east and west edges. The
-positions are pin centres in release-1, from the south-west corner of the die.
+positions are pin centres in release-1.1.2, from the south-west corner of the die.
 
 =====  =====  ====  ==================================================  ===================
 Edge   Layer  Pins  Ports, from the west or south end                   Centres (um)
@@ -32,8 +32,8 @@ east   M4     199   ``fft_rx_data[0]`` to ``fft_rx_data[191]``,         y 67.788
                     ``fft_rx_type[0]``, ``fft_rx_type[1]``,
                     ``fft_rx_valid``
 south  M5     128   ``phy_data[0]`` to ``phy_data[127]``                x 4.524 to 97.452
-south  M5     3     ``clk_core``, ``rst_n``, ``phy_phase``              x 102.012, 104.076,
-                                                                        106.188
+south  M5     4     ``clk_core``, ``rst_n``, ``por_n``, ``phy_phase``   x 101.724, 103.308,
+                                                                        104.892, 106.428
 south  M5     129   ``phy_data[128]`` to ``phy_data[255]``,             x 110.700 to 203.676
                     ``phy_valid``
 west   M4     51    ``scan_clk``, ``scan_mode``, ``scan_en``,           y 7.644 to 122.460

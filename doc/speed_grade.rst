@@ -144,8 +144,9 @@ Synthesis shares one tie cell between far loads, and repair leaves tie
 nets alone. In the grade the TIELO that holds ``eq_index[0]`` to
 ``eq_index[2]`` lands at the west edge, 257 um from their output buffers,
 and drives them at 362 ps against their 320 ps slew limit at SS (the
-release's lands 250 um away and passes). The grade's finish stage moves each
-tie cell that drives a pin over its slew limit to the centre of its loads
+release's lands 250 um away and passes). A tie net can also pass at SS and
+miss at FF, by 0.9 ps in grade-3. The finish stage moves each tie cell that
+drives a pin over its slew limit at either corner to the centre of its loads
 and routes its net again, before the fill.
 
 Clock trees

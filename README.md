@@ -13,30 +13,29 @@ holds nine SRAMs.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run release-1.1.1: the CORDIC lanes in
+The picture is the routed block of run release-1.1.2: the CORDIC lanes in
 the upper half under the equalizer pins, the correlator in the lower half
 over the PHY pins, the sample buffer macros at the lower east edge and the
 tone hold and phase macros at the upper east edge.
 
-**Release 1.1.1 is not signed off.** It is release 1.1 with four RTL faults
-fixed and two budgets held to the requirements (design review F-1 to F-8),
-laid out once from its own RTL by the release's flow. Run release-1.1.1 is
-`make finish` from an empty build folder (stages on the inputs of commit
-`ad24365`, the finish on commit `473dd4a`). Since then the Interface chapter
-also requires the FFT to drop the windows sent before a block reset or to
-return them before the next lock's first window (F-9), and the bench checks
-that case. The RTL and the layout are unchanged. Run release-1.1.1b is the
-sign-off of that layout on commit `e6a7ec2`: `make signoff
-SIGNOFF_ARGS=--record` ended `SIGNOFF OPEN` (27 passed, the sdc check open)
-with every project script passing, and `signoff run
+**Release 1.1.2 is not signed off.** It is release 1.1.1 with the restart
+mark mended after a block reset (design review F-9 to F-15): the count of
+windows in the FFT is kept through `rst_n` and cleared by a new power-on
+reset input, `por_n`. It is laid out once from its own RTL by the release's
+flow. Run release-1.1.2 is `make finish` from an empty build folder, on the
+stage inputs of commit `57ad807`, and its sign-off ran on commit `562ac1e`
+with the same stage keys. The finish ran again on commit `c56ead4`, whose
+tie step also looks at FF, and gave the same layout byte for byte. `make signoff SIGNOFF_ARGS=--record` ended
+`SIGNOFF OPEN` (27 passed, the sdc check open), and `signoff run
 signoff/str_channel.toml --release` ended `SIGNOFF FAIL` (28 passed),
-failing only on the same open items, which a release run does not accept.
-The open items are the sdc check's demand for a driving cell on the PHY
-ports, which the requirements' stated edge rules out (a `tool:` row in
-`signoff/pending`, see Open items). The abstract is byte for byte that of
-release 1.1, so the four placements at the chip top need no change, and the
-timing models must be read again. Every figure below is from
-release-1.1.1b, and each layout figure equals release-1.1.1's.
+failing only on the sdc check's demand for a driving cell on the PHY ports,
+which the requirements' stated edge rules out (`tool:` rows in
+`signoff/pending`). One project script fails: the skew between clk_core
+and clk_qtr at crossing flops is 89.6 ps against the 80 ps target (Open
+items). Every other project script passes. The abstract has the new
+`por_n` pin, so the four placements at the chip top must connect it and
+read the new abstract and timing models. Every figure below is from
+release-1.1.2.
 
 RTL freeze: the RTL of run route-3 is frozen. Its block held 11,571 um2 of
 standard cells and 2,434 um2 of macros, and the core is fixed from it at
@@ -44,43 +43,45 @@ standard cells and 2,434 um2 of macros, and the core is fixed from it at
 and south (208.224 x 130.14 um, 1.6:1). Changes after the freeze, each with
 its reason: the read offset of `read_align` is held in four registers
 (route-5's slew report, runs/route-6.rst), the LOOP_RESTART rules of release
-1.1, and the release 1.1.1 fixes below.
+1.1, the release 1.1.1 fixes, and the window count and `por_n` of release
+1.1.2.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.1.1b |
-| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.1.1b |
-| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | signoff coverage, release-1.1.1b |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 75%, 5 survivors listed below | signoff mutants, release-1.1.1b |
-| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.1.1b |
-| Setup at SS, extracted | 0 ps | +5.5 ps | signoff slack, release-1.1.1b |
-| Hold at SS and FF, func and shift | 0 ps | +1.1 ps worst (shift at FF), +9.3 ps in func | signoff slack, release-1.1.1b |
-| PHY input hold, no driver delay | 0 ps at SS and FF | +16.0 ps at SS, +8.9 ps at FF | signoff slack, release-1.1.1b |
-| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.1.1b |
-| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.1.1b |
-| PHY input edge at SS | 60 ps | 60 ps at every PHY port (25 ps for hold), no driving cell | make signoff-phy, release-1.1.1b; the sdc check's driver items are open (Open items) |
-| Skew within each domain | 80 ps | 60.4 / 57.2 / 15.9 ps | make signoff-clocks, release-1.1.1b |
-| Skew at core to divided crossings | 80 ps | 70.1 ps worst | make signoff-clocks, release-1.1.1b |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 327.4 / 356.9 / 360.4 ps at most | make signoff-clocks, release-1.1.1b |
-| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.1.1b |
-| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.1.1b |
-| SLVT share | at most 35% of cells | 9.0% | make signoff-floorplan, release-1.1.1b |
-| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1.1.1b |
-| Utilization | 54% | 54.3% | make signoff-floorplan, release-1.1.1b |
-| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.1.1b |
-| Static IR drop | 1.25% per rail for the block, 1.25% for the top's grid | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1.1b |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows, and three more draws of 59) | signoff drc and lvs, release-1.1.1b |
-| Power on the workload | none | 116.5 mW (macros estimated) | signoff power, release-1.1.1b |
-| Cells | about 50,000 (an estimate) | 78,928 after synthesis | signoff size, release-1.1.1b |
-| Divided clocks phase-aligned after reset | netlist simulation | pass | make clock-phase, release-1.1.1b |
-| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.1.1b |
-| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.1.1b |
-| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.1.1b |
-| Abstract | the outline and pins of release 1.1 | the committed `handoff/str_channel.lef`, byte for byte | make signoff-views, release-1.1.1b |
-| Relock and lag cases of release 1.1 | the bench fails on release 1.1's RTL | fails in half_reset, reacquire and cadence | make bench-release-1.1, release-1.1.1b |
-| Windows sent before a block reset | the next lock's first symbol is the reference (R = 0) within the Interface rule | pass, nine old windows, the last type 1 beat 7 cycles before the lock's first beat | signoff bench (`block_reset`), release-1.1.1b |
+| Throughput | 34 core cycles per symbol | 34 | signoff bench, release-1.1.2 |
+| Testbench, RTL and gate level | every run passes | pass, 12 runs | signoff bench and gatesim, release-1.1.2 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.8% branches | signoff coverage, release-1.1.2 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 75%, 5 survivors listed below | signoff mutants, release-1.1.2 |
+| Equivalence, RTL comparison, crossings | pass | pass | signoff, release-1.1.2 |
+| Setup at SS, extracted | 0 ps | +7.1 ps | signoff slack, release-1.1.2 |
+| Hold at SS and FF, func and shift | 0 ps | +4.0 ps worst (shift at SS), +7.5 ps in func (FF) | signoff slack, release-1.1.2 |
+| PHY input hold, no driver delay | 0 ps at SS and FF | +17.4 ps at SS, +10.5 ps at FF | make views (port summary), release-1.1.2 |
+| Setup uncertainty, hold uncertainty, OCV | 3%, 8 ps, 5% | in the SDC | signoff sdc, release-1.1.2 |
+| Port budgets | 820 / 410 / 365 / 455 ps | in the SDC | signoff sdc, release-1.1.2 |
+| PHY input edge at SS | 60 ps | 60 ps at every PHY port (25 ps for hold), no driving cell | make signoff-phy, release-1.1.2; the sdc check's driver items are open (Open items) |
+| Skew within each domain | 80 ps | 54.8 / 42.5 / 24.7 ps | make signoff-clocks, release-1.1.2 |
+| Skew at core to divided crossings | 80 ps | **missed**: 89.6 ps core to clk_qtr, 85.4 ps clk_qtr to core, 68.6 ps with clk_half | make signoff-clocks, release-1.1.2 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 317.8 / 348.9 / 369.0 ps at most | make signoff-clocks, release-1.1.2 |
+| Clock slew, clock checks | Liberty and signoff limits | pass | signoff clocks, release-1.1.2 |
+| Slew, capacitance | Liberty limits | pass, no pin over | signoff electrical, release-1.1.2 |
+| SLVT share | at most 35% of cells | 9.5% | make signoff-floorplan, release-1.1.2 |
+| Outline | 1.6:1, long edges south and north | core 203.904 x 127.44 um, die 208.224 x 130.14 um, both 1.600 | make signoff-floorplan, release-1.1.2 |
+| Utilization | 54% | 54.3% | make signoff-floorplan, release-1.1.2 |
+| Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.1.2 |
+| Static IR drop | 1.25% per rail for the block, 1.25% for the top's grid | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1.2 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1.2 |
+| Power on the workload | none | 116.4 mW (macros estimated) | signoff power, release-1.1.2 |
+| Cells | about 50,000 (an estimate) | 78,807 after synthesis | signoff size, release-1.1.2 |
+| Divided clocks phase-aligned after reset | netlist simulation | pass, after resets by both pins and by `por_n` alone | make clock-phase, release-1.1.2 |
+| Scan shift through every chain | netlist simulation | pass, 24 chains | make scan-shift, release-1.1.2 |
+| No control output unknown after reset | four-state simulation | pass | make four-state, release-1.1.2 |
+| Timing models against the block's slack | within 0.5 ps at every timed port | within 0.01 ps, no arc missing, SS and FF | make views, release-1.1.2 |
+| Abstract | the outline and pins of the release | the committed `handoff/str_channel.lef`, byte for byte | make signoff-views, release-1.1.2 |
+| Relock and lag cases of release 1.1 | the bench fails on release 1.1's RTL | fails in half_reset, reacquire and cadence | make bench-release-1.1, release-1.1.2 |
+| Windows held by the FFT over a block reset | the next lock's first symbol is the reference (R = 0), however late they return | pass, among them the nine late windows of F-9 and 30 windows held | signoff bench (`block_reset`), release-1.1.2 |
+| The same on release 1.1.1's RTL | the bench fails | fails in block_reset | make bench-release-1.1.1, release-1.1.2 |
 
 The cell count is against the first estimate of about 50,000 cells. The
 block at full size with `CORR_WINDOW` at 128 maps to about 79,000, which
@@ -119,79 +120,70 @@ run beside each other. The release's synthesis and global placement (about
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make finish` (to GDS), `make check-floorplan`, `make picture`,
 `make picture-final`, `make views`, `make bench-release-1.1`, `make
-bench-stale-windows` (a listed miss, which fails), and
-`make signoff`, which builds the block from a clean checkout to GDS and runs
-`signoff run` beside the project's own checks (scan shift, four-state and
-clock-phase simulations on the final netlist, the clock report, the
-floorplan check, the PHY port check, the hand-off views with their
-read-back checks, and the bench on release 1.1's RTL, which must fail).
+bench-release-1.1.1`, and `make signoff`, which builds the block from a
+clean checkout to GDS and runs `signoff run` beside the project's own checks
+(scan shift, four-state and clock-phase simulations on the final netlist,
+the clock report, the floorplan check, the PHY port check, the hand-off
+views with their read-back checks, and the bench on the RTL of releases 1.1
+and 1.1.1, which must fail).
 `tb/run.sh [test]` builds the testbench with Verilator and runs one or all
 of its runs. Flow runs use 7 threads (`THREADS`). `build/` holds everything
 generated.
 
-## Release 1.1.1
+## Release 1.1.2
 
-Release 1.1.1 fixes four faults of the RTL of release 1.1 and holds two
-budgets to the requirements (design review F-1 to F-7). It is laid out once
-from its own RTL and constraints by the release's flow.
+Release 1.1.2 gives a lock's restart mark only to the symbol of the lock's
+own first window after a block reset, however late the FFT returns the
+windows that it held over that reset (design review F-9 to F-15). It is
+laid out once from its own RTL by the release's flow.
 
-- The restart mark goes only to the symbol of the lock's own first window.
-  `tone_hold` counts the windows in the FFT, so an older symbol with the
-  same 2-bit sequence number no longer takes it, and the mark and its result
-  carry a lock number, so that a lost lock's first symbol ends no later
-  lock's pending restart. The FFT may hold up to 30 windows (Interface,
-  Return beats).
-- A slip decision in the lock's first cycle is dropped.
-- The lag at a window start is taken before a REACQUIRE can restart the
-  write pointer, so LAG_ERROR is no longer set by a window that started
-  while the lock held.
-- The window that ends the catch-up keeps its own slip in the accumulator,
-  and the steady lag stays between 80 and 128 samples.
-- The PHY inputs carry the stated 60 ps edge at SS, and 25 ps for hold,
-  with no driving cell, so no driver delay enters the hold arrival. The
-  hand-off SDC and the timing models carry the same edges.
-- The block keeps 1.25% of each rail's static IR budget and the chip top
-  the other 1.25%.
-- The Interface chapter and the plan close eleven cases that they left
-  open, among them when SLIP_IN_FLIGHT clears after a REACQUIRE, when
-  acquisition settings apply and when a window starts.
+- `tone_hold` keeps its count of the windows in the FFT through `rst_n`.
+  The new input `por_n` (power-on reset) does all that `rst_n` does and
+  also clears the count. It must be low whenever the FFT is reset
+  (Interface, Return beats, and the integration notes).
+- A window counts from its last beat on `fft_tx`, because the FFT drops a
+  window that a reset cuts short, and every type 1 beat sampled at `fft_rx`
+  takes one off, also during the reset.
+- After `rst_n` alone the next window takes the sequence after the last
+  window sent whole, so returned windows keep consecutive tone slots and
+  pilot banks.
+- `por_n` is a pin on the south edge between `rst_n` and `phy_phase`, so
+  the abstract and the timing models are new, and the top must connect it.
 
-The testbench holds the new cases in its `half_reset` (FFT latency of 149
-cycles with four old windows in the FFT, and a REACQUIRE just before windows
-with start addresses from 16 to 112), `reacquire` (a lost lock's first
-symbol still in the FFT, and 16 relocks with a slip decision near the new
-lock's first window) and `cadence` (the lag of every window start, and 16
-slips after the catch-up) runs. Its FFT model returns every window, as the
-Interface chapter requires. `make bench-release-1.1` runs these three on the
-RTL of release 1.1 (commit `1f18948`), where each fails.
+The `block_reset` run holds the cases: nine old windows returned after the
+next lock's first window has started (the case of F-9), 30 windows held
+over a block reset, resets before a window's first beat, in mid-window and
+just after its last beat, type 1 beats sent during the reset, a return cut
+by the reset, and `por_n` alone in mid-traffic with a register write and
+read in the first cycles after it. In each case the new lock's first symbol
+must leave with R = 0 and the assertion `first_symbol_sequence` must hold.
+`make bench-release-1.1.1` runs it on the RTL of release 1.1.1 (commit
+`55f9251`), where it fails.
 
-The patch of release 1.1 (`eco/loop_restart.patch`) is now part of the
-release's files. The ECO's scripts, make file and method
-(`eco/eco.rst`) stay in `eco/`, outside the build and CI, and run at commit
-`0fb0aa3`, where `make signoff` rebuilds release 1.1 as released.
+Release 1.1.2 keeps the fixes of release 1.1.1 (design review F-1 to F-8):
+the restart mark counts the windows in the FFT and carries a lock number,
+a slip decision in the lock's first cycle is dropped, the lag at a window
+start is taken before a REACQUIRE restarts the write pointer, the window
+that ends the catch-up keeps its own slip, the PHY inputs carry the stated
+60 ps edge (25 ps for hold) with no driving cell, and the block keeps 1.25%
+of each rail's static IR budget. The `half_reset`, `reacquire` and `cadence`
+runs hold those cases, and `make bench-release-1.1` runs them on the RTL of
+release 1.1 (commit `1f18948`), where each fails.
 
-A block reset clears the window count, while the FFT, which the block
-does not reset, may still hold windows sent before it. Nothing that the
-block keeps through its reset tells those windows from its own, so the
-Interface chapter (Return beats) now requires the FFT to drop them or return
-each type 1 beat at least seven cycles before the first beat of the block's
-next window, and the integration notes ask for the FFT to be reset with the
-block (design review F-9). The `block_reset` run returns nine such windows at
-that limit and checks that the next lock's first symbol leaves with R = 0.
-`make bench-stale-windows` plays the case outside the rule, where an old
-symbol takes the restart mark and the new lock's first symbol leaves with
-R = 19. It fails, as the Open items list.
+The patch of release 1.1 (`eco/loop_restart.patch`) is part of the
+release's files. The ECO's scripts, make file and method (`eco/eco.rst`)
+stay in `eco/`, outside the build and CI, and run at commit `0fb0aa3`, where
+`make signoff` rebuilds release 1.1 as released.
 
-The run's record is `runs/release-1.1.1.rst`. Against release 1.1
-(release-1.1b), setup at SS is +5.5 ps (+1.8 ps), the worst hold is +1.1 ps
-(+1.9 ps), and PHY input hold, now without a driver delay in the arrival,
-is +8.9 ps at FF. The hold repair added delay to the PHY capture paths that
-the driving cell used to give.
+The run's record is `runs/release-1.1.2.rst`. Against release-1.1.1b, setup
+at SS is +7.1 ps (+5.5 ps), the worst hold is +4.0 ps (+1.1 ps), PHY input
+hold at FF is +10.5 ps (+8.9 ps), and the worst skew between clk_core and
+clk_qtr at crossing flops is 89.6 ps (70.1 ps), over the 80 ps target.
 
 ## Release 1.2: str_channel_1200 (not signed off)
 
-**The grade is not signed off**, for the same sdc items as release 1.1.1.
-Every other check passes on run grade-2.
+**The grade is not signed off**, for the same sdc items as the release.
+Every other check passes on run grade-3.
 
 The grade is built and signed off from a clean checkout by
 
@@ -211,52 +203,51 @@ takes `--record` and `--release` only in runs of their own.
 - `flow/grade_1200.tcl` holds the grade's settings, which `flow/grade.tcl`
   reads after the release's `setup.tcl` and `plan.tcl` in every stage: the
   constraints, synthesis at 765 ps and logic mapped to LVT and SLVT only.
-- The grade synthesizes the release's RTL, now that of release 1.1.1, and
+- The grade synthesizes the release's RTL, now that of release 1.1.2, and
   takes the release's PHY edges. Its design JSON (`make GRADE=1200
   grade-json`) puts `clk_core` at 0.83333 ns, so the bench and gate-level
   runs use `+period_ns=0.83333`.
-- The grade's finish moves a tie cell that drives a pin over its slew limit
-  to its loads before the fill (design review G-13), and its ECO stage
-  times FF hold once more after the threshold swaps (G-2).
+- Its ECO stage times FF hold once more after the threshold swaps (G-2).
 - `signoff/str_channel_1200.limits.toml` holds the locked limits, and the
   grade's constraints are `constraints/str_channel_1200.*.sdc`.
 
-The figures below are of run grade-2, which laid out the RTL and PHY edges
-of release 1.1.1 from an empty build folder (stages on commit `29a9828`,
-the finish on commit `5741335`). `make signoff-1200 SIGNOFF_ARGS=--record`
-ended `SIGNOFF OPEN` (27 passed, the sdc check open) with every project
-script passing, and `signoff run signoff/str_channel_1200.toml --release`
-ended `SIGNOFF FAIL` (28 passed), failing only on the sdc check's driver
-items, as the release does. The record is `runs/grade-2.rst`, and the
+The figures below are of run grade-3, which laid out the RTL of release
+1.1.2 from an empty build folder beside release-1.1.2 (stages on the inputs
+of commit `a6425ac`, the finish on commit `c56ead4`). Its sign-off parts
+were run by name on that build, since a mistaken make run had removed the
+ECO stage's stamp (runs/grade-3.rst). `make GRADE=1200 signoff-run
+SIGNOFF_ARGS=--record` ended `SIGNOFF OPEN` (27 passed, the sdc check open), the project's checks of `make
+signoff-1200` all passed, and `signoff run signoff/str_channel_1200.toml
+--release` ended `SIGNOFF FAIL` (28 passed), failing only on the sdc check's driver items, as the release does. The record is `runs/grade-3.rst`, and the
 picture of the routed grade is `runs/layout_1200.png`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bench at 833 ps | 34 core cycles per symbol, every run passes | 34, 16 of 16, gate level 24 of 24 | signoff bench and gatesim, grade-2 |
-| Coverage, mutants | as for the release | 99.1% / 98.6%, 100% / 75% | signoff, grade-2 |
-| Setup at SS, extracted | 0 ps | +0.3 ps | signoff slack, grade-2 |
-| Hold at SS and FF, func and shift | 0 ps | +1.5 ps worst (`phy_data[31]` at FF), +2.8 ps in shift | signoff slack, grade-2 |
-| PHY input edge at SS | 60 ps | 60 ps at every PHY port (25 ps for hold), no driving cell | make signoff-phy, grade-2; the sdc check's driver items are open |
-| Skew within each domain | 80 ps | 56.2 / 49.4 / 14.2 ps | make signoff-clocks, grade-2 |
-| Skew at core to divided crossings | 80 ps | 64.6 ps worst | make signoff-clocks, grade-2 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 326.4 / 347.7 / 349.4 ps at most | make signoff-clocks, grade-2 |
-| Static IR drop | 1.25% per rail | VDD 1.20%, VSS 1.15% | signoff ir, grade-2 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows, and one more draw of 59) | signoff drc and lvs, grade-2 |
-| Power on the workload | none | 129.3 mW (macros estimated) | signoff power, grade-2 |
-| SLVT share | at most 35% of cells | 7.2% | make signoff-floorplan, grade-2 |
-| Utilization against the release's core | reported | 54.9% | make signoff-floorplan, grade-2 |
-| Outline and pins | the release's abstract | equal in outline and every pin shape | `scripts/compare_abstract.py` in make signoff-1200, grade-2 |
-| Timing models against the block's slack | within 0.5 ps | within 0.01 ps, no arc missing, SS and FF | make views, grade-2 |
+| Throughput, bench at 833 ps | 34 core cycles per symbol, every run passes | 34, 16 of 16, gate level 24 of 24 | signoff bench and gatesim, grade-3 |
+| Coverage, mutants | as for the release | 99.5% / 98.8%, 100% / 75% | signoff, grade-3 |
+| Setup at SS, extracted | 0 ps | +2.2 ps | signoff slack, grade-3 |
+| Hold at SS and FF, func and shift | 0 ps | +4.0 ps worst (`phy_data[2]` at FF), +5.2 ps in shift | signoff slack, grade-3 |
+| PHY input edge at SS | 60 ps | 60 ps at every PHY port (25 ps for hold), no driving cell | make signoff-phy, grade-3; the sdc check's driver items are open |
+| Skew within each domain | 80 ps | 61.9 / 44.9 / 12.2 ps | make signoff-clocks, grade-3 |
+| Skew at core to divided crossings | 80 ps | 74.4 ps worst | make signoff-clocks, grade-3 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 330.7 / 334.3 / 356.8 ps at most | make signoff-clocks, grade-3 |
+| Static IR drop | 1.25% per rail | VDD 1.20%, VSS 1.15% | signoff ir, grade-3 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, grade-3 |
+| Power on the workload | none | 129.1 mW (macros estimated) | signoff power, grade-3 |
+| SLVT share | at most 35% of cells | 7.3% | make signoff-floorplan, grade-3 |
+| Utilization against the release's core | reported | 55.0% | make signoff-floorplan, grade-3 |
+| Outline and pins | the release's abstract | equal in outline and every pin shape | `scripts/compare_abstract.py` in make signoff-1200, grade-3 |
+| Timing models against the block's slack | within 0.5 ps | within 0.01 ps, no arc missing, SS and FF | make views, grade-3 |
 
-The grade's finish first runs `flow/hold_swap.tcl` (design review G-14).
-The ECO steps read the SDC before extraction, so `at_mean_arrival` chose
-the PHY input delay's reference register without wire parasitics, and
-put the PHY arrivals about 13 ps later than sign-off does. Grade-2's first
-sign-off found 7 PHY capture paths at -2.8 ps at FF that the ECO had timed
-at +10.5 ps. The step times FF in sign-off's order and swaps the first
-LVT or SLVT buffer of each PHY path under 3 ps to its RVT flavour, which
-moves no wire (48 swaps, +1.5 ps). The release's steps are unchanged,
-since its sign-off gives +8.9 ps on those paths.
+The finish of both configurations first runs `flow/hold_swap.tcl` (design
+review G-14). The ECO steps read the SDC before extraction, so
+`at_mean_arrival` chose the PHY input delay's reference register without
+wire parasitics, and put the PHY arrivals about 13 ps later than sign-off
+does. The step times FF in sign-off's order and swaps the first LVT or SLVT
+buffer of each PHY path under 3 ps to its RVT flavour, which moves no wire.
+It swapped 48 buffers in grade-2 and none in release-1.1.2 and grade-3. The
+finish then moves a tie cell that drives a pin over its slew limit at SS or
+at FF to its loads before the fill (G-13), which moved one cell in grade-3.
 
 ## Release 1.1
 
@@ -351,11 +342,22 @@ Changes from 1.0:
 
 `signoff/pending` holds four `tool:` rows, one fault of the sign-off's sdc
 check seen in the release, the grade and their early runs, and a row of
-the project's own for the listed miss of `make bench-stale-windows`. Release 1.1.1 and
-the grade are not signed off at `--release` because of it, and every other
-check passes on both.
+the project's own for the release's skew at crossing flops. Release 1.1.2
+and the grade are not signed off at `--release` because of the sdc items,
+and the release misses the crossing skew target as well.
 These limits remain open:
 
+- The release's skew between clk_core and clk_qtr at crossing flops is
+  89.6 ps from core to clk_qtr (`u_clock_reset.rst_qtr` to
+  `u_pilot_est.pilot_i[3][6]`) and 85.4 ps from clk_qtr to core
+  (`u_pilot_est.tau[5]` to `u_config_regs.queue_entry[3][5]`), against
+  80 ps (run release-1.1.2). The tree stage pads a core register in a
+  crossing when it is more than 50 ps ahead of its latest divided partner,
+  judged on placement parasitics. Neither register was padded, and after
+  routing they stayed 85 to 90 ps ahead of the latest clk_qtr sinks. The
+  skew was already over the target after the first ECO step. A routed-
+  database ECO that pads those core registers, followed by FF hold repair,
+  has not been run. The grade meets the target (74.4 ps).
 - The sign-off's sdc check demands a `set_driving_cell` on every input,
   and the PHY ports carry the stated 60 ps edge (25 ps for hold) by
   `set_input_transition` with no driving cell, as the requirements state.
@@ -364,17 +366,19 @@ These limits remain open:
   runs, and the project's PHY port check stands in for them: it holds every
   PHY port to exactly those two edges at SS and fails on a driving cell and
   on a slower hold edge. A `--release` run fails on these open items. The
-  check was run again with signoff 1.6d on release-1.1.1b and still fails
+  check was run again with signoff 1.6d on release-1.1.2 and still fails
   these items.
-- `make bench-stale-windows` fails: an FFT that returns windows from
-  before a block reset after the next lock's first window has started gives
-  that lock's restart mark to an old symbol, and the new lock's first symbol
-  leaves rotated by R = 19. The case breaks the Interface chapter's rule for
-  such windows, which no logic in the block can enforce, and it is kept
-  outside the signed-off bench (design review F-9).
-- Five control mutants survive (91, 92, 96, 102 and 108). Mutant 91 inverts
+- The window count relies on exactly one type 1 beat for every window that
+  the FFT took. An FFT that loses or adds one moves every later restart
+  mark until the next `por_n`, and no register shows the count (design
+  review F-15).
+- The bench cannot show at the ports whether the arming counts the windows
+  still being sent. Under the sequence rule the window before the lock's
+  first never carries its sequence, so a count one short still marks the
+  right symbol, and only the assertion `first_symbol_sequence` catches it.
+- Five control mutants survive (92, 93, 97, 103 and 109). Mutant 92 inverts
   the reset value of the lock number, which is only compared with copies
-  of itself, and mutant 92 delays the tone hold's copy of the restart
+  of itself, and mutant 93 delays the tone hold's copy of the restart
   sequence by the one cycle after an arming, in which no symbol of the new
   lock can complete. The other three survived in release 1.1 as well: the
   phase accumulator's result event inverted,
@@ -384,19 +388,19 @@ These limits remain open:
   mutants` passes with them (15 of 20 in control against a bar of 14).
 - The restart mark is exact while the FFT holds up to 30 windows, about
   1,000 core cycles, which the Interface chapter states as a bound on the
-  FFT. A deeper FFT, or one that drops a window, gives the mark to a later
-  symbol of the lock with the same sequence number.
+  FFT. A deeper FFT gives the mark to a later symbol of the lock with the
+  same sequence number.
 - The bench accepts a lost lock's first symbol either as a reference or
   not, although the Interface chapter now says that it carries no mark.
   The relock cases of the bench get their drift as a phase ramp on the
   returned tones, not from a drifting stream, and no run discards a lock's
-  first symbol by a framing error. The block reset case with old windows has
-  the FFT drop the window that the reset cut short. An FFT that returns
-  that window is allowed and is not simulated.
+  first symbol by a framing error.
 - The Interface chapter now fixes the first PHY word that an acquisition
   setting applies to, and no bench run checks that word.
 - The release's own ECO steps (`flow/eco.tcl`) route every signal net
-  again after a hold step, which takes most of their time.
+  again after a hold step, which takes most of their time. Their
+  incremental global route may leave a few edges over capacity for the
+  detailed router (38 edges, at most 2 over, in release-1.1.2).
 - The SS hold step's design-rule repair has run only on a trial input with
   weakened drivers (eco-trial-1), where it cleared 31 slew violations and
   routed clean.
@@ -411,23 +415,22 @@ These limits remain open:
   testbench. No model check combines a REACQUIRE with a first search word
   other than 0.
 - The sign-off DRC checks a sample of the die's windows, 59 of 294 in each
-  run. Three more draws on the release's layout (`signoff run
-  signoff/str_channel.toml --only drc --seed 11`, `12` and `13`) and one
-  on the grade's (`--seed 11`) passed as well. Draws can overlap, and the
-  windows outside every draw were not checked.
+  run, and the windows outside the draw were not checked. The extra seeded
+  draws of earlier releases were not repeated on the new layouts.
 - The timing models hold single input constraints at the PHY's stated
   edges (60 ps for setup, 25 ps for hold), assume the BUFx4 edge at
   `clk_core`, cover the functional mode only, and rest on the register
   files' typical-only views where a path passes them
   (`doc/integration.rst`).
-- Hold at the input ports is +1.1 ps at worst against the 0 ps minimum
-  budgets (`fft_rx_data[123]` in shift mode at FF), and +8.9 ps on the PHY
+- Hold at the input ports is +4.0 ps at worst against the 0 ps minimum
+  budgets (`scan_in[8]` in shift mode at SS), and +10.5 ps on the PHY
   inputs at FF, so the top must hold its neighbours to those budgets
   (`doc/integration.rst`).
 - The 1.2 GHz grade is signed off only up to the same sdc items as the
-  release (run grade-2). Its setup at SS is +0.3 ps and its worst hold
-  +1.5 ps, so the grade has almost no margin left for a later change.
+  release (run grade-3). Its setup at SS is +2.2 ps and its worst hold
+  +4.0 ps, so the grade has little margin left for a later change.
 - The ECO steps (`flow/eco.tcl`) read the SDC before extraction, so their
   PHY input arrivals differ from sign-off's by the reference register that
-  `at_mean_arrival` picks. The release passes with +8.9 ps at FF and its
-  steps are unchanged. The grade mends it in its finish (G-14).
+  `at_mean_arrival` picks. The finish of both the release and the grade
+  mends it with the PHY hold step (G-14), which found nothing to swap in
+  release-1.1.2.
