@@ -111,7 +111,7 @@ Consumption
 ~~~~~~~~~~~
 
 On the testbench's sustained workload, the sign-off power check of
-release-1.1.1 gave 116.5 mW for one copy at 1.1 GHz, or about 466 mW for the
+release-1.1.2 gave 116.4 mW for one copy at 1.1 GHz, or about 466 mW for the
 four. The
 figure is an estimate. The nine register files are counted at 3 mW for each
 128 x 64 macro and 2 mW for each 64 x 64 macro at 1.1 GHz (25 mW of the
@@ -132,16 +132,16 @@ The table gives the late arrival of the rising edge at every register and
 macro clock pin, counted from the ``clk_core`` pin, with extracted parasitics
 and the 5% late derate of the functional constraints. Clock gates and the two
 divider registers are not counted. Both corners are from the final layout of
-release-1.1.1, in ``reports/clock_skew.ss.txt`` and ``reports/clock_skew.ff.txt``
+release-1.1.2, in ``reports/clock_skew.ss.txt`` and ``reports/clock_skew.ff.txt``
 of the hand-off views, each read with one corner's libraries alone. The
 limits apply at SS.
 
 =========  =====  =========================  =========================  ==========
 Clock      Sinks  SS min / mean / max (ps)   FF min / mean / max (ps)   Limit (ps)
 =========  =====  =========================  =========================  ==========
-clk_core   5,450  267.0 / 293.2 / 327.4      173.9 / 185.9 / 211.4      350
-clk_half   879    299.7 / 329.7 / 356.9      180.3 / 205.6 / 230.6      420
-clk_qtr    582    344.4 / 351.0 / 360.4      211.6 / 217.1 / 225.1      420
+clk_core   5,460  263.0 / 289.8 / 317.8      171.1 / 183.4 / 207.5      350
+clk_half   879    306.4 / 328.1 / 348.9      185.4 / 203.0 / 220.5      420
+clk_qtr    582    344.3 / 358.8 / 369.0      209.9 / 222.8 / 235.7      420
 =========  =====  =========================  =========================  ==========
 
 Balancing the channels
@@ -152,7 +152,7 @@ pins see one arrival. The port budgets count from the clock arrival at a
 reference register whose latency is nearest the mean of the block's
 registers, its late arrival for maximum delays and its early arrival for
 minimum delays. Without derates this is the mean arrival in the table below
-(release-1.1.1, the midpoint of early and late), and the top balances against it.
+(release-1.1.2, the midpoint of early and late), and the top balances against it.
 Each ``clk_core`` pin is taken as a sink with that insertion delay, and the
 registers of the FFT and the equalizer are balanced to the pin's arrival plus
 that delay. The hand-off constraints name the reference register and give its
@@ -161,12 +161,12 @@ early and late arrival in their header.
 =========  ===================  ===================
 Clock      Mean at SS (ps)      Mean at FF (ps)
 =========  ===================  ===================
-clk_core   273.1                174.0
-clk_half   307.2                192.4
+clk_core   270.0                171.5
+clk_half   306.5                190.1
 =========  ===================  ===================
 
-The PHY ports are timed against clk_half, which arrives 34.1 ps after
-clk_core at SS and 18.4 ps after it at FF (release-1.1.1).
+The PHY ports are timed against clk_half, which arrives 36.5 ps after
+clk_core at SS and 18.6 ps after it at FF (release-1.1.2).
 
 Port budgets
 ------------
@@ -271,7 +271,8 @@ Scan
 ----
 
 Every register except the two dividers is a scan register (6,877 in
-release-1, and 6,878 in release 1.1, whose new register joins chain 11).
+release-1, 6,878 in release 1.1, whose new register joins chain 11, and
+6,912 in release 1.1.2).
 They form 24 chains, each within one clock domain, with ``scan_in`` and
 ``scan_out`` on the west edge. ASAP7 scan registers have only an inverted
 output, so the chains invert at every register, and a chain of odd length
@@ -440,10 +441,10 @@ macros are estimates as well, in the consumption figure and in the IR
 analysis.
 
 Hold is closed to a few picoseconds at the input ports, where the minimum
-budget is 0 ps. In the sign-off of release-1.1.1 the smallest hold slack is
-1.1 ps from ``fft_rx_data[123]`` in shift mode at FF. Hold on the PHY inputs is
+budget is 0 ps. In the sign-off of release-1.1.2 the smallest hold slack is
+4.0 ps from ``scan_in[8]`` in shift mode at SS. Hold on the PHY inputs is
 timed with no driver delay and a 25 ps edge at SS and FF, and its smallest
-slack is 8.9 ps from ``phy_data[238]`` at FF. A neighbour that
+slack is 10.5 ps from ``phy_data[44]`` at FF. A neighbour that
 launches ahead of the
 reference arrival takes its lead out of these slacks, so the top must keep
 every input's earliest arrival at or after that arrival, as the minimum

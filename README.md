@@ -25,8 +25,9 @@ reset input, `por_n`. It is laid out once from its own RTL by the release's
 flow. Run release-1.1.2 is `make finish` from an empty build folder, on the
 stage inputs of commit `57ad807`, and its sign-off ran on commit `562ac1e`
 with the same stage keys. The finish ran again on commit `c56ead4`, whose
-tie step also looks at FF, and gave the same layout byte for byte. `make signoff SIGNOFF_ARGS=--record` ended
-`SIGNOFF OPEN` (27 passed, the sdc check open), and `signoff run
+tie step also looks at FF, and gave the same layout byte for byte. `make
+signoff SIGNOFF_ARGS=--record` ended `SIGNOFF OPEN` (27 passed, the sdc
+check open), and `signoff run
 signoff/str_channel.toml --release` ended `SIGNOFF FAIL` (28 passed),
 failing only on the sdc check's demand for a driving cell on the PHY ports,
 which the requirements' stated edge rules out (`tool:` rows in
