@@ -464,7 +464,7 @@ Floorplan
       |     |  correlator (clk_half)                     [sample buffer x4]    | -> fft_tx
       |     |  phy_capture and sign history along the south edge              |
       +-----------------------------------------------------------------------+
-                     south: phy_data, phy_valid, clk_core and rst_n at centre
+            south: phy_data, phy_valid, clk_core, rst_n, por_n and phy_phase at centre
 
 Samples enter at the south and tones leave at the north, so the acquisition
 path fills the lower half and the tone path the upper half. Every macro has

@@ -29,6 +29,7 @@ fft_rx_*     clk_core  833     in 375.83   833 - 376 - 25 = 432 ps to the input 
 fft_tx_*     clk_core  833     out 334.58  833 - 335 - 25 = 474 ps from the output register
 eq_*         clk_core  833     out 417.08  833 - 417 - 25 = 391 ps from the output register
 rst_n        clk_core  833     in 412.50   396 ps to the reset register
+por_n        clk_core  833     in 412.50   396 ps to the reset registers
 phy_phase    clk_core  833     out 412.50  396 ps from its register
 scan_in      clk_core  833     in 412.50   396 ps (functional mode)
 scan_out     clk_core  833     out 412.50  396 ps (functional mode)
