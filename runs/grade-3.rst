@@ -107,5 +107,6 @@ SLVT share                      7.2%             7.3%
 Utilization                     54.9%            55.0%
 ==============================  ===============  ===============
 
-DRC ran on the sign-off's sample of 59 windows only, and no further seeded
-draw was run on this layout.
+DRC ran on the sign-off's sample of 59 windows, and one more draw
+(``signoff run signoff/str_channel_1200.toml --only drc --seed 11``) passed
+as well. The windows outside both draws were not checked.

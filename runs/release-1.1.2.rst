@@ -107,11 +107,14 @@ flops::
 The same figures stood after the first ECO step (90.1 and 86.5 ps), so the
 tree stage left them. It pads a core register in a crossing when it is more
 than 50 ps ahead of its latest divided partner on placement parasitics, and
-it padded 114 of 951 such registers. Neither register above was padded.
-After routing they are 85 to 90 ps ahead of the latest clk_qtr sinks, which
-came about 8 ps later than in release-1.1.1. A routed-database step that
-pads the core registers of the failing pairs, followed by FF hold repair,
-has not been run, and the miss stands in ``signoff/pending``.
+it padded 114 of 951 such registers. A listing of every pair over 80 ps
+on the final layout gave 170: 156 from ``u_clock_reset.rst_qtr`` (278 ps)
+to clk_qtr registers, and 14 from clk_qtr into 14 core registers near
+277 ps (``u_config_regs.queue_entry`` bits, two toggle copies and one phase
+offset bit). None of these 15 core registers was padded, and the latest
+clk_qtr sinks came about 8 ps later than in release-1.1.1. A routed-database step that
+pads those 15 clock pins by about 10 ps, followed by FF hold repair, has
+not been run, and the miss stands in ``signoff/pending``.
 
 Every other project script passed, and each fault case failed as it
 should: scan shift over 24 chains, the four-state simulation, the
@@ -122,6 +125,10 @@ at every timed port, ``por_n`` among them), and the bench on the RTL of
 releases 1.1 and 1.1.1, which fail in their listed runs::
 
     block_reset    FAIL    0.1 s  BENCH FAIL block_reset: cycle 1627: first window after the block reset has sequence 0, expected 1
+
+DRC ran on the sign-off's sample of 59 of the 294 windows, and one more
+draw (``signoff run signoff/str_channel.toml --only drc --seed 11``)
+passed as well. The windows outside both draws were not checked.
 
 The abstract differs from release 1.1.1's only in the four south pins
 between the PHY buses (``clk_core``, ``rst_n``, ``por_n``, ``phy_phase``),

@@ -72,7 +72,7 @@ its reason: the read offset of `read_align` is held in four registers
 | Utilization | 54% | 54.3% | make signoff-floorplan, release-1.1.2 |
 | Routing layers | M1 to M7, a third of M7 kept for the top | 33.4% of M7 tracks blocked | make signoff-floorplan, release-1.1.2 |
 | Static IR drop | 1.25% per rail for the block, 1.25% for the top's grid | VDD 1.10%, VSS 1.06%, fed at the top's M8 crossings | signoff ir, release-1.1.2 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, release-1.1.2 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows, and one more draw of 59) | signoff drc and lvs, release-1.1.2 |
 | Power on the workload | none | 116.4 mW (macros estimated) | signoff power, release-1.1.2 |
 | Cells | about 50,000 (an estimate) | 78,807 after synthesis | signoff size, release-1.1.2 |
 | Divided clocks phase-aligned after reset | netlist simulation | pass, after resets by both pins and by `por_n` alone | make clock-phase, release-1.1.2 |
@@ -233,7 +233,7 @@ picture of the routed grade is `runs/layout_1200.png`.
 | Skew at core to divided crossings | 80 ps | 74.4 ps worst | make signoff-clocks, grade-3 |
 | Insertion delay at SS | 350 ps core, 420 ps divided | 330.7 / 334.3 / 356.8 ps at most | make signoff-clocks, grade-3 |
 | Static IR drop | 1.25% per rail | VDD 1.20%, VSS 1.15% | signoff ir, grade-3 |
-| DRC, LVS | clean | pass (DRC on 59 of 294 windows) | signoff drc and lvs, grade-3 |
+| DRC, LVS | clean | pass (DRC on 59 of 294 windows, and one more draw of 59) | signoff drc and lvs, grade-3 |
 | Power on the workload | none | 129.1 mW (macros estimated) | signoff power, grade-3 |
 | SLVT share | at most 35% of cells | 7.3% | make signoff-floorplan, grade-3 |
 | Utilization against the release's core | reported | 55.0% | make signoff-floorplan, grade-3 |
@@ -354,11 +354,13 @@ These limits remain open:
   (`u_pilot_est.tau[5]` to `u_config_regs.queue_entry[3][5]`), against
   80 ps (run release-1.1.2). The tree stage pads a core register in a
   crossing when it is more than 50 ps ahead of its latest divided partner,
-  judged on placement parasitics. Neither register was padded, and after
-  routing they stayed 85 to 90 ps ahead of the latest clk_qtr sinks. The
-  skew was already over the target after the first ECO step. A routed-
-  database ECO that pads those core registers, followed by FF hold repair,
-  has not been run. The grade meets the target (74.4 ps).
+  judged on placement parasitics. Of the 170 pairs over 80 ps, 156 run
+  from one core register (`u_clock_reset.rst_qtr`, 278 ps) to clk_qtr
+  registers and 14 from clk_qtr into 14 core registers near 277 ps, and
+  none of these 15 core registers was padded. The skew was already over
+  the target after the first ECO step. A routed-database step that pads
+  those 15 clock pins by about 10 ps, followed by FF hold repair, has not
+  been run. The grade meets the target (74.4 ps).
 - The sign-off's sdc check demands a `set_driving_cell` on every input,
   and the PHY ports carry the stated 60 ps edge (25 ps for hold) by
   `set_input_transition` with no driving cell, as the requirements state.
@@ -416,8 +418,9 @@ These limits remain open:
   testbench. No model check combines a REACQUIRE with a first search word
   other than 0.
 - The sign-off DRC checks a sample of the die's windows, 59 of 294 in each
-  run, and the windows outside the draw were not checked. The extra seeded
-  draws of earlier releases were not repeated on the new layouts.
+  run. One more draw on each new layout (`signoff run CONFIG --only drc
+  --seed 11` on release-1.1.2 and grade-3) passed as well. Draws can
+  overlap, and the windows outside every draw were not checked.
 - The timing models hold single input constraints at the PHY's stated
   edges (60 ps for setup, 25 ps for hold), assume the BUFx4 edge at
   `clk_core`, cover the functional mode only, and rest on the register
