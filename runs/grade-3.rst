@@ -88,7 +88,13 @@ paths and the clock report::
     clk_qtr      582    344.6    350.6    356.8     12.2
     clk_qtr  -> clk_core    631 pairs, worst skew   74.4 ps  u_pilot_est.tau[27] -> u_config_regs.queue_entry[1][27]
 
-The global route had no overflow (539,788 um, M2 at 42% of its capacity).
+The global route had no overflow (539,788 um)::
+
+    M2              640708        268402           41.89%             0 /  0 /  0
+    M3              848827        236904           27.91%             0 /  0 /  0
+    M4              654586        130994           20.01%             0 /  0 /  0
+    Total          3464764        717708           20.71%             0 /  0 /  0
+
 The abstract equals the release's new one in outline and every pin shape::
 
     PASS outline SIZE 208.224 BY 130.14, ORIGIN 0 0, CLASS BLOCK
